@@ -1,0 +1,100 @@
+# Layout flow
+
+# Keep the including makefile's default goal
+FLOW_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+# Place and route runs through OpenROAD-flow-scripts on laypnr. The thread
+# count is fixed so that a stage repeats exactly.
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+LAYOUT_THREADS = 4
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
+
+# Tile inputs
+TILE_WORK = build/pce_tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/pce_tile/base
+TILE_CONFIG = flow/pce_tile/config.mk
+TILE_NETLIST ?= build/synth/pce_tile/pce_tile.v
+TILE_SDC ?= flow/sdc/pce_tile.sdc
+TILE_ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
+  SYNTH_NETLIST_FILES=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC)
+
+# Engine inputs
+ENGINE_WORK = build/pce_engine
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/pce_engine/base
+ENGINE_CONFIG = flow/pce_engine/config.mk
+ENGINE_NETLIST ?= build/synth/pce_engine/pce_engine.v
+ENGINE_SDC ?= flow/sdc/pce_engine.sdc
+TILE_VIEWS = $(TILE_WORK)/views
+TILE_LEF = $(TILE_VIEWS)/pce_tile.lef
+ENGINE_ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
+  SYNTH_NETLIST_FILES=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) TILE_VIEWS=$(TILE_VIEWS)
+
+# Import a netlist
+# $(1) level, $(2) further inputs
+define layout-import
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $(2)
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+endef
+
+# Each stage reads the database of the one before it and is redone only when
+# that database, its settings or its scripts change.
+# $(1) level, $(2) stage, $(3) previous stage, $(4) further inputs, $(5) flow steps
+define layout-stage
+$$($(1)_RESULTS)/$(2).odb: $$($(1)_RESULTS)/$(3).odb $(4)
+	$$($(1)_ORFS) $(5)
+endef
+
+# Tile stages
+$(eval $(call layout-import,TILE,))
+$(eval $(call layout-stage,TILE,2_1_floorplan,1_synth,flow/scripts/scan_swap.tcl,do-2_1_floorplan))
+$(eval $(call layout-stage,TILE,2_2_floorplan_macro,2_1_floorplan,,do-2_2_floorplan_macro))
+$(eval $(call layout-stage,TILE,2_3_floorplan_tapcell,2_2_floorplan_macro,,do-2_3_floorplan_tapcell))
+$(eval $(call layout-stage,TILE,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/tile_pdn.tcl flow/scripts/tile_pins.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call layout-stage,TILE,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/pce_tile/place.mk,do-3_1_place_gp_skip_io))
+$(eval $(call layout-stage,TILE,3_2_place_iop,3_1_place_gp_skip_io,,do-3_2_place_iop))
+$(eval $(call layout-stage,TILE,3_3_place_gp,3_2_place_iop,flow/scripts/scan_stitch.tcl,do-3_3_place_gp))
+$(eval $(call layout-stage,TILE,3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
+$(eval $(call layout-stage,TILE,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call layout-stage,TILE,4_1_cts,3_5_place_dp,flow/pce_tile/cts.mk flow/scripts/cts_budgets.tcl,do-4_1_cts do-4_cts))
+$(eval $(call layout-stage,TILE,5_1_grt,4_1_cts,,do-5_1_grt))
+$(eval $(call layout-stage,TILE,5_2_route,5_1_grt,,do-5_2_route))
+$(eval $(call layout-stage,TILE,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
+
+# Write the placed DEF and the timing at placement
+$(TILE_WORK)/placed.def: $(TILE_RESULTS)/3_5_place_dp.odb flow/scripts/place_report.tcl
+	rm -f $@
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+	test -s $@
+
+# Write the tile outline for the engine
+$(TILE_LEF): $(TILE_RESULTS)/3_5_place_dp.odb flow/scripts/tile_lef.tcl
+	rm -f $@
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/tile_lef.tcl RUN_LOG_NAME_STEM=3_7_tile_lef
+	test -s $@
+
+# Engine stages
+$(eval $(call layout-import,ENGINE,$(TILE_LEF)))
+$(eval $(call layout-stage,ENGINE,2_1_floorplan,1_synth,flow/scripts/scan_swap.tcl,do-2_1_floorplan))
+$(eval $(call layout-stage,ENGINE,2_2_floorplan_macro,2_1_floorplan,flow/scripts/engine_floorplan.tcl,do-2_2_floorplan_macro))
+$(eval $(call layout-stage,ENGINE,2_3_floorplan_tapcell,2_2_floorplan_macro,,do-2_3_floorplan_tapcell))
+$(eval $(call layout-stage,ENGINE,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/engine_pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call layout-stage,ENGINE,3_1_place_gp_skip_io,2_4_floorplan_pdn,,do-3_1_place_gp_skip_io))
+$(eval $(call layout-stage,ENGINE,3_2_place_iop,3_1_place_gp_skip_io,flow/scripts/engine_pins.tcl,do-3_2_place_iop))
+
+.PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-lef
+tile-floorplan: $(TILE_RESULTS)/2_4_floorplan_pdn.odb
+tile-place-gp: $(TILE_RESULTS)/3_3_place_gp.odb
+tile-place: $(TILE_WORK)/placed.def
+tile-cts: $(TILE_RESULTS)/4_1_cts.odb
+tile-route: $(TILE_RESULTS)/5_3_fillcell.odb
+tile-lef: $(TILE_LEF)
+
+.PHONY: engine-floorplan engine-pins
+engine-floorplan: $(ENGINE_RESULTS)/2_4_floorplan_pdn.odb
+engine-pins: $(ENGINE_RESULTS)/3_2_place_iop.odb
+
+.DEFAULT_GOAL := $(FLOW_SAVED_GOAL)
