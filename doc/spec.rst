@@ -62,10 +62,13 @@ groups ``k*C`` to ``min((k+1)*C, G) - 1``.  Each chunk is a unit: ``N``
 passes over its own groups, with its own accumulator half.  The DMA re-sends
 the activations for every chunk.  A layer has ``K = ceil(G/C)`` chunks per
 block, ``U = B*K`` units and ``Q = U*N`` passes.  The NPU software sets
-``C``: use one chunk up to 31 groups, and chunks of 16 to 31 groups above
-that (for example ``C = 22`` at ``G = 64``).  With chunks of 16 to 31 groups
-the drain is hidden (see Drain).  The drain output keeps the order of the
-groups of a block whatever the chunking.
+``C``: use one chunk up to 31 groups, and equal chunks of 16 to 31 groups
+above that (for example ``C = 16`` at ``G = 64``).  With chunks of 16 to 31
+groups the drain is hidden (see Drain).  Equal chunks matter because the
+index stream is balanced exactly: a segment with more index words than the
+segment before it has operations stalls the issue for the difference (see
+Buffers and segments).  The drain output keeps the order of the groups of a
+block whatever the chunking.
 
 Throughput
 ~~~~~~~~~~
@@ -81,8 +84,12 @@ layer                                MACs per cycle
 ``N < 3``                            bounded by the drain link
 ===================================  =====================================
 
-The bench measures the workload (``G = 16``, ``N = 64``, ``B = 8``) and a
-layer with ``G = 64`` in chunks of 22, 21 and 21 groups.  The figures are in
+Where ``G`` has no split into equal chunks of 16 to 31 groups, the issue
+loses ``S * (Cm - G_last)`` cycles a block, ``G_last`` being the last chunk's
+size (0.3% at ``G = 47`` in chunks of 24 and 23 with ``N = 64``).  The bench
+measures the workload (``G = 16``, ``N = 64``, ``B = 8``), a layer with
+``G = 64`` in four chunks of 16 groups, and one in chunks of 22, 22 and 20.
+The figures are in
 the README and in ``runs/``.
 
 Pipeline
@@ -237,9 +244,12 @@ operation of segment ``s-1``.  Until then a stall also holds the loader's
 writes to those banks, because the word in flight sits on the output of the
 macro.  The reader is stalled too, so no throughput is lost.
 
-The index stream is balanced exactly at ``G = 16`` (one word read and one
-written per cycle).  The DMA must then deliver one index beat every four
-cycles.
+The index stream is balanced exactly whenever ``G_u >= 16`` (one word
+read and one written per cycle).  The DMA must then deliver one index beat
+every four cycles, and a segment can start only as early as its last word is
+written.  Consecutive segments of equal size therefore cost no cycle, and a
+segment that holds more words than the one before it has operations costs
+the difference.
 
 Accumulator
 -----------

@@ -239,7 +239,7 @@ module pce_feed
 
   // check that a bank is never read and written at one edge
   property bank_owned_once (logic read, logic write);
-    @(posedge clk) disable iff (rst) !(read && write);
+    @(posedge clk) disable iff (rst !== 1'b0) !(read && write);
   endproperty
   assert property (bank_owned_once(ibuf_read[0], ibuf_write[0]));
   assert property (bank_owned_once(ibuf_read[1], ibuf_write[1]));
@@ -248,7 +248,7 @@ module pce_feed
 
   // check that the loader waits while the word in flight is held on a macro output
   property flight_kept (logic flight, logic [1:0] write);
-    @(posedge clk) disable iff (rst) (flight && stall_q) |-> !write[flight_bank];
+    @(posedge clk) disable iff (rst !== 1'b0) (flight && stall_q) |-> !write[flight_bank];
   endproperty
   assert property (flight_kept(ibuf_flight, ibuf_write));
   assert property (flight_kept(abuf_flight, abuf_write));

@@ -61,12 +61,12 @@ module pce_hold_buffer
   end
 
   property no_overflow;
-    @(posedge clk) disable iff (rst) push |-> (count != 3'(DEPTH)) || pop;
+    @(posedge clk) disable iff (rst !== 1'b0) push |-> (count != 3'(DEPTH)) || pop;
   endproperty
   assert property (no_overflow);
 
   property no_underflow;
-    @(posedge clk) disable iff (rst) pop |-> filled;
+    @(posedge clk) disable iff (rst !== 1'b0) pop |-> filled;
   endproperty
   assert property (no_underflow);
 

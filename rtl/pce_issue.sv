@@ -435,17 +435,17 @@ module pce_issue
 
   // the issue takes a segment only after the hold on the released banks has ended
   property ready_outside_hold;
-    @(posedge clk) disable iff (rst) (next_exists & next_opens_segment) |-> !release_hold;
+    @(posedge clk) disable iff (rst !== 1'b0) (next_exists & next_opens_segment) |-> !release_hold;
   endproperty
   assert property (ready_outside_hold);
 
   property drain_of_open_unit;
-    @(posedge clk) disable iff (rst) drain_unit_done |-> (units_open != 2'd0) || unit_started;
+    @(posedge clk) disable iff (rst !== 1'b0) drain_unit_done |-> (units_open != 2'd0) || unit_started;
   endproperty
   assert property (drain_of_open_unit);
 
   property at_most_two_units;
-    @(posedge clk) disable iff (rst) units_open != 2'd3;
+    @(posedge clk) disable iff (rst !== 1'b0) units_open != 2'd3;
   endproperty
   assert property (at_most_two_units);
 

@@ -331,7 +331,7 @@ module pce_loader
 
   // check that the issue takes only a segment that both writers finished
   property handover_complete;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       handover |-> (ibuf_full | (ibuf_fire & ibuf_staged_last))
                 && (abuf_full | (abuf_fire & abuf_staged_last));
   endproperty

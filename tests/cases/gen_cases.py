@@ -14,7 +14,8 @@ PCE_CASE = REPO / "build" / "model" / "pce_case"
 CASES = [
     ("workload", 8, 64, 16, 0, 1, []),
     ("tiny", 1, 1, 1, 0, 4, []),
-    ("g64", 2, 16, 64, 22, 2, []),
+    ("g64", 2, 16, 64, 16, 2, []),
+    ("chunks22", 2, 16, 64, 22, 9, []),
     ("small_g", 3, 6, 5, 0, 3, []),
     ("saturate", 2, 40, 4, 0, 5, ["--saturate"]),
     ("saturate_deep", 2, 160, 4, 0, 8, ["--saturate"]),

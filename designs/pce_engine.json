@@ -1,0 +1,96 @@
+{
+  "top": "pce_engine",
+  "files": [
+    "rtl/pce_pkg.sv",
+    "rtl/pce_clock_gate.sv",
+    "rtl/pce_sync.sv",
+    "rtl/pce_reset_sync.sv",
+    "rtl/pce_sram_sp.sv",
+    "rtl/pce_sram_1r1w.sv",
+    "rtl/pce_tile.sv",
+    "rtl/pce_pass_count.sv",
+    "rtl/pce_hold_buffer.sv",
+    "rtl/pce_loader.sv",
+    "rtl/pce_issue.sv",
+    "rtl/pce_feed.sv",
+    "rtl/pce_accum_slice.sv",
+    "rtl/pce_accum.sv",
+    "rtl/pce_drain.sv",
+    "rtl/pce_apb.sv",
+    "rtl/pce_core_ctrl.sv",
+    "rtl/pce_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pce_engine_tb",
+    "files": [
+      "tb/pce_tb_pkg.sv",
+      "tb/pce_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=g64",
+      "+test=layers",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stall_points",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_cross",
+      "+test=idle",
+      "+test=apb_errors"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pce_model.c",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "pce_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pce_engine/config.mk",
+    "sdc": [
+      "flow/sdc/pce_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "macs_per_cycle_per_lane",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it, and the faults
+that could be shown with a failing case are listed here.  R1 to R7 came
+from the first review of the plan, S1 to S5 from a second one.  Each row
+names the fix, or the reason for none, and the run that covers it.  Runs are
+those of the testbench (Bluefin-PCE testbench guide) unless they name a
+layout or sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Workload layer with the DMA sending each pass's activation beats and
+       then its index beats, banks changing hands only when full: the issue
+       waits on an activation bank that fills only after an index beat that
+       waits for an index bank that the issue holds.  The engine hangs at
+       ``G = 32`` and ``G = 64``.
+     - high
+     - Both buffer pairs change hands together at segment boundaries, with
+       a look-ahead so the swap costs no cycle.  The DMA order is stated
+       per pass, and the loader holds four beats of each kind.
+     - ``workload``, ``g64``, ``layers``, ``random``, ``stall_points``
+   * - R2
+     - A stall while a buffer word is in flight: the macro, enable still
+       high, samples the next address, so a word is lost and the next one
+       is broadcast twice.
+     - high
+     - Each buffer macro has its own clock gate, and the macro that is read
+       gets no edge while stalled.  The top's e5 tag freezes with the
+       tiles' e5.
+     - ``random`` (DMA gaps and drain backpressure), ``stall_points``
+   * - R3
+     - With six FIFO words and direct entry only while room lasts, the
+       drain cannot hide above ``G = 17`` and has no margin at ``G = 16``.
+     - high
+     - Superseded by S3: a 12-word FIFO and chunks of at most 31 groups.
+     - ``workload`` (``FIGURE macs_per_cycle``), ``g64``
+       (``FIGURE macs_per_cycle_g64``)
+   * - R4
+     - A word is read again at least 16 slots after its write, so a
+       forwarding path on the accumulator can never fire and leaves dead
+       logic on the tightest path.
+     - medium
+     - No forwarding.  An RTL assertion checks that no word is read at the
+       edge on which it is written or at the next one, and the drain's
+       read-back waits for the second edge after the last write.
+     - the assertion in every run; ``g64`` and ``layers`` end layers with
+       more than 20 groups
+   * - R5
+     - About 140 mW on 300 by 270 um, with one feed point per bump at a
+       50 um pitch, gives about 2.9% of static drop for the engine, over
+       its share.
+     - high (estimate)
+     - Shares of 0.5% for the tile and 2.4% for the engine, feed points
+       across each bump's pad on the M9 straps, a denser mesh over the
+       spine, M7 straps joining M6 to M8.
+     - sign-off ``ir`` at both levels (not run yet)
+   * - R6
+     - With the tile clock pins balanced to the top's registers, the tile's
+       registers are clocked later by the tile's insertion delay, and every
+       path into a tile misses hold at FF by about 100 ps.
+     - medium
+     - The tile clock pins are clocked earlier by the tile's insertion
+       delay from the routed tile at SS and FF.  Budgets are counted at the
+       registers.
+     - flat timing across the hierarchy at SS and FF (not run yet)
+   * - R7
+     - START is written and the core is reset before the request passes its
+       synchronizer.  The core leaves reset with the request still high and
+       either runs a dropped layer or never answers.
+     - medium
+     - A core-in-reset level crosses to ``pclk`` and clears a pending
+       request.  The core accepts only a request that rises after its reset
+       ends, and the core reset's minimum length covers the ``pclk``
+       synchronizer.
+     - ``reset_cross``, ``core_reset``
+   * - S1
+     - ``G = 16``: the first operation of the last pass of a segment needs
+       codebook data of the next pass, which lies in the bank that the
+       loader still owns.  The segment never ends and the engine hangs.
+     - high
+     - The load stream is redefined: the slot of pass ``q`` carries the
+       activations of pass ``q+2`` and the codebook of pass ``q+1``, after
+       two prefix passes.  Every bank then holds all that its segment's
+       operations read.
+     - ``workload``, ``g64``, ``layers``, ``random``
+   * - S2
+     - ``G = 64``: a stall in the cycle after a bank change.  The loader
+       writes the released index bank while the broadcast register still
+       needs its last word from the macro's output, and 32 sums are wrong.
+       A model that holds its output during writes hides it.
+     - high
+     - The loader writes a released bank only from the edge on which the
+       broadcast register captures the last operation of the old segment.
+       The macro model writes through, so a write during the hold shows.
+     - ``stall_points``, ``random``
+   * - S3
+     - The requirement of 128 MACs per cycle for every layer with 64 or
+       more output channels is missed above 80 output channels, because the
+       FIFO takes only about ``2G/3 + 8`` of ``G`` words without a stall.
+     - high
+     - Layers run as units of at most ``C`` groups (chunks of 16 to 31),
+       each with its own accumulator half, and the FIFO holds 12 words.  A
+       chunk of 31 needs at most ``2*31/3 + 12`` words of capacity.  The
+       activations are sent again for every chunk.
+     - ``g64`` (``FIGURE macs_per_cycle_g64``)
+   * - S4
+     - At power-up every tile's root gate is closed, so a synchronous reset
+       never reaches the stage flags behind it.  The drain's FIFO count can
+       survive reset in the same way.
+     - high
+     - The synchronized core reset forces every functional clock gate open.
+       Its minimum length includes the gates' enable latency.
+     - ``reset_cross`` (random start), the gate-level runs of sign-off
+       from random starts, the four-state reset simulation (not run yet)
+   * - S5
+     - An APB reset clears the pending request and the configuration on the
+       same edge.  The core still sees the request for two cycles and may
+       copy a cleared configuration.
+     - medium
+     - The APB reset clears the request first and the configuration two
+       ``pclk`` cycles later.  Configuration writes are refused while a
+       request is pending.
+     - ``reset_cross``, ``apb_errors``
