@@ -51,3 +51,11 @@ export IO_PLACER_V = M5 M7
 
 # Placement
 export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scripts/engine_scan_stitch.tcl
+
+# Scan
+# Flops of the synchronizer instances (pce_sync and pce_reset_sync) go to the
+# front of their chains, so that no chain ends on a first stage.
+export SCAN_SYNC_INSTANCES = u_core_reset.* u_apb_reset.* *_sync.*

@@ -14,6 +14,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # The platform assigns this list after the design settings are read, so it
 # is forced here. DFFHQx4 has no scan twin and must never be chosen.
