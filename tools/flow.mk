@@ -7,8 +7,13 @@ FLOW_SAVED_GOAL := $(.DEFAULT_GOAL)
 # count is fixed so that a stage repeats exactly.
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 LAYOUT_THREADS = 4
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(LAYOUT_THREADS)
+FLOW_MAKE = $(ORFS_MAKE) OPENROAD_EXE=$(LAYOUT_EXE)
+
+# laypnr draws no pictures, so OpenROAD draws them offscreen from the DEF.
+PICTURE_EXE ?= openroad
+PICTURE_MAKE = QT_QPA_PLATFORM=offscreen $(ORFS_MAKE) OPENROAD_EXE=$(PICTURE_EXE)
+PICTURES = build/pictures
 
 # Tile inputs
 TILE_WORK = build/pce_tile
@@ -16,8 +21,9 @@ TILE_RESULTS = $(TILE_WORK)/results/asap7/pce_tile/base
 TILE_CONFIG = flow/pce_tile/config.mk
 TILE_NETLIST ?= build/synth/pce_tile/pce_tile.v
 TILE_SDC ?= flow/sdc/pce_tile.sdc
-TILE_ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
+TILE_ARGS = DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
   SYNTH_NETLIST_FILES=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC)
+TILE_ORFS = $(FLOW_MAKE) $(TILE_ARGS)
 
 # Engine inputs
 ENGINE_WORK = build/pce_engine
@@ -27,13 +33,30 @@ ENGINE_NETLIST ?= build/synth/pce_engine/pce_engine.v
 ENGINE_SDC ?= flow/sdc/pce_engine.sdc
 TILE_VIEWS = $(TILE_WORK)/views
 TILE_LEF = $(TILE_VIEWS)/pce_tile.lef
-ENGINE_ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
+ENGINE_ARGS = DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
   SYNTH_NETLIST_FILES=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) TILE_VIEWS=$(TILE_VIEWS)
+ENGINE_ORFS = $(FLOW_MAKE) $(ENGINE_ARGS)
+
+# Content stamps
+# Stages depend on the stamps of their inputs, not on the inputs themselves.
+# A stamp is rewritten only when the checksum of its file changes, so files
+# that are merely newer (a fresh checkout, an identical rebuild) redo nothing.
+STAMPS = build/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sum,$(1))
+
+$(STAMPS)/%.sum: %
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $< changed"; fi
+
+# Keep a setting in a file that changes only with the setting
+value-stamp = $(shell mkdir -p $(STAMPS)/values && file=$(STAMPS)/values/$(1) && \
+  { echo '$($(1))' | cmp -s - $$file || echo '$($(1))' > $$file; } && echo $$file)
 
 # Import a netlist
 # $(1) level, $(2) further inputs
 define layout-import
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $(2)
+$$($(1)_RESULTS)/1_synth.odb: $$(call stamp,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $(2))
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
@@ -44,8 +67,18 @@ endef
 # that database, its settings or its scripts change.
 # $(1) level, $(2) stage, $(3) previous stage, $(4) further inputs, $(5) flow steps
 define layout-stage
-$$($(1)_RESULTS)/$(2).odb: $$($(1)_RESULTS)/$(3).odb $(4)
+$$($(1)_RESULTS)/$(2).odb: $$(call stamp,$$($(1)_RESULTS)/$(3).odb $(4))
 	$$($(1)_ORFS) $(5)
+endef
+
+# Draw a placed DEF
+# $(1) level, $(2) picture name
+define layout-picture
+$$(PICTURES)/$(2).png: $$(call stamp,$$($(1)_WORK)/placed.def flow/scripts/save_picture.tcl)
+	rm -f $$@
+	$$(PICTURE_MAKE) $$($(1)_ARGS) run RUN_SCRIPT=flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=picture_$(2) \
+	  PICTURE_DEF=$$($(1)_WORK)/placed.def PICTURE_STEM=$$(PICTURES)/$(2)
+	test -s $$@
 endef
 
 # Tile stages
@@ -65,36 +98,79 @@ $(eval $(call layout-stage,TILE,5_2_route,5_1_grt,,do-5_2_route))
 $(eval $(call layout-stage,TILE,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
 
 # Write the placed DEF and the timing at placement
-$(TILE_WORK)/placed.def: $(TILE_RESULTS)/3_5_place_dp.odb flow/scripts/place_report.tcl
+$(TILE_WORK)/placed.def: $(call stamp,$(TILE_RESULTS)/3_5_place_dp.odb flow/scripts/place_report.tcl)
 	rm -f $@
 	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
 	test -s $@
 
-# Write the tile outline for the engine
-$(TILE_LEF): $(TILE_RESULTS)/3_5_place_dp.odb flow/scripts/tile_lef.tcl
+# Tile views
+# The engine is placed against the views of the placed tile and closed
+# against those of the routed one (TILE_VIEW_SOURCE=5_route). Each corner's
+# Liberty is written in a session of its own.
+TILE_VIEW_SOURCE ?= 3_place
+TILE_VIEW_SDC = flow/sdc/pce_tile_views.sdc
+TILE_STAGE_3_place = 3_5_place_dp
+TILE_STAGE_4_cts = 4_1_cts
+TILE_STAGE_5_route = 5_3_fillcell
+TILE_VIEW_ODB = $(TILE_RESULTS)/$(TILE_STAGE_$(TILE_VIEW_SOURCE)).odb
+TILE_VIEW_ORFS = $(TILE_ORFS) run ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE)
+TILE_VIEW_CORNERS = SS:slow FF:fast TT:typical
+TILE_VIEW_LIBS = $(foreach pair,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/pce_tile_$(word 1,$(subst :, ,$(pair))).lib)
+TILE_VIEW_INPUTS := $(call stamp,$(TILE_VIEW_ODB)) $(call value-stamp,TILE_VIEW_SOURCE)
+
+$(TILE_LEF): $(TILE_VIEW_INPUTS) $(call stamp,flow/scripts/tile_lef.tcl)
 	rm -f $@
-	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/tile_lef.tcl RUN_LOG_NAME_STEM=3_7_tile_lef
+	$(TILE_VIEW_ORFS) RUN_SCRIPT=flow/scripts/tile_lef.tcl RUN_LOG_NAME_STEM=view_lef VIEW_FILE=$@
 	test -s $@
 
+# $(1) view name, $(2) flow corner
+define tile-view
+$$(TILE_VIEWS)/pce_tile_$(1).lib: $$(TILE_VIEW_INPUTS) $$(call stamp,flow/scripts/tile_views.tcl $$(TILE_VIEW_SDC) $$(TILE_SDC))
+	rm -f $$@
+	$$(TILE_VIEW_ORFS) RUN_SCRIPT=flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=view_$(1) \
+	  CORNERS=$(2) VIEW_SDC_FILE=$$(TILE_VIEW_SDC) VIEW_FILE=$$@
+	test -s $$@
+endef
+$(foreach pair,$(TILE_VIEW_CORNERS),$(eval $(call tile-view,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
 # Engine stages
-$(eval $(call layout-import,ENGINE,$(TILE_LEF)))
-$(eval $(call layout-stage,ENGINE,2_1_floorplan,1_synth,flow/scripts/scan_swap.tcl,do-2_1_floorplan))
+$(eval $(call layout-import,ENGINE,$(TILE_LEF) $(TILE_VIEW_LIBS)))
+$(eval $(call layout-stage,ENGINE,2_1_floorplan,1_synth,flow/scripts/scan_swap.tcl flow/scripts/engine_outline.py,do-2_1_floorplan))
 $(eval $(call layout-stage,ENGINE,2_2_floorplan_macro,2_1_floorplan,flow/scripts/engine_floorplan.tcl,do-2_2_floorplan_macro))
 $(eval $(call layout-stage,ENGINE,2_3_floorplan_tapcell,2_2_floorplan_macro,,do-2_3_floorplan_tapcell))
 $(eval $(call layout-stage,ENGINE,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/engine_pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call layout-stage,ENGINE,3_1_place_gp_skip_io,2_4_floorplan_pdn,,do-3_1_place_gp_skip_io))
 $(eval $(call layout-stage,ENGINE,3_2_place_iop,3_1_place_gp_skip_io,flow/scripts/engine_pins.tcl,do-3_2_place_iop))
+$(eval $(call layout-stage,ENGINE,3_3_place_gp,3_2_place_iop,flow/scripts/engine_scan_stitch.tcl,do-3_3_place_gp))
+$(eval $(call layout-stage,ENGINE,3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
+$(eval $(call layout-stage,ENGINE,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
 
-.PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-lef
+# Write the placed engine and its timing at the slow corner
+$(ENGINE_WORK)/placed.def: $(call stamp,$(ENGINE_RESULTS)/3_5_place_dp.odb flow/scripts/place_report.tcl)
+	rm -f $@
+	$(ENGINE_ORFS) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+	test -s $@
+
+# Pictures of the placed levels
+$(eval $(call layout-picture,TILE,pce_tile_placed))
+$(eval $(call layout-picture,ENGINE,pce_engine_placed))
+
+.PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-lef tile-views
 tile-floorplan: $(TILE_RESULTS)/2_4_floorplan_pdn.odb
 tile-place-gp: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-place: $(TILE_WORK)/placed.def
 tile-cts: $(TILE_RESULTS)/4_1_cts.odb
 tile-route: $(TILE_RESULTS)/5_3_fillcell.odb
 tile-lef: $(TILE_LEF)
+tile-views: $(TILE_LEF) $(TILE_VIEW_LIBS)
 
-.PHONY: engine-floorplan engine-pins
+.PHONY: engine-floorplan engine-pins engine-place-gp engine-place
 engine-floorplan: $(ENGINE_RESULTS)/2_4_floorplan_pdn.odb
 engine-pins: $(ENGINE_RESULTS)/3_2_place_iop.odb
+engine-place-gp: $(ENGINE_RESULTS)/3_3_place_gp.odb
+engine-place: $(ENGINE_WORK)/placed.def
+
+.PHONY: pictures
+pictures: $(PICTURES)/pce_tile_placed.png $(PICTURES)/pce_engine_placed.png
 
 .DEFAULT_GOAL := $(FLOW_SAVED_GOAL)
