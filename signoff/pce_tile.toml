@@ -1,0 +1,33 @@
+include = "signoff/pce_tile.limits.toml"
+design = "designs/pce_tile.json"
+
+[files]
+synth = "build/synth/pce_tile/pce_tile.v"
+def = "build/pce_tile/final/pce_tile.def"
+gds = "build/pce_tile/final/pce_tile.gds"
+
+# functional mode, scan held off
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/pce_tile.sdc"]
+
+# scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/pce_tile.sdc"]
+
+# macros of the engine around the tile in the bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
