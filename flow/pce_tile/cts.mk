@@ -1,5 +1,7 @@
 # Clock tree
 
+export PRE_CTS_TCL = flow/scripts/cts_wire_rc.tcl
+
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built. Repair therefore runs in the hook, after the
 # constraints have been read again.
