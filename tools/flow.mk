@@ -23,7 +23,16 @@ TILE_NETLIST ?= build/synth/pce_tile/pce_tile.v
 TILE_SDC ?= flow/sdc/pce_tile.sdc
 TILE_ARGS = DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
   SYNTH_NETLIST_FILES=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC)
-TILE_ORFS = $(FLOW_MAKE) $(TILE_ARGS)
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/pce_tile/base
+TILE_FINAL = $(TILE_WORK)/final
+TILE_CORNERS = SS:slow FF:fast TT:typical
+
+# The tree builder trades skew for slack unless it is bounded. The tile's
+# port registers must stay within 5% of the period (44 ps) of the mean
+# arrival at every corner, so the tree, routing reserve included, is held
+# to 20 ps.
+TILE_CTS_ARGS = -max_skew 20
+TILE_ORFS = $(FLOW_MAKE) $(TILE_ARGS) CTS_ARGS='$(TILE_CTS_ARGS)'
 
 # Engine inputs
 ENGINE_WORK = build/pce_engine
@@ -31,7 +40,10 @@ ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/pce_engine/base
 ENGINE_CONFIG = flow/pce_engine/config.mk
 ENGINE_NETLIST ?= build/synth/pce_engine/pce_engine.v
 ENGINE_SDC ?= flow/sdc/pce_engine.sdc
-TILE_VIEWS = $(TILE_WORK)/views
+TILE_VIEWS_3_place = $(TILE_WORK)/views
+TILE_VIEWS_4_cts = $(TILE_WORK)/views_cts
+TILE_VIEWS_5_route = $(TILE_WORK)/views_routed
+TILE_VIEWS = $(TILE_VIEWS_$(TILE_VIEW_SOURCE))
 TILE_LEF = $(TILE_VIEWS)/pce_tile.lef
 ENGINE_ARGS = DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
   SYNTH_NETLIST_FILES=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) TILE_VIEWS=$(TILE_VIEWS)
@@ -92,10 +104,38 @@ $(eval $(call layout-stage,TILE,3_2_place_iop,3_1_place_gp_skip_io,,do-3_2_place
 $(eval $(call layout-stage,TILE,3_3_place_gp,3_2_place_iop,flow/scripts/scan_stitch.tcl,do-3_3_place_gp))
 $(eval $(call layout-stage,TILE,3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
 $(eval $(call layout-stage,TILE,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call layout-stage,TILE,4_1_cts,3_5_place_dp,flow/pce_tile/cts.mk flow/scripts/cts_budgets.tcl,do-4_1_cts do-4_cts))
+$(eval $(call layout-stage,TILE,4_1_cts,3_5_place_dp,flow/pce_tile/cts.mk flow/scripts/cts_budgets.tcl flow/scripts/cts_wire_rc.tcl $(call value-stamp,TILE_CTS_ARGS),do-4_1_cts do-4_cts))
 $(eval $(call layout-stage,TILE,5_1_grt,4_1_cts,,do-5_1_grt))
 $(eval $(call layout-stage,TILE,5_2_route,5_1_grt,,do-5_2_route))
 $(eval $(call layout-stage,TILE,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call layout-stage,TILE,6_final,5_3_fillcell,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+
+# Write the hand-off files of the final tile
+# The GDS is streamed by the final stage from the same database.
+$(TILE_FINAL)/pce_tile.def: $(call stamp,$(TILE_RESULTS)/6_final.odb flow/scripts/tile_final.tcl)
+	rm -f $@ $(TILE_FINAL)/pce_tile.v
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/tile_final.tcl RUN_LOG_NAME_STEM=6_3_tile_final FINAL_DIR=$(TILE_FINAL)
+	test -s $@ && test -s $(TILE_FINAL)/pce_tile.v
+
+$(TILE_FINAL)/pce_tile.gds: $(call stamp,$(TILE_RESULTS)/6_final.odb)
+	mkdir -p $(@D)
+	cp $(TILE_RESULTS)/6_final.gds $@
+	test -s $@
+
+# Time the final tile one corner and mode a session
+# $(1) view name, $(2) flow corner, $(3) mode
+define tile-final-timing
+$$(TILE_REPORTS)/6_timing_$(1)_$(3).rpt: $$(call stamp,$$(TILE_RESULTS)/6_final.odb flow/scripts/tile_final_timing.tcl $$(TILE_SDC))
+	rm -f $$@
+	$$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/tile_final_timing.tcl RUN_LOG_NAME_STEM=6_4_timing_$(1)_$(3) \
+	  CORNERS=$(2) REPORT_MODE=$(3) REPORT_SDC_FILE=$$(TILE_SDC) REPORT_FILE=$$@
+	test -s $$@
+endef
+TILE_FINAL_MODES = func shift
+TILE_FINAL_TIMING =
+$(foreach mode,$(TILE_FINAL_MODES),$(foreach pair,$(TILE_CORNERS),\
+  $(eval $(call tile-final-timing,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))\
+  $(eval TILE_FINAL_TIMING += $(TILE_REPORTS)/6_timing_$(word 1,$(subst :, ,$(pair)))_$(mode).rpt)))
 
 # Write the placed DEF and the timing at placement
 $(TILE_WORK)/placed.def: $(call stamp,$(TILE_RESULTS)/3_5_place_dp.odb flow/scripts/place_report.tcl)
@@ -105,8 +145,10 @@ $(TILE_WORK)/placed.def: $(call stamp,$(TILE_RESULTS)/3_5_place_dp.odb flow/scri
 
 # Tile views
 # The engine is placed against the views of the placed tile and closed
-# against those of the routed one (TILE_VIEW_SOURCE=5_route). Each corner's
-# Liberty is written in a session of its own.
+# against those of the routed one (TILE_VIEW_SOURCE=5_route). Each source
+# writes a folder of its own, so the routed views never replace the placed
+# ones under a running engine. Each corner's Liberty is written in a session
+# of its own.
 TILE_VIEW_SOURCE ?= 3_place
 TILE_VIEW_SDC = flow/sdc/pce_tile_views.sdc
 TILE_STAGE_3_place = 3_5_place_dp
@@ -114,13 +156,22 @@ TILE_STAGE_4_cts = 4_1_cts
 TILE_STAGE_5_route = 5_3_fillcell
 TILE_VIEW_ODB = $(TILE_RESULTS)/$(TILE_STAGE_$(TILE_VIEW_SOURCE)).odb
 TILE_VIEW_ORFS = $(TILE_ORFS) run ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE)
-TILE_VIEW_CORNERS = SS:slow FF:fast TT:typical
+TILE_VIEW_CORNERS = $(TILE_CORNERS)
 TILE_VIEW_LIBS = $(foreach pair,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/pce_tile_$(word 1,$(subst :, ,$(pair))).lib)
-TILE_VIEW_INPUTS := $(call stamp,$(TILE_VIEW_ODB)) $(call value-stamp,TILE_VIEW_SOURCE)
+TILE_VIEW_INPUTS := $(call stamp,$(TILE_VIEW_ODB))
 
-$(TILE_LEF): $(TILE_VIEW_INPUTS) $(call stamp,flow/scripts/tile_lef.tcl)
+# The routed tile's LEF is written from the final database.
+TILE_LEF_SOURCE_3_place = 3_place
+TILE_LEF_SOURCE_4_cts = 4_cts
+TILE_LEF_SOURCE_5_route = 6_final
+TILE_STAGE_6_final = 6_final
+TILE_LEF_SOURCE = $(TILE_LEF_SOURCE_$(TILE_VIEW_SOURCE))
+TILE_LEF_ODB = $(TILE_RESULTS)/$(TILE_STAGE_$(TILE_LEF_SOURCE)).odb
+
+$(TILE_LEF): $(call stamp,$(TILE_LEF_ODB) flow/scripts/tile_lef.tcl)
 	rm -f $@
-	$(TILE_VIEW_ORFS) RUN_SCRIPT=flow/scripts/tile_lef.tcl RUN_LOG_NAME_STEM=view_lef VIEW_FILE=$@
+	$(TILE_ORFS) run ABSTRACT_SOURCE=$(TILE_LEF_SOURCE) RUN_SCRIPT=flow/scripts/tile_lef.tcl \
+	  RUN_LOG_NAME_STEM=view_lef VIEW_FILE=$@
 	test -s $@
 
 # $(1) view name, $(2) flow corner
@@ -155,12 +206,14 @@ $(ENGINE_WORK)/placed.def: $(call stamp,$(ENGINE_RESULTS)/3_5_place_dp.odb flow/
 $(eval $(call layout-picture,TILE,pce_tile_placed))
 $(eval $(call layout-picture,ENGINE,pce_engine_placed))
 
-.PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-lef tile-views
+.PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-final tile-timing tile-lef tile-views
 tile-floorplan: $(TILE_RESULTS)/2_4_floorplan_pdn.odb
 tile-place-gp: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-place: $(TILE_WORK)/placed.def
 tile-cts: $(TILE_RESULTS)/4_1_cts.odb
 tile-route: $(TILE_RESULTS)/5_3_fillcell.odb
+tile-final: $(TILE_FINAL)/pce_tile.def $(TILE_FINAL)/pce_tile.gds tile-timing
+tile-timing: $(TILE_FINAL_TIMING)
 tile-lef: $(TILE_LEF)
 tile-views: $(TILE_LEF) $(TILE_VIEW_LIBS)
 
