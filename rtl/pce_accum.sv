@@ -176,8 +176,17 @@ module pce_accum
     previous_write_address <= write_address;
   end
 
+  // arm the checks at the first reset, because the state before it is unknown
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && read_enable) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && read_enable) begin
       assert (!(write_enable && write_address == read_address));
       assert (!(previous_write_enable && previous_write_address == read_address));
     end
@@ -185,7 +194,7 @@ module pce_accum
 
   // check the shared read port
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(read_port_busy && drain_read));
     end
   end

@@ -253,9 +253,18 @@ module pce_drain
 
   assign drain_idle = ~active & (count == 4'd0) & ~reading & ~drn_valid;
 
+  // arm the checks at the first reset, because the state before it is unknown
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the tags against the drain pointer
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(direct && readable));
       assert (!(direct && result_block_last != chunk_last));
     end

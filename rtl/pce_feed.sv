@@ -237,9 +237,18 @@ module pce_feed
 
   // hand-over checks
 
+  // arm the checks at the first reset, because the state before it is unknown
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that a bank is never read and written at one edge
   property bank_owned_once (logic read, logic write);
-    @(posedge clk) disable iff (rst !== 1'b0) !(read && write);
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0) !(read && write);
   endproperty
   assert property (bank_owned_once(ibuf_read[0], ibuf_write[0]));
   assert property (bank_owned_once(ibuf_read[1], ibuf_write[1]));
@@ -248,7 +257,7 @@ module pce_feed
 
   // check that the loader waits while the word in flight is held on a macro output
   property flight_kept (logic flight, logic [1:0] write);
-    @(posedge clk) disable iff (rst !== 1'b0) (flight && stall_q) |-> !write[flight_bank];
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0) (flight && stall_q) |-> !write[flight_bank];
   endproperty
   assert property (flight_kept(ibuf_flight, ibuf_write));
   assert property (flight_kept(abuf_flight, abuf_write));

@@ -60,13 +60,22 @@ module pce_hold_buffer
     assign entry[e] = beat;
   end
 
+  // arm the checks at the first reset, because the state before it is unknown
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   property no_overflow;
-    @(posedge clk) disable iff (rst !== 1'b0) push |-> (count != 3'(DEPTH)) || pop;
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0) push |-> (count != 3'(DEPTH)) || pop;
   endproperty
   assert property (no_overflow);
 
   property no_underflow;
-    @(posedge clk) disable iff (rst !== 1'b0) pop |-> filled;
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0) pop |-> filled;
   endproperty
   assert property (no_underflow);
 

@@ -433,19 +433,28 @@ module pce_issue
 
   // checks
 
+  // arm the checks at the first reset, because the state before it is unknown
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the issue takes a segment only after the hold on the released banks has ended
   property ready_outside_hold;
-    @(posedge clk) disable iff (rst !== 1'b0) (next_exists & next_opens_segment) |-> !release_hold;
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0) (next_exists & next_opens_segment) |-> !release_hold;
   endproperty
   assert property (ready_outside_hold);
 
   property drain_of_open_unit;
-    @(posedge clk) disable iff (rst !== 1'b0) drain_unit_done |-> (units_open != 2'd0) || unit_started;
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0) drain_unit_done |-> (units_open != 2'd0) || unit_started;
   endproperty
   assert property (drain_of_open_unit);
 
   property at_most_two_units;
-    @(posedge clk) disable iff (rst !== 1'b0) units_open != 2'd3;
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0) units_open != 2'd3;
   endproperty
   assert property (at_most_two_units);
 

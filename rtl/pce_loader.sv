@@ -329,9 +329,18 @@ module pce_loader
 
   assign segment_ready = ibuf_ready & abuf_ready;
 
+  // arm the checks at the first reset, because the state before it is unknown
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that the issue takes only a segment that both writers finished
   property handover_complete;
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
       handover |-> (ibuf_full | (ibuf_fire & ibuf_staged_last))
                 && (abuf_full | (abuf_fire & abuf_staged_last));
   endproperty
