@@ -16,6 +16,15 @@ sdc = ["flow/sdc/pce_engine.sdc"]
 name = "shift"
 sdc = ["flow/sdc/pce_engine.sdc"]
 
+# scan and test ports on clk, a fifth of the core period; drivers and loads
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.1778]
+output_ns = [0.0, 0.1778]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
 # buffer macros with an own model that writes through
 [[macro]]
 name = "fakeram_256x64"

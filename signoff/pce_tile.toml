@@ -16,6 +16,28 @@ sdc = ["flow/sdc/pce_tile.sdc"]
 name = "shift"
 sdc = ["flow/sdc/pce_tile.sdc"]
 
+# boundary budgets of the specification, counted at the registers
+[[timing.port]]
+name = ["idx_*", "ref_*", "act_*"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["stall", "rst_n"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "psum_data*"
+output_ns = [0.0, 0.45]
+
+# scan and test ports, a fifth of the core period
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.1778]
+output_ns = [0.0, 0.1778]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
 # macros of the engine around the tile in the bench
 [[macro]]
 name = "fakeram_256x64"
