@@ -70,11 +70,41 @@ port              dir    width         function
 ================  =====  ============  =========================================
 
 Byte ``l`` of ``ref_data`` and ``act_data`` is lane ``l``.  Partial sum
-``o`` is ``psum_data[18*o +: 18]``, two's complement.  Inputs are captured at
-e3 (an edge at which ``stall`` is 0), and the partial sums of an operation
-appear after its e5 edge, two edges that advance later.  The engine drives
-the tile's ``act_data`` with half ``t mod 2`` of the activation word and
+``o`` is ``psum_data[18*o +: 18]``, two's complement.  The engine drives the
+tile's ``act_data`` with half ``t mod 2`` of the activation word and
 ``act_load`` with the strobe of tile ``t``.
+
+The tile takes its inputs at every rising edge of ``clk`` at which ``stall``
+is 0 (an advancing edge), and at no other edge.  An operation taken at an
+advancing edge E has these effects:
+
+==================  ==========================================================
+part                effect
+==================  ==========================================================
+``act_load``        ``act_next`` of every lane becomes ``act_data`` at the
+                    next edge after E
+``ref_valid``       at the next edge after E, entry ``ref_entry`` of bank
+                    ``ref_bank`` of every lane becomes the product of the
+                    lane's ``ref_data`` byte and its held activation, both
+                    signed INT8; the held activation is ``act_next`` for entry
+                    0 (which also copies ``act_next`` into ``act_cur``) and
+                    ``act_cur`` otherwise
+``idx_valid``       the sums of the products that the index nibbles select in
+                    bank ``idx_bank``, as the table stands at E, appear on
+                    ``psum_data`` after the second advancing edge after E
+==================  ==========================================================
+
+A write takes effect at the next edge whatever ``stall`` is, so an
+operation held by a stall writes the same value again.  ``psum_data``
+changes only after an advancing edge that completes a compute operation and
+holds its value in between.  The engine never reads a bank in the operation
+that refreshes it, and never loads ``act_next`` in an operation that
+refreshes entry 0.
+
+A reset (``rst_n`` at 0 for two edges, with ``test_mode`` at 0) drops every
+operation in flight, whatever ``stall`` is, and leaves the table and the
+activation registers undefined.  ``test_mode`` at 1 holds the reset off, so
+operations in flight survive it.
 
 Load stream
 -----------

@@ -381,12 +381,28 @@ project's own scripts.  No chain ends on the first stage of a synchronizer.
 Sizes
 -----
 
-=====================  ==============  =======================================
-level                  planned cells   counted
-=====================  ==============  =======================================
-``pce_tile``           24,000          see the README (first synthesis)
-``pce_engine`` own     18,000          see the README (first synthesis)
-=====================  ==============  =======================================
+``LANES`` was chosen from counted cells.  The first synthesis of the tile
+gave 8,443 cells at ``LANES = 4`` (2,579 flops, 40 clock gates) and 6,249 at
+``LANES = 3``.  Both lie far below the 24,000 that the plan expected, so the
+larger count was taken, ``LANES = 4``, which comes nearest.  The planned
+sizes are corrected to the counts below, with the function unchanged.
+
+=====================  ===============  ======================================
+level                  cells, counted   content
+=====================  ===============  ======================================
+``pce_tile``           8,443            2,048 table flops, 16 read ports of
+                                        32:1, four multipliers, four adder
+                                        trees
+``pce_engine`` own     27,443           13,863 flops, of which 9,216 hold the
+                                        12-word drain FIFO and 2,048 the
+                                        loader's holding buffers
+whole engine           about 95,000     eight tiles and the top
+=====================  ===============  ======================================
+
+Scan flops, the clock trees and hold repair add about a tenth in layout.
+The counts come from the synthesis runs recorded in ``runs/``.  The locked
+cell limits (48,000 for the tile, 36,000 for the engine's own logic) stay as
+they are, and the counts lie inside them.
 
 Floorplan
 ---------
