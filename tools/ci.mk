@@ -1,0 +1,45 @@
+# Checks of a landing
+
+# Keep the including makefile's default goal
+CI_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+SIGNOFF_EXE ?= signoff
+SIGNOFF_CORES ?= 6
+CI_DIR = build/ci
+
+# Export the tile after global placement and check it
+$(CI_DIR)/pce_tile/pce_tile.def: $(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb flow/scripts/gp_checks.tcl $(TILE_SDC))
+	rm -f $@
+	mkdir -p $(CI_DIR)/pce_tile
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/gp_checks.tcl RUN_LOG_NAME_STEM=3_3_gp_checks \
+	  CHECK_DIR=$(abspath $(CI_DIR)/pce_tile) CHECK_SDC=$(abspath $(TILE_SDC))
+	test -s $@
+
+# Prove the placed tile equal to its RTL
+$(CI_DIR)/pce_tile/equivalence.pass: $(CI_DIR)/pce_tile/pce_tile.def tools/eqcheck_job.py
+	rm -f $@
+	python3 tools/eqcheck_job.py pce_tile --netlist $(CI_DIR)/pce_tile/pce_tile.v --stitched \
+	  --work $(CI_DIR)/pce_tile/eqcheck
+	touch $@
+
+# Sign-off checks of the sources at one level
+# $(1) level
+define ci-source-checks
+.PHONY: ci-bench-$(1)
+ci-bench-$(1):
+	$(SIGNOFF_EXE) run signoff/$(1).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_bench_$(1)
+endef
+$(eval $(call ci-source-checks,pce_tile))
+$(eval $(call ci-source-checks,pce_engine))
+
+# Early constraint checks: the tile on its placement, the engine on its netlist
+.PHONY: ci-early-tile ci-early-engine
+ci-early-tile: $(CI_DIR)/pce_tile/pce_tile.def
+	$(SIGNOFF_EXE) run signoff/pce_tile.toml --early $(CI_DIR)/pce_tile/pce_tile.def -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_early_pce_tile
+ci-early-engine: $(SYNTH_DIR)/pce_engine/pce_engine.v
+	$(SIGNOFF_EXE) run signoff/pce_engine.toml --early $(SYNTH_DIR)/pce_engine/pce_engine.v -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_early_pce_engine
+
+.DEFAULT_GOAL := $(CI_SAVED_GOAL)

@@ -1,0 +1,40 @@
+# Synthesis and equivalence
+
+# Keep the including makefile's default goal
+SYNTH_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+# Synthesis runs the level script; the thread count is pinned inside it.
+SYNTH_EXE ?= gatesyn
+SYNTH_DIR = build/synth
+TILE_RTL = rtl/pce_pkg.sv rtl/pce_clock_gate.sv rtl/pce_tile.sv
+ENGINE_RTL = $(wildcard rtl/*.sv)
+
+# The engine is synthesized against the placed tile's slow view, so that the
+# netlist does not depend on which tile stage happened to be built last.
+ENGINE_TILE_LIB = $(TILE_VIEWS)/pce_tile_SS.lib
+
+# Synthesize a level
+# $(1) level, $(2) further inputs, $(3) environment
+define synth-level
+$(SYNTH_DIR)/$(1)/$(1).v: $$(call stamp,designs/$(1).json flow/sdc/$(1).sdc tools/synth.tcl $(2))
+	mkdir -p $(SYNTH_DIR)/$(1)
+	@echo "synth: $(1), log in $(SYNTH_DIR)/$(1)/synth.log"
+	$(3) $(SYNTH_EXE) tools/synth.tcl $(1) > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
+	grep "^synth:" $(SYNTH_DIR)/$(1)/synth.log | tail -3
+endef
+
+$(eval $(call synth-level,pce_tile,$(TILE_RTL),))
+$(eval $(call synth-level,pce_engine,$(ENGINE_RTL) $(ENGINE_TILE_LIB),TILE_LIB=$(ENGINE_TILE_LIB)))
+
+# Prove a netlist equal to the RTL
+$(SYNTH_DIR)/pce_tile/equivalence.pass: $(SYNTH_DIR)/pce_tile/pce_tile.v tools/eqcheck_job.py
+	rm -f $@
+	python3 tools/eqcheck_job.py pce_tile
+	touch $@
+
+.PHONY: synth-tile synth-engine eqcheck-tile
+synth-tile: $(SYNTH_DIR)/pce_tile/pce_tile.v
+synth-engine: $(SYNTH_DIR)/pce_engine/pce_engine.v
+eqcheck-tile: $(SYNTH_DIR)/pce_tile/equivalence.pass
+
+.DEFAULT_GOAL := $(SYNTH_SAVED_GOAL)
