@@ -23,7 +23,6 @@ input_ns = [0.0, 0.1778]
 output_ns = [0.0, 0.1778]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
-against = "mean"
 
 # buffer macros with an own model that writes through
 [[macro]]
