@@ -32,12 +32,15 @@ check-floorplan: $(CI_DIR)/pce_tile/pce_tile.def
 	python3 scripts/check_floorplan.py --def $(CI_DIR)/pce_tile/pce_tile.def --config flow/pce_tile/config.mk
 
 # Checks of every landing
+# The source checks of both levels and the tile's flow run side by side.
 ci: model
-	$(MAKE) ci-bench-pce_engine
-	$(MAKE) ci-bench-pce_tile
+	$(MAKE) -j 3 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-layout
+	@echo "ci: every check passed"
+
+.PHONY: ci-layout
+ci-layout:
 	$(MAKE) check-floorplan
 	$(MAKE) $(CI_DIR)/pce_tile/equivalence.pass
 	$(MAKE) ci-early-tile
 	$(MAKE) tile-views
 	$(MAKE) ci-early-engine
-	@echo "ci: every check passed"

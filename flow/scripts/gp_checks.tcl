@@ -16,7 +16,7 @@ puts "gp checks: wrote $out/$::env(DESIGN_NAME).def and .v"
 sta::redirect_string_begin
 read_sdc $::env(CHECK_SDC)
 set text [sta::redirect_string_end]
-set unmatched [regexp -all -inline -line {^.*(not found|matches nothing|no objects).*$} $text]
+set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no objects).*$} $text]
 if {[llength $unmatched] > 0} {
   puts "gp checks: FAIL, constraints that match nothing:"
   foreach line $unmatched { puts "  $line" }
@@ -55,6 +55,9 @@ foreach inst [$block getInsts] {
 puts "gp checks: $macros macros checked"
 
 # Check that every supply pin is on a supply net and the grid is whole
+# Cells are legalized in this session alone, because the rails reach them only
+# once they sit in rows; the saved database keeps the global placement.
+detailed_placement
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     puts "gp checks: FAIL, $net grid: $message"

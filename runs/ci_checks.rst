@@ -1,0 +1,36 @@
+Own checks seen failing on bad inputs
+=====================================
+
+Every check that the project writes was run once on an input made wrong on
+purpose, to see that it fails.  The bad inputs were scratch copies under
+``build/`` unless the table names a committed file.
+
+========================  ==================================  =====================================
+check                     bad input                           result
+========================  ==================================  =====================================
+placed-tile checks        the tile's constraints with         ``gp checks: FAIL, constraints that
+(``gp_checks.tcl``)       ``set_input_delay`` on a port       match nothing: [WARNING STA-0366]
+                          that does not exist                 port 'no_such_port' not found``,
+                                                              exit 2
+placed-tile checks        global placement read without       ``PSM-0069`` on VDD and VSS: the
+                          legalization (the first version     check then legalizes in its own
+                          of the script)                      session
+floorplan and scan check  ``tests/cases/tile_pin_off_edge``   ``FAIL signal pins: 4 of 5 ...
+(``check_floorplan.py``)  (one pin off the bottom edge)       scan_out[1]``, exit 1
+floorplan and scan check  a DEF with one scan-in pin cut;     each fails its check, exit 1
+                          M7 as top routing layer
+equivalence job           the tile's netlist with one gate    the checker exits 1, the job fails
+                          changed
+C model check             one drain byte, one activation      ``MISMATCH drain value ...``, 64
+                          byte, one padding byte changed      mismatches, ``MISMATCH padding``;
+                                                              exit 1 each
+engine testbench          one flipped drain bit; a dropped    fails 10, 5 and 4 of 11 runs with
+                          ``drn_last``; ``irq`` stuck at 0    the first mismatch named
+tile testbench            a root-gate term dropped; an        see the tile testbench's runs
+                          entry gate that ignores its entry
+========================  ==================================  =====================================
+
+The first placed-tile failure was a fault of the check, not of the layout:
+after global placement the cells are not yet in rows, so no cell reaches
+the rails.  The check now legalizes a copy of the placement in its own
+session before it traces the grid.
