@@ -4,7 +4,7 @@
 CI_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 SIGNOFF_EXE ?= signoff
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 5
 CI_DIR = build/ci
 
 # Export the tile after global placement and check it
