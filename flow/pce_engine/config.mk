@@ -16,6 +16,7 @@ export CORNERS = slow fast
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(TILE_VIEWS)/pce_tile_SS.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(TILE_VIEWS)/pce_tile_FF.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(TILE_VIEWS)/pce_tile_TT.lib)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/pce_tile.lef
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
@@ -53,9 +54,26 @@ export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/engine_scan_branch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/engine_scan_stitch.tcl
 
 # Scan
 # Flops of the synchronizer instances (pce_sync and pce_reset_sync) go to the
 # front of their chains, so that no chain ends on a first stage.
 export SCAN_SYNC_INSTANCES = u_core_reset.* u_apb_reset.* *_sync.*
+
+# Clock tree
+# The tree builder balances the memories with the registers and clocks the
+# tile pins early by the insertion delay of the tile views, so no sink is
+# moved by hand. The port budgets count from the built tree, so repair runs
+# in the hook once the constraints are read again.
+export PRE_CTS_TCL = flow/scripts/cts_wire_rc.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/engine_cts_budgets.tcl
+export BUDGET_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Final stage
+TILE_GDS ?= build/pce_tile/final/pce_tile.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export PRE_FINAL_REPORT_TCL = flow/scripts/engine_final_rc.tcl

@@ -10,6 +10,66 @@ proc snap { value grid } {
   return [expr { round($value / $grid) * $grid }]
 }
 
+# Shift a macro so that its M4 pins lie on the M4 tracks
+# A macro flipped upside down puts its pins at the height less their
+# offset, which leaves them between tracks where the router finds no access.
+proc put_pins_on_track { inst } {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M4]
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternY 0] origin count step
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] != "SIGNAL" } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set residual [expr { ($centre - $origin) % $step }]
+    if { $residual != 0 } {
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr { $y - $residual }]
+      $inst setPlacementStatus $status
+    }
+    return
+  }
+}
+
+# Shift an accumulator macro so that no M5 track crosses its pins
+# The pins are 24 nm wide on M4 at the macro edge, and the macro's M4 supply
+# rails start 48 nm in. Where an M5 track crosses a pin, the router may drop
+# a via onto it, and the via's M4 patch reaches the rails. With the first
+# track 36 nm inside the edge, the nearest via site lies 12 nm outside it.
+proc set_pin_track_phase { inst } {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set box [$inst getBBox]
+  set phase 36
+  if { [$inst getOrient] in {R0 MX} } {
+    set edge [$box xMin]
+    set inward [expr { (-($edge - $origin)) % $step }]
+    set shift [expr { $inward - $phase }]
+  } else {
+    set edge [$box xMax]
+    set inward [expr { ($edge - $origin) % $step }]
+    set shift [expr { $phase - $inward }]
+  }
+  if { $shift > $step / 2 } {
+    set shift [expr { $shift - $step }]
+  } elseif { $shift < -$step / 2 } {
+    set shift [expr { $shift + $step }]
+  }
+  if { $shift != 0 } {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr { $x + $shift }] $y
+    $inst setPlacementStatus $status
+  }
+}
+
 # Find the macros by cell and instance name
 proc find_macros { master pattern } {
   set found [dict create]
@@ -85,6 +145,15 @@ foreach index {6 7 8 9 10 11} {
   lappend row [dict get $accumulators $index]
 }
 
+# Turn the upper macro of each slice
+# The first macro of a slice holds only sums of the upper tile row, and its
+# data pins lie in the lower half of its edge. It is flipped upside down so
+# that those pins face the upper half of the spine, where that logic sits.
+set upper_macros {}
+foreach index {0 3 6 9} {
+  lappend upper_macros [dict get $accumulators $index]
+}
+
 # Spread the macro row over the core width
 set pin_channel 3.0
 set centre_channel 6.0
@@ -107,7 +176,14 @@ foreach inst $row {
   set height [microns [[$inst getMaster] getHeight]]
   set y [expr { $core_bottom + [snap [expr { $spine_middle - $height / 2 - $core_bottom }] $macro_grid] }]
   set orient [expr { $index < $half ? "MY" : "R0" }]
+  if { [lsearch -exact $upper_macros $inst] >= 0 } {
+    set orient [expr { $index < $half ? "R180" : "MX" }]
+  }
   place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] $y] -orientation $orient -exact
+  put_pins_on_track $inst
+  if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
+    set_pin_track_phase $inst
+  }
   set x [expr { $x + $width + ($index == $half - 1 ? $centre_channel : $pin_channel) }]
   incr index
 }

@@ -38,6 +38,7 @@ foreach pin $clock_pins {
 }
 
 # Report slack, clock and limits
+# Paths come group by group, so the worst is taken over all of them.
 set report $::env(REPORT_FILE)
 file mkdir [file dirname $report]
 set summary [open $report w]
@@ -45,13 +46,16 @@ puts $summary "corner $final_corner mode $::env(REPORT_MODE)"
 foreach {check delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
   set tns 0.0
+  set worst ""
   foreach path $paths {
     set slack [get_property $path slack]
     if { $slack < 0 } {
       set tns [expr { $tns + $slack }]
     }
+    if { $worst == "" || $slack < $worst } {
+      set worst $slack
+    }
   }
-  set worst [get_property [lindex $paths 0] slack]
   puts $summary "${check}_worst_ps [format %.1f $worst]"
   puts $summary "${check}_tns_ps [format %.1f $tns]"
 }
