@@ -35,19 +35,34 @@ TILE_CTS_ARGS = -max_skew 20
 TILE_ORFS = $(FLOW_MAKE) $(TILE_ARGS) CTS_ARGS='$(TILE_CTS_ARGS)'
 
 # Engine inputs
+# The engine is laid out against the views of the routed tile unless
+# ENGINE_TILE_VIEW_SOURCE names another tile stage. It runs on eight threads.
 ENGINE_WORK = build/pce_engine
 ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/pce_engine/base
+ENGINE_REPORTS = $(ENGINE_WORK)/reports/asap7/pce_engine/base
+ENGINE_FINAL = $(ENGINE_WORK)/final
 ENGINE_CONFIG = flow/pce_engine/config.mk
 ENGINE_NETLIST ?= build/synth/pce_engine/pce_engine.v
 ENGINE_SDC ?= flow/sdc/pce_engine.sdc
+ENGINE_THREADS = 8
 TILE_VIEWS_3_place = $(TILE_WORK)/views
 TILE_VIEWS_4_cts = $(TILE_WORK)/views_cts
 TILE_VIEWS_5_route = $(TILE_WORK)/views_routed
 TILE_VIEWS = $(TILE_VIEWS_$(TILE_VIEW_SOURCE))
 TILE_LEF = $(TILE_VIEWS)/pce_tile.lef
+ENGINE_TILE_VIEW_SOURCE ?= 5_route
+ENGINE_TILE_VIEWS = $(TILE_VIEWS_$(ENGINE_TILE_VIEW_SOURCE))
 ENGINE_ARGS = DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
-  SYNTH_NETLIST_FILES=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) TILE_VIEWS=$(TILE_VIEWS)
-ENGINE_ORFS = $(FLOW_MAKE) $(ENGINE_ARGS)
+  SYNTH_NETLIST_FILES=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) TILE_VIEWS=$(ENGINE_TILE_VIEWS)
+
+# The tree of the engine holds its port registers within 30 ps, the tighter
+# of sign-off's two bounds, with the reserve for routing counted in. Large
+# LVT buffers keep its latency down. They match the tile's own LVT tree, so
+# the early tile clock pins stay right at every corner.
+ENGINE_CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+ENGINE_CTS_ARGS = -max_skew 30 -root_buf BUFx24_ASAP7_75t_L -buf_list {$(ENGINE_CTS_BUFFERS)}
+ENGINE_ORFS = $(FLOW_MAKE) $(ENGINE_ARGS) NUM_CORES=$(ENGINE_THREADS) CTS_ARGS='$(ENGINE_CTS_ARGS)'
+ENGINE_CORNERS = $(TILE_CORNERS)
 
 # Content stamps
 # Stages depend on the stamps of their inputs, not on the inputs themselves.
@@ -83,13 +98,13 @@ $$($(1)_RESULTS)/$(2).odb: $$(call stamp,$$($(1)_RESULTS)/$(3).odb $(4))
 	$$($(1)_ORFS) $(5)
 endef
 
-# Draw a placed DEF
-# $(1) level, $(2) picture name
+# Draw a DEF
+# $(1) level, $(2) picture name, $(3) DEF
 define layout-picture
-$$(PICTURES)/$(2).png: $$(call stamp,$$($(1)_WORK)/placed.def flow/scripts/save_picture.tcl)
+$$(PICTURES)/$(2).png: $$(call stamp,$(3) flow/scripts/save_picture.tcl)
 	rm -f $$@
 	$$(PICTURE_MAKE) $$($(1)_ARGS) run RUN_SCRIPT=flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=picture_$(2) \
-	  PICTURE_DEF=$$($(1)_WORK)/placed.def PICTURE_STEM=$$(PICTURES)/$(2)
+	  PICTURE_DEF=$(3) PICTURE_STEM=$$(PICTURES)/$(2)
 	test -s $$@
 endef
 
@@ -110,32 +125,42 @@ $(eval $(call layout-stage,TILE,5_2_route,5_1_grt,,do-5_2_route))
 $(eval $(call layout-stage,TILE,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call layout-stage,TILE,6_final,5_3_fillcell,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
-# Write the hand-off files of the final tile
+# Write the hand-off files of a final level
 # The GDS is streamed by the final stage from the same database.
-$(TILE_FINAL)/pce_tile.def: $(call stamp,$(TILE_RESULTS)/6_final.odb flow/scripts/tile_final.tcl)
-	rm -f $@ $(TILE_FINAL)/pce_tile.v
-	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/tile_final.tcl RUN_LOG_NAME_STEM=6_3_tile_final FINAL_DIR=$(TILE_FINAL)
-	test -s $@ && test -s $(TILE_FINAL)/pce_tile.v
+# $(1) level, $(2) design name
+define layout-final
+$$($(1)_FINAL)/$(2).def: $$(call stamp,$$($(1)_RESULTS)/6_final.odb flow/scripts/tile_final.tcl)
+	rm -f $$@ $$($(1)_FINAL)/$(2).v
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/scripts/tile_final.tcl RUN_LOG_NAME_STEM=6_3_final FINAL_DIR=$$($(1)_FINAL)
+	test -s $$@ && test -s $$($(1)_FINAL)/$(2).v
 
-$(TILE_FINAL)/pce_tile.gds: $(call stamp,$(TILE_RESULTS)/6_final.odb)
-	mkdir -p $(@D)
-	cp $(TILE_RESULTS)/6_final.gds $@
-	test -s $@
-
-# Time the final tile one corner and mode a session
-# $(1) view name, $(2) flow corner, $(3) mode
-define tile-final-timing
-$$(TILE_REPORTS)/6_timing_$(1)_$(3).rpt: $$(call stamp,$$(TILE_RESULTS)/6_final.odb flow/scripts/tile_final_timing.tcl $$(TILE_SDC))
-	rm -f $$@
-	$$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/tile_final_timing.tcl RUN_LOG_NAME_STEM=6_4_timing_$(1)_$(3) \
-	  CORNERS=$(2) REPORT_MODE=$(3) REPORT_SDC_FILE=$$(TILE_SDC) REPORT_FILE=$$@
+$$($(1)_FINAL)/$(2).gds: $$(call stamp,$$($(1)_RESULTS)/6_final.odb)
+	mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/6_final.gds $$@
 	test -s $$@
 endef
-TILE_FINAL_MODES = func shift
-TILE_FINAL_TIMING =
-$(foreach mode,$(TILE_FINAL_MODES),$(foreach pair,$(TILE_CORNERS),\
-  $(eval $(call tile-final-timing,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))\
-  $(eval TILE_FINAL_TIMING += $(TILE_REPORTS)/6_timing_$(word 1,$(subst :, ,$(pair)))_$(mode).rpt)))
+
+# Time a final level one corner and mode a session
+# $(1) level, $(2) view name, $(3) flow corner, $(4) mode
+define layout-final-timing
+$$($(1)_REPORTS)/6_timing_$(2)_$(4).rpt: $$(call stamp,$$($(1)_RESULTS)/6_final.odb flow/scripts/tile_final_timing.tcl $$($(1)_SDC))
+	rm -f $$@
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/scripts/tile_final_timing.tcl RUN_LOG_NAME_STEM=6_4_timing_$(2)_$(4) \
+	  CORNERS=$(3) REPORT_MODE=$(4) REPORT_SDC_FILE=$$($(1)_SDC) REPORT_FILE=$$@
+	test -s $$@
+endef
+
+# $(1) level
+define layout-final-timings
+$(1)_FINAL_TIMING =
+$$(foreach mode,$$(FINAL_MODES),$$(foreach pair,$$($(1)_CORNERS),\
+  $$(eval $$(call layout-final-timing,$(1),$$(word 1,$$(subst :, ,$$(pair))),$$(word 2,$$(subst :, ,$$(pair))),$$(mode)))\
+  $$(eval $(1)_FINAL_TIMING += $$($(1)_REPORTS)/6_timing_$$(word 1,$$(subst :, ,$$(pair)))_$$(mode).rpt)))
+endef
+FINAL_MODES = func shift
+
+$(eval $(call layout-final,TILE,pce_tile))
+$(eval $(call layout-final-timings,TILE))
 
 # Write the placed DEF and the timing at placement
 $(TILE_WORK)/placed.def: $(call stamp,$(TILE_RESULTS)/3_5_place_dp.odb flow/scripts/place_report.tcl)
@@ -144,57 +169,72 @@ $(TILE_WORK)/placed.def: $(call stamp,$(TILE_RESULTS)/3_5_place_dp.odb flow/scri
 	test -s $@
 
 # Tile views
-# The engine is placed against the views of the placed tile and closed
-# against those of the routed one (TILE_VIEW_SOURCE=5_route). Each source
-# writes a folder of its own, so the routed views never replace the placed
-# ones under a running engine. Each corner's Liberty is written in a session
-# of its own.
+# Each tile stage writes its views into a folder of its own, so the routed
+# views never replace the placed ones under a running engine. tile-views
+# writes those of TILE_VIEW_SOURCE, and the engine asks for those of
+# ENGINE_TILE_VIEW_SOURCE. Each corner's Liberty is written in a session of
+# its own.
 TILE_VIEW_SOURCE ?= 3_place
 TILE_VIEW_SDC = flow/sdc/pce_tile_views.sdc
 TILE_STAGE_3_place = 3_5_place_dp
 TILE_STAGE_4_cts = 4_1_cts
 TILE_STAGE_5_route = 5_3_fillcell
-TILE_VIEW_ODB = $(TILE_RESULTS)/$(TILE_STAGE_$(TILE_VIEW_SOURCE)).odb
-TILE_VIEW_ORFS = $(TILE_ORFS) run ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE)
 TILE_VIEW_CORNERS = $(TILE_CORNERS)
-TILE_VIEW_LIBS = $(foreach pair,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/pce_tile_$(word 1,$(subst :, ,$(pair))).lib)
-TILE_VIEW_INPUTS := $(call stamp,$(TILE_VIEW_ODB))
+TILE_VIEW_SOURCES = 3_place 4_cts 5_route
 
 # The routed tile's LEF is written from the final database.
 TILE_LEF_SOURCE_3_place = 3_place
 TILE_LEF_SOURCE_4_cts = 4_cts
 TILE_LEF_SOURCE_5_route = 6_final
 TILE_STAGE_6_final = 6_final
-TILE_LEF_SOURCE = $(TILE_LEF_SOURCE_$(TILE_VIEW_SOURCE))
-TILE_LEF_ODB = $(TILE_RESULTS)/$(TILE_STAGE_$(TILE_LEF_SOURCE)).odb
 
-$(TILE_LEF): $(call stamp,$(TILE_LEF_ODB) flow/scripts/tile_lef.tcl)
-	rm -f $@
-	$(TILE_ORFS) run ABSTRACT_SOURCE=$(TILE_LEF_SOURCE) RUN_SCRIPT=flow/scripts/tile_lef.tcl \
-	  RUN_LOG_NAME_STEM=view_lef VIEW_FILE=$@
-	test -s $@
-
-# $(1) view name, $(2) flow corner
-define tile-view
-$$(TILE_VIEWS)/pce_tile_$(1).lib: $$(TILE_VIEW_INPUTS) $$(call stamp,flow/scripts/tile_views.tcl $$(TILE_VIEW_SDC) $$(TILE_SDC))
+# $(1) view source
+define tile-lef
+$$(TILE_VIEWS_$(1))/pce_tile.lef: $$(call stamp,$$(TILE_RESULTS)/$$(TILE_STAGE_$$(TILE_LEF_SOURCE_$(1))).odb flow/scripts/tile_lef.tcl)
 	rm -f $$@
-	$$(TILE_VIEW_ORFS) RUN_SCRIPT=flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=view_$(1) \
-	  CORNERS=$(2) VIEW_SDC_FILE=$$(TILE_VIEW_SDC) VIEW_FILE=$$@
+	$$(TILE_ORFS) run ABSTRACT_SOURCE=$$(TILE_LEF_SOURCE_$(1)) RUN_SCRIPT=flow/scripts/tile_lef.tcl \
+	  RUN_LOG_NAME_STEM=view_lef VIEW_FILE=$$@
 	test -s $$@
 endef
-$(foreach pair,$(TILE_VIEW_CORNERS),$(eval $(call tile-view,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+# $(1) view source, $(2) view name, $(3) flow corner
+define tile-view
+$$(TILE_VIEWS_$(1))/pce_tile_$(2).lib: $$(call stamp,$$(TILE_RESULTS)/$$(TILE_STAGE_$(1)).odb) \
+  $$(call stamp,flow/scripts/tile_views.tcl $$(TILE_VIEW_SDC) $$(TILE_SDC))
+	rm -f $$@
+	$$(TILE_ORFS) run ABSTRACT_SOURCE=$(1) RUN_SCRIPT=flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=view_$(2) \
+	  CORNERS=$(3) VIEW_SDC_FILE=$$(TILE_VIEW_SDC) VIEW_FILE=$$@
+	test -s $$@
+endef
+
+$(foreach source,$(TILE_VIEW_SOURCES),\
+  $(eval $(call tile-lef,$(source)))\
+  $(eval TILE_VIEW_LIBS_$(source) = $(foreach pair,$(TILE_VIEW_CORNERS),$(TILE_VIEWS_$(source))/pce_tile_$(word 1,$(subst :, ,$(pair))).lib))\
+  $(foreach pair,$(TILE_VIEW_CORNERS),\
+    $(eval $(call tile-view,$(source),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
+TILE_VIEW_LIBS = $(TILE_VIEW_LIBS_$(TILE_VIEW_SOURCE))
 
 # Engine stages
-$(eval $(call layout-import,ENGINE,$(TILE_LEF) $(TILE_VIEW_LIBS)))
+ENGINE_TILE_INPUTS = $(ENGINE_TILE_VIEWS)/pce_tile.lef $(TILE_VIEW_LIBS_$(ENGINE_TILE_VIEW_SOURCE))
+$(eval $(call layout-import,ENGINE,$(ENGINE_TILE_INPUTS)))
 $(eval $(call layout-stage,ENGINE,2_1_floorplan,1_synth,flow/scripts/scan_swap.tcl flow/scripts/engine_outline.py,do-2_1_floorplan))
 $(eval $(call layout-stage,ENGINE,2_2_floorplan_macro,2_1_floorplan,flow/scripts/engine_floorplan.tcl,do-2_2_floorplan_macro))
 $(eval $(call layout-stage,ENGINE,2_3_floorplan_tapcell,2_2_floorplan_macro,,do-2_3_floorplan_tapcell))
 $(eval $(call layout-stage,ENGINE,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/engine_pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call layout-stage,ENGINE,3_1_place_gp_skip_io,2_4_floorplan_pdn,,do-3_1_place_gp_skip_io))
 $(eval $(call layout-stage,ENGINE,3_2_place_iop,3_1_place_gp_skip_io,flow/scripts/engine_pins.tcl,do-3_2_place_iop))
-$(eval $(call layout-stage,ENGINE,3_3_place_gp,3_2_place_iop,flow/scripts/engine_scan_stitch.tcl,do-3_3_place_gp))
+$(eval $(call layout-stage,ENGINE,3_3_place_gp,3_2_place_iop,flow/scripts/engine_scan_branch.tcl flow/scripts/engine_scan_stitch.tcl,do-3_3_place_gp))
 $(eval $(call layout-stage,ENGINE,3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
 $(eval $(call layout-stage,ENGINE,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
+ENGINE_CTS_SCRIPTS = flow/scripts/engine_cts_budgets.tcl flow/scripts/engine_clock_report.tcl \
+  flow/scripts/cts_budgets.tcl flow/scripts/cts_wire_rc.tcl
+$(eval $(call layout-stage,ENGINE,4_1_cts,3_5_place_dp,$(ENGINE_CTS_SCRIPTS) $(call value-stamp,ENGINE_CTS_ARGS),do-4_1_cts do-4_cts))
+$(eval $(call layout-stage,ENGINE,5_1_grt,4_1_cts,,do-5_1_grt))
+$(eval $(call layout-stage,ENGINE,5_2_route,5_1_grt,,do-5_2_route))
+$(eval $(call layout-stage,ENGINE,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call layout-stage,ENGINE,6_final,5_3_fillcell,$(TILE_FINAL)/pce_tile.gds flow/scripts/engine_final_rc.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+$(eval $(call layout-final,ENGINE,pce_engine))
+$(eval $(call layout-final-timings,ENGINE))
 
 # Write the placed engine and its timing at the slow corner
 $(ENGINE_WORK)/placed.def: $(call stamp,$(ENGINE_RESULTS)/3_5_place_dp.odb flow/scripts/place_report.tcl)
@@ -202,9 +242,10 @@ $(ENGINE_WORK)/placed.def: $(call stamp,$(ENGINE_RESULTS)/3_5_place_dp.odb flow/
 	$(ENGINE_ORFS) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
 	test -s $@
 
-# Pictures of the placed levels
-$(eval $(call layout-picture,TILE,pce_tile_placed))
-$(eval $(call layout-picture,ENGINE,pce_engine_placed))
+# Pictures of the placed levels and the routed engine
+$(eval $(call layout-picture,TILE,pce_tile_placed,$(TILE_WORK)/placed.def))
+$(eval $(call layout-picture,ENGINE,pce_engine_placed,$(ENGINE_WORK)/placed.def))
+$(eval $(call layout-picture,ENGINE,pce_engine_routed,$(ENGINE_FINAL)/pce_engine.def))
 
 .PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-final tile-timing tile-lef tile-views
 tile-floorplan: $(TILE_RESULTS)/2_4_floorplan_pdn.odb
@@ -217,13 +258,18 @@ tile-timing: $(TILE_FINAL_TIMING)
 tile-lef: $(TILE_LEF)
 tile-views: $(TILE_LEF) $(TILE_VIEW_LIBS)
 
-.PHONY: engine-floorplan engine-pins engine-place-gp engine-place
+.PHONY: engine-floorplan engine-pins engine-place-gp engine-place engine-cts engine-route engine-final engine-timing
 engine-floorplan: $(ENGINE_RESULTS)/2_4_floorplan_pdn.odb
 engine-pins: $(ENGINE_RESULTS)/3_2_place_iop.odb
 engine-place-gp: $(ENGINE_RESULTS)/3_3_place_gp.odb
 engine-place: $(ENGINE_WORK)/placed.def
+engine-cts: $(ENGINE_RESULTS)/4_1_cts.odb
+engine-route: $(ENGINE_RESULTS)/5_3_fillcell.odb
+engine-final: $(ENGINE_FINAL)/pce_engine.def $(ENGINE_FINAL)/pce_engine.gds engine-timing
+engine-timing: $(ENGINE_FINAL_TIMING)
 
-.PHONY: pictures
+.PHONY: pictures engine-picture
 pictures: $(PICTURES)/pce_tile_placed.png $(PICTURES)/pce_engine_placed.png
+engine-picture: $(PICTURES)/pce_engine_routed.png
 
 .DEFAULT_GOAL := $(FLOW_SAVED_GOAL)
