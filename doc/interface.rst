@@ -103,7 +103,8 @@ refreshes entry 0.
 
 A reset (``rst_n`` at 0 for two edges, with ``test_mode`` at 0) drops every
 operation in flight, whatever ``stall`` is, and leaves the table and the
-activation registers undefined.  ``test_mode`` at 1 holds the reset off, so
+activation registers undefined.  ``psum_data`` is undefined while the reset
+acts and until the first edge after ``rst_n`` rises, and holds from then on.  ``test_mode`` at 1 holds the reset off, so
 operations in flight survive it.
 
 Load stream

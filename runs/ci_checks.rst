@@ -26,8 +26,10 @@ C model check             one drain byte, one activation      ``MISMATCH drain v
                                                               exit 1 each
 engine testbench          one flipped drain bit; a dropped    fails 10, 5 and 4 of 11 runs with
                           ``drn_last``; ``irq`` stuck at 0    the first mismatch named
-tile testbench            a root-gate term dropped; an        see the tile testbench's runs
-                          entry gate that ignores its entry
+tile testbench            seven wrong copies of the tile      every copy fails the directed run,
+                          (root enable without ``idx_valid``, five fail the random runs too
+                          entry gate ignoring its entry,
+                          reset register stuck, and others)
 ========================  ==================================  =====================================
 
 The first placed-tile failure was a fault of the check, not of the layout:

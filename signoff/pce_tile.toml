@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# the tile alone, with stimulus beyond the engine's schedule
+[[extra_bench]]
+top = "pce_tile_tb"
+files = ["tb/pce_tile_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=directed"]
