@@ -8,7 +8,7 @@ include tools/synth.mk
 include tools/bench.mk
 include tools/ci.mk
 
-.PHONY: help model cases check-floorplan ci
+.PHONY: help model cases check-floorplan ci readme-picture
 
 help:
 	@echo "make model            build the C model and check it on every case"
@@ -26,6 +26,11 @@ model:
 
 cases:
 	python3 tests/cases/gen_cases.py
+
+# Picture of the README, scaled from the routed engine's
+readme-picture: build/pictures/pce_engine_routed.png
+	mkdir -p doc/images
+	convert $< -resize 480x doc/images/pce_engine_routed.png
 
 # Floorplan and scan targets of the tile after global placement
 check-floorplan: $(CI_DIR)/pce_tile/pce_tile.def
