@@ -8,4 +8,4 @@ tile_recorded_signoff,pce_tile,final,53.3,0,9.3,0,0,1871.8,10257,same layout sig
 engine_place_routed_views,pce_engine,place,-100.9,-2032.0,,,,7549.3,39152,routed tile views; upper slice macros flipped and M4 pins put on track; scan_en split into tile/apb/flop branches; worst is scan_en to u_tile3 (infeasible by budgets in the layout SDC)
 engine_to_gds,pce_engine,final,23.4,0,8.4,15,25,9205.5,57397,func SS setup and FF hold; tree on large LVT buffers with -max_skew 30; tile pins 240 ps early at SS; 25 router violations at macro pin edges after the M5 track phase fix (1663 before)
 engine_first_signoff,pce_engine,signoff,20.9,0,7.9,15,20,9164.8,56001,SIGNOFF FAIL: routing (20 pin-edge markers) drc (1) ir (7.07% VDD at the accumulator macros) in the layout; structure crossings levels record outside it; tile views from views_routed
-tile_signoff_pass,pce_tile,signoff,53.3,0,9.3,0,0,1871.8,10257,SIGNOFF PASS with port budgets, armed assertions and the tile's own bench
+tile_signoff_pass,pce_tile,signoff,53.3,0,9.3,0,0,1871.8,10257,SIGNOFF PASS with port budgets; armed assertions; the tile bench as extra bench
