@@ -37,9 +37,9 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 # hardened tile from its own run
 [[macro]]
 name = "pce_tile"
-lef = "build/pce_tile/views/pce_tile.lef"
+lef = "build/pce_tile/views_routed/pce_tile.lef"
 gds = "build/pce_tile/final/pce_tile.gds"
-lib = { slow = "build/pce_tile/views/pce_tile_SS.lib", typical = "build/pce_tile/views/pce_tile_TT.lib", fast = "build/pce_tile/views/pce_tile_FF.lib" }
+lib = { slow = "build/pce_tile/views_routed/pce_tile_SS.lib", typical = "build/pce_tile/views_routed/pce_tile_TT.lib", fast = "build/pce_tile/views_routed/pce_tile_FF.lib" }
 
 # chains are stitched after placement
 [[inserted]]
@@ -47,3 +47,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# the registers are at most 16 bits wide
+[[allow]]
+what = "unread_input"
+names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register of the map has bits above 15, so the upper half of the APB write data is ignored"
+
+# start request, acknowledge and status levels between the clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.start_request", "u_core_ctrl.ack", "u_core_ctrl.busy", "u_core_ctrl.done"]
+reason = "four-phase start handshake and status levels, each through a two-flop synchronizer"
+
+# reset pins into their own synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset pin, synchronized by two flops and applied synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous APB reset pin, synchronized by two flops and applied synchronously"
+
+# core-in-reset level to the APB side
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset crosses to pclk through a two-flop synchronizer and clears a pending request"
+
+# layer configuration copied at the start
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_blocks", "u_apb.cfg_in_groups", "u_apb.cfg_out_groups", "u_apb.cfg_chunk"]
+to = ["u_core_ctrl.cfg_blocks", "u_core_ctrl.cfg_in_groups", "u_core_ctrl.cfg_out_groups", "u_core_ctrl.cfg_chunk"]
+reason = "held while a start is pending and copied when the core accepts the synchronized request"
+
+# scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "u_core_reset.stage2"]
+modes = ["shift"]
+reason = "test_mode holds both internal resets off in scan shift, so the reset pins reach no register through the synchronizers"
