@@ -89,9 +89,3 @@ from = ["u_apb.cfg_blocks", "u_apb.cfg_in_groups", "u_apb.cfg_out_groups", "u_ap
 to = ["u_core_ctrl.cfg_blocks", "u_core_ctrl.cfg_in_groups", "u_core_ctrl.cfg_out_groups", "u_core_ctrl.cfg_chunk"]
 reason = "held while a start is pending and copied when the core accepts the synchronized request"
 
-# scan shift
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn", "u_core_reset.stage2"]
-modes = ["shift"]
-reason = "test_mode holds both internal resets off in scan shift, so the reset pins reach no register through the synchronizers"
