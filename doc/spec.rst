@@ -87,10 +87,10 @@ layer                                MACs per cycle
 Where ``G`` has no split into equal chunks of 16 to 31 groups, the issue
 loses ``S * (Cm - G_last)`` cycles a block, ``G_last`` being the last chunk's
 size (0.3% at ``G = 47`` in chunks of 24 and 23 with ``N = 64``).  The bench
-measures the workload (``G = 16``, ``N = 64``, ``B = 8``), a layer with
-``G = 64`` in four chunks of 16 groups, and one in chunks of 22, 22 and 20.
-The figures are in
-the README and in ``runs/``.
+measures the workload (``G = 16``, ``N = 64``, ``B = 8``) and a layer with
+``G = 64`` in four chunks of 16 groups.  The cost of unequal chunks is
+computed here and not measured.  The figures are in the README and in
+``runs/``.
 
 Pipeline
 --------
