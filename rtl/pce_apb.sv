@@ -122,6 +122,15 @@ module pce_apb
   always_ff @(posedge pclk) begin
     if (capture) begin
       prdata <= read_value;
+    end
+  end
+
+  // Reset the error flag, because it is a control output that must be known
+  // between transfers too.
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      pslverr <= 1'b0;
+    end else if (capture) begin
       pslverr <= ~known | (pwrite & write_error);
     end
   end
