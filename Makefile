@@ -8,7 +8,7 @@ include tools/synth.mk
 include tools/bench.mk
 include tools/ci.mk
 
-.PHONY: help model cases check-floorplan ci readme-picture
+.PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels own-checks signoff
 
 help:
 	@echo "make model            build the C model and check it on every case"
@@ -19,6 +19,7 @@ help:
 	@echo "make tile-place       lay out the tile through detailed placement"
 	@echo "make engine-place     lay out the engine through detailed placement"
 	@echo "make ci               the checks that run on every landing"
+	@echo "make signoff          both levels to GDS, the sign-off runs and the own checks"
 
 # Reference model
 model:
@@ -49,3 +50,29 @@ ci-layout:
 	$(MAKE) ci-early-tile
 	$(MAKE) tile-views
 	$(MAKE) ci-early-engine
+
+# Own checks of the final layouts
+check-slvt:
+	python3 scripts/check_slvt.py build/pce_tile/final/pce_tile.v build/pce_engine/final/pce_engine.v
+
+check-channels:
+	python3 scripts/check_channels.py --def build/pce_engine/final/pce_engine.def \
+	  --lef build/pce_tile/views_routed/pce_tile.lef
+
+OWN_CHECKS = reset-check check-slvt check-channels
+
+# Run every own check and fail at the end if any failed
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "own check: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
+
+# Build both levels from the checkout and sign them off
+signoff:
+	$(MAKE) tile-final
+	$(SIGNOFF_EXE) run signoff/pce_tile.toml -j 8; tile=$$?; \
+	$(MAKE) engine-final engine-sources && $(SIGNOFF_EXE) run signoff/pce_engine.toml -j 8; engine=$$?; \
+	$(MAKE) own-checks; own=$$?; \
+	echo "signoff: tile $$tile, engine $$engine, own checks $$own (0 is a pass)"; \
+	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0
