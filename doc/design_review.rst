@@ -62,7 +62,8 @@ layout or sign-off run.
      - Shares of 0.5% for the tile and 2.4% for the engine, feed points
        across each bump's pad on the M9 straps, a denser mesh over the
        spine, M7 straps joining M6 to M8.
-     - sign-off ``ir`` at both levels (not run yet)
+     - sign-off ``ir`` at both levels: the tile passes (0.27%), the engine
+       fails (7.07% in its first run) and stays open
    * - R6
      - With the tile clock pins balanced to the top's registers, the tile's
        registers are clocked later by the tile's insertion delay, and every
@@ -120,7 +121,9 @@ layout or sign-off run.
      - The synchronized core reset forces every functional clock gate open.
        Its minimum length includes the gates' enable latency.
      - ``reset_cross`` (random start), the gate-level runs of sign-off
-       from random starts, the four-state reset simulation (not run yet)
+       from random starts, the four-state reset check (``make
+       reset-check``), which found ``pslverr`` unknown until the first
+       transfer and led to its reset
    * - S5
      - An APB reset clears the pending request and the configuration on the
        same edge.  The core still sees the request for two cycles and may
