@@ -36,3 +36,7 @@ both benches, and at 90% and 75% by the engine's bench alone, which is what
 binds at a release.  The ``rtl`` check proved 6,272 of 7,809 compare points
 and rests the other 1,537 (table entries behind the refresh multiplier) on
 20,000 random cycles.  The deck ran on 36 of the die's 40 windows.
+
+The run was repeated on the same layout after the APB error flag got its
+reset (commit ``0e13f46``), because the tile's bench reads the rest of the
+RTL.  It passed again with the same figures.
