@@ -7,8 +7,10 @@ include tools/flow.mk
 include tools/synth.mk
 include tools/bench.mk
 include tools/ci.mk
+include tools/checks.mk
 
-.PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels own-checks signoff
+.PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels own-checks signoff \
+  scan-shift-tile scan-shift-engine
 
 help:
 	@echo "make model            build the C model and check it on every case"
@@ -59,7 +61,15 @@ check-channels:
 	python3 scripts/check_channels.py --def build/pce_engine/final/pce_engine.def \
 	  --lef build/pce_tile/views_routed/pce_tile.lef
 
-OWN_CHECKS = reset-check check-slvt check-channels
+# Shift a pattern through every chain of the final netlists
+scan-shift-tile: $(SCAN_CELL_MODELS)
+	python3 scripts/scan_shift.py --level pce_tile --netlist $(TILE_FINAL)/pce_tile.v
+
+scan-shift-engine: $(SCAN_CELL_MODELS)
+	python3 scripts/scan_shift.py --level pce_engine --netlist $(ENGINE_FINAL)/pce_engine.v \
+	  --tile-netlist $(TILE_FINAL)/pce_tile.v
+
+OWN_CHECKS = reset-check check-slvt check-channels scan-shift-tile scan-shift-engine
 
 # Run every own check and fail at the end if any failed
 own-checks:
