@@ -10,7 +10,7 @@ include tools/ci.mk
 include tools/checks.mk
 
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels own-checks signoff \
-  scan-shift-tile scan-shift-engine
+  scan-shift-tile scan-shift-engine idle-power
 
 help:
 	@echo "make model            build the C model and check it on every case"
@@ -69,7 +69,11 @@ scan-shift-engine: $(SCAN_CELL_MODELS)
 	python3 scripts/scan_shift.py --level pce_engine --netlist $(ENGINE_FINAL)/pce_engine.v \
 	  --tile-netlist $(TILE_FINAL)/pce_tile.v
 
-OWN_CHECKS = reset-check check-slvt check-channels scan-shift-tile scan-shift-engine
+# Standard-cell power idle against the workload at TT, from the sign-off runs
+idle-power: $(IDLE_POWER_CELL_MODELS)
+	python3 scripts/idle_power.py
+
+OWN_CHECKS = reset-check check-slvt check-channels scan-shift-tile scan-shift-engine idle-power
 
 # Run every own check and fail at the end if any failed
 own-checks:
