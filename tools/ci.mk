@@ -27,7 +27,7 @@ $(CI_DIR)/pce_tile/equivalence.pass: $(CI_DIR)/pce_tile/pce_tile.def tools/eqche
 define ci-source-checks
 .PHONY: ci-bench-$(1)
 ci-bench-$(1):
-	$(SIGNOFF_EXE) run signoff/$(1).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF_EXE) run signoff/$(1).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_bench_$(1)
 endef
 $(eval $(call ci-source-checks,pce_tile))
