@@ -456,3 +456,15 @@ accumulator         macro read          e7                24-bit saturating add
 862 ps is the period less the 27 ps setup uncertainty.  Hold between the
 levels at FF is checked by flat timing, because the tile's views hide its own
 tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0e13f46``.  Both levels had passed the
+testbench, coverage (100% of lines and branches) and mutants there, and the
+tile had passed every sign-off check.  A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is made as an ECO:
+the frozen RTL and scripts stay as they are, the change is a patch in
+``eco/`` that the build applies to a copy, and it gets a sign-off
+configuration of its own with the same limits and a ``[frozen]`` table.
+
