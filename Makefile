@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/bench.mk
 include tools/ci.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power

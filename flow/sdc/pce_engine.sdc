@@ -47,7 +47,11 @@ foreach macro {fakeram_256x64 fakeregfile_128x64} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without port drivers, because the driver of
+# the clock port would otherwise be counted into every arc of the views.
+if {![info exists engine_port_drivers] || $engine_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Test controls
