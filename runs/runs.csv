@@ -9,3 +9,6 @@ engine_place_routed_views,pce_engine,place,-100.9,-2032.0,,,,7549.3,39152,routed
 engine_to_gds,pce_engine,final,23.4,0,8.4,15,25,9205.5,57397,func SS setup and FF hold; tree on large LVT buffers with -max_skew 30; tile pins 240 ps early at SS; 25 router violations at macro pin edges after the M5 track phase fix (1663 before)
 engine_first_signoff,pce_engine,signoff,20.9,0,7.9,15,20,9164.8,56001,SIGNOFF FAIL: routing (20 pin-edge markers) drc (1) ir (7.07% VDD at the accumulator macros) in the layout; structure crossings levels record outside it; tile views from views_routed
 tile_signoff_pass,pce_tile,signoff,53.3,0,9.3,0,0,1871.8,10257,SIGNOFF PASS with port budgets; armed assertions; the tile bench as extra bench
+engine_power_grid_1,pce_engine,signoff,20.8,0,7.5,30,0,9041.3,54569,layout checks with bump feed points (checkerboard 50 um grids); memory grids to M7 and M5 blockages on the accumulator pin edges; routing and drc pass; ir 5.18% VDD at u_acc0 and 4.78% VSS at u_acc11 (row ends 40 um from a bump column)
+engine_power_grid_2,pce_engine,signoff,19.6,0,8.3,24,0,9025.2,54291,bump columns shared by both rails; spine M8 at 5.4 um and M9 at 8.334 um per net; ir 2.50% VDD and 2.76% VSS at cells in the tile channel under u_acc7; drc V0.M1.AUX.3 in one cell
+engine_power_grid_3,pce_engine,signoff,37.4,0,7.3,30,0,8996.4,53839,M5 straps carried into the tile channels; ir 1.84% VDD at u_tile6 and 1.85% VSS at cells under the macro row (limit 2.4); routing 0; drc fails on one V0.M1.AUX.3 inside remap14431 (OR2x2); layout checks only

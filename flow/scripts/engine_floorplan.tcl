@@ -215,3 +215,25 @@ foreach inst $macros {
     }
   }
 }
+
+# Keep M5 off the accumulator pins
+# The router still dropped vias into the 24 nm pins from M5 where no track
+# crosses them, and their cuts broke the V4 and V5 spacing of the next pin.
+# An M5 blockage along each pin edge, from the pins' inner side to 0.3 um
+# into the macro, leaves only the planar M4 access and the first M5 track
+# outside the edge.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_width 24
+set blockage_depth 300
+dict for {index inst} $accumulators {
+  set box [$inst getBBox]
+  if { [$inst getOrient] in {R0 MX} } {
+    set x0 [expr { [$box xMin] + $pin_width }]
+    set x1 [expr { [$box xMin] + $blockage_depth }]
+  } else {
+    set x0 [expr { [$box xMax] - $blockage_depth }]
+    set x1 [expr { [$box xMax] - $pin_width }]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+}
+puts "engine floorplan: M5 blockages on the pin edges of [dict size $accumulators] accumulator macros"
