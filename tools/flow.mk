@@ -242,6 +242,12 @@ $(ENGINE_WORK)/placed.def: $(call stamp,$(ENGINE_RESULTS)/3_5_place_dp.odb flow/
 	$(ENGINE_ORFS) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
 	test -s $@
 
+# Feed points of the engine's supply at the bumps, read from the final DEF
+ENGINE_SOURCES = signoff/pce_engine.power.toml
+$(ENGINE_SOURCES): $(call stamp,$(ENGINE_FINAL)/pce_engine.def flow/scripts/bump_sources.py)
+	python3 flow/scripts/bump_sources.py $(ENGINE_FINAL)/pce_engine.def -o $@
+	test -s $@
+
 # Pictures of the placed levels and the routed engine
 $(eval $(call layout-picture,TILE,pce_tile_placed,$(TILE_WORK)/placed.def))
 $(eval $(call layout-picture,ENGINE,pce_engine_placed,$(ENGINE_WORK)/placed.def))
@@ -258,7 +264,8 @@ tile-timing: $(TILE_FINAL_TIMING)
 tile-lef: $(TILE_LEF)
 tile-views: $(TILE_LEF) $(TILE_VIEW_LIBS)
 
-.PHONY: engine-floorplan engine-pins engine-place-gp engine-place engine-cts engine-route engine-final engine-timing
+.PHONY: engine-floorplan engine-pins engine-place-gp engine-place engine-cts engine-route engine-final engine-timing \
+  engine-sources
 engine-floorplan: $(ENGINE_RESULTS)/2_4_floorplan_pdn.odb
 engine-pins: $(ENGINE_RESULTS)/3_2_place_iop.odb
 engine-place-gp: $(ENGINE_RESULTS)/3_3_place_gp.odb
@@ -267,6 +274,7 @@ engine-cts: $(ENGINE_RESULTS)/4_1_cts.odb
 engine-route: $(ENGINE_RESULTS)/5_3_fillcell.odb
 engine-final: $(ENGINE_FINAL)/pce_engine.def $(ENGINE_FINAL)/pce_engine.gds engine-timing
 engine-timing: $(ENGINE_FINAL_TIMING)
+engine-sources: $(ENGINE_SOURCES)
 
 .PHONY: pictures engine-picture
 pictures: $(PICTURES)/pce_tile_placed.png $(PICTURES)/pce_engine_placed.png
