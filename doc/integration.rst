@@ -14,18 +14,23 @@ Views
 built the same way, and the engine is laid out against the tile's routed
 views.
 
-==========  ===================================================  ===========
-view        content                                              state
-==========  ===================================================  ===========
-GDS         the engine with the tile's GDS merged                open
-LEF         outline, pins on the left and right ends of the      open
+==========  ===================================================
+view        content
+==========  ===================================================
+GDS         the engine with the tile's GDS merged
+LEF         outline, pins on the left and right ends of the
             spine, M9 supply straps
-Liberty     SS, TT and FF, each written in a session of its      tile only
+Liberty     SS, TT and FF, each written in a session of its
             own, from constraints without driving cells
-netlist     the final netlist with scan stitched                 tile only
-SPEF        extracted at each corner by the sign-off run         tile only
-SDC         ``flow/sdc/pce_engine.sdc``, modes func and shift    done
-==========  ===================================================  ===========
+netlist     the final netlist with scan stitched
+SPEF        extracted at each corner by the sign-off run
+SDC         ``flow/sdc/pce_engine.sdc``, modes func and shift
+==========  ===================================================
+
+``make handoff`` collects them into ``build/handoff/LEVEL/`` and checks each
+file against the netlist's ports.  The SDC sources the sign-off command's
+helper for the mean clock arrival, which you must replace by your own port
+delays where that helper is not installed.
 
 Clocks and resets
 -----------------
@@ -46,7 +51,9 @@ Power
 
 VDD and VSS are the engine's M9 straps.  Feed them from the NPU's bumps at a
 50 um pitch per rail, with the feed points on the straps under each bump's
-pad.  The static-drop share is 2.4% for the engine and 0.5% for each tile,
+pad.  The layout assumes VDD and VSS bumps on two 50 um grids offset by 25 um
+in y (``flow/scripts/bump_sources.py``); the straps lie at 8.334 um a net so
+that every 16 um pad covers two straps of its rail.  The static-drop share is 2.4% for the engine and 0.5% for each tile,
 at about 140 mW estimated at TT (macros at 3 mW for each buffer and 2.5 mW
 for each accumulator macro).
 

@@ -12,3 +12,4 @@ tile_signoff_pass,pce_tile,signoff,53.3,0,9.3,0,0,1871.8,10257,SIGNOFF PASS with
 engine_power_grid_1,pce_engine,signoff,20.8,0,7.5,30,0,9041.3,54569,layout checks with bump feed points (checkerboard 50 um grids); memory grids to M7 and M5 blockages on the accumulator pin edges; routing and drc pass; ir 5.18% VDD at u_acc0 and 4.78% VSS at u_acc11 (row ends 40 um from a bump column)
 engine_power_grid_2,pce_engine,signoff,19.6,0,8.3,24,0,9025.2,54291,bump columns shared by both rails; spine M8 at 5.4 um and M9 at 8.334 um per net; ir 2.50% VDD and 2.76% VSS at cells in the tile channel under u_acc7; drc V0.M1.AUX.3 in one cell
 engine_power_grid_3,pce_engine,signoff,37.4,0,7.3,30,0,8996.4,53839,M5 straps carried into the tile channels; ir 1.84% VDD at u_tile6 and 1.85% VSS at cells under the macro row (limit 2.4); routing 0; drc fails on one V0.M1.AUX.3 inside remap14431 (OR2x2); layout checks only
+engine_second_signoff,pce_engine,signoff,16.6,0,7.5,0,1,8982.4,54256,FAIL on drc (one V0.M1.AUX.3 marker in a cell) and record only; ir 1.83% at the bumps

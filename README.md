@@ -18,34 +18,37 @@ wiring over the macro row), drawn by `make pictures` and scaled by
 ## Status
 
 The tile is signed off (SIGNOFF PASS). The engine is **not signed off**: its
-first full sign-off run failed on routing, DRC and static drop, and on
-configuration items that are now mended. The figures come from the runs
-named in the last column, recorded in `runs/`; the tile's pass is from the
-configuration at commit `4fa5f1c`, the engine's figures from its first
-sign-off at commit `7ff4001`.
+second full sign-off run passes 28 checks and fails two, `drc` (one marker
+inside a standard cell) and `record` (no recorded row yet), both listed in
+`signoff/pending`, which makes its verdict OPEN. The figures come from the
+runs named in the last column, recorded in `runs/`: the tile's pass from the
+configuration at commit `4fa5f1c` (repeated at `0e13f46`), the engine's from
+the configuration at commit `8160f13`. The RTL is frozen at `0e13f46`.
 
 | target | required | measured | run |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 27 checks | `runs/tile_signoff_pass.rst` |
-| engine sign-off | SIGNOFF PASS | FAIL: routing (20 markers), drc (1), ir | `runs/engine_first_signoff.rst` |
+| engine sign-off | SIGNOFF PASS | FAIL on drc (1 marker) and record; OPEN with pending | `runs/engine_second_signoff.rst` |
 | tile setup at SS, hold at FF | >= 0 | +53.3 ps, +9.3 ps | tile sign-off |
-| engine setup at SS, hold at FF | >= 0 | +20.9 ps, +7.9 ps | engine sign-off |
+| engine setup at SS, hold at FF | >= 0 | +16.6 ps, +7.5 ps (tile by its views) | engine sign-off |
 | placed WNS at SS, tile and engine | >= -44 ps | -0.9 ps, -35.8 ps | `runs/placement_first.rst` |
-| clock slew at TT | <= 60 ps | tile 22.7 ps, engine 28.9 ps | sign-off runs |
-| static IR drop | tile 0.5%, engine 2.4% | tile 0.27%, engine 7.07% | sign-off runs |
+| clock slew at TT | <= 60 ps | tile 22.7 ps, engine 28.7 ps | sign-off runs |
+| static IR drop | tile 0.5%, engine 2.4% | tile 0.27%, engine 1.83% (at the bumps) | sign-off runs |
 | sustained MACs a cycle (G = 16, N = 64) | 128 (32 a lane) | 128.0 | bench `test=workload` |
 | MACs a cycle at G = 64 (four chunks of 16) | 128 | 128.0 | bench `test=g64` |
+| idle power ratio at TT | at most 15% | 8.0% (5.33 of 66.41 mW) | `runs/idle_power.rst` |
 | LANES | 3 to 4 | 4 | `runs/synthesis_first.rst` |
-| cells, synthesis | tile 24,000 planned; engine 18,000 | 8,443; 27,443 | `runs/synthesis_first.rst` |
-| placed cells | about 210,000 planned | tile 10,257; engine top 56,001 | sign-off runs |
+| cells, synthesis | tile 24,000 planned; engine 18,000 | 8,443; 27,440 | `runs/synthesis_first.rst` |
+| placed cells | about 210,000 planned | tile 10,257; engine top 54,256 | sign-off runs |
 | tile outline | 2:3 at 58% | 45.95 x 68.85 um core, 59.7% routed | tile sign-off |
-| channels between tiles | at most 10 um | 9.72 um | engine floorplan |
-| SLVT share | at most 32% | 3.0% tile, 2.4% engine (synthesis) | synthesis |
+| channels between tiles | at most 10 um | 9.72 um | `make check-channels` |
+| SLVT share of the final netlists | at most 32% | tile 3.9%, engine 9.6% | `make check-slvt` |
+| scan chains | 2 a tile, 17 in the engine | shift through all, lengths as traced | `runs/scan_shift.rst` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off runs |
 | mutants caught | 85% and 70% | tile 29/30, 19/20; engine 27/30, 19/20 | sign-off runs |
-| idle power ratio at TT | at most 15% | not measured | open |
+| flat timing across the hierarchy | >= 0 at SS and FF | not landed | open |
 
-The engine holds 56,001 placed cells and each tile 10,257, about 138,000
+The engine holds 54,256 placed cells and each tile 10,257, about 136,000
 in all, against the plan's 210,000: the tile came out at a third of its
 estimate, and the specification's Sizes section gives the counts.
 
@@ -53,22 +56,26 @@ estimate, and the specification's Sizes section gives the counts.
 
 Closed: the specification, the interface and the integration notes
 (`doc/`), the design review (`doc/design_review.rst`), the C model and its
-cases, the whole RTL at full size, the engine testbench (eleven runs) and
-the tile testbench (three runs), constraints by mode, synthesis, the tile
-from RTL to GDS with SIGNOFF PASS, and the engine from RTL to GDS with
-timing, clocks, equivalence, LVS, power and gate-level runs passing.
+cases, the whole RTL at full size (frozen), the engine testbench (eleven
+runs) and the tile testbench (three runs), constraints by mode, synthesis,
+both levels from RTL to GDS with scan, clock gating and clock trees, the
+tile's SIGNOFF PASS, the engine's sign-off with every check but two passing,
+the hand-off views (`make handoff`), and the own checks: the four-state
+reset check, the scan shift simulation, the SLVT share, the channel widths
+and the idle power ratio.
 
-Open, each with its figure in `signoff/pending`:
+Open, each in `signoff/pending`:
 
-- the engine's routing markers and DRC marker at the accumulator macros'
-  pin edges, and its static drop along the macro row,
-- the project's own scripts: flat timing across the hierarchy, the scan
-  shift simulation through every chain, the four-state reset simulation,
-  the idle power ratio, the SLVT share of the final netlists,
-- the hand-off views of the engine (LEF, Liberty, netlist, SPEF),
+- one DRC marker of rule V0.M1.AUX.3 inside a standard cell of the engine,
+  cause not found; the deck ran on 115 of the 575 windows,
+- the engine's recorded figures (`runs/signoff.csv`), which need a run with
+  `--record`,
+- flat timing across the hierarchy, so hold between the levels at FF is
+  checked only through the tile's views (finding R6),
 - layers whose groups do not split into equal chunks lose a few cycles a
-  block (specification, Throughput),
-- the RTL is not frozen yet.
+  block (specification, Throughput), and the bump pattern used for the
+  feed points is an assumption of `flow/scripts/bump_sources.py`, not the
+  NPU's drawing.
 
 ## Use
 
@@ -91,6 +98,8 @@ tile's netlist against the RTL, and `signoff run --early` at both levels.
 | `make bench`, `make bench-four-state` | every testbench run in the two-state or four-state simulator |
 | `make synth-tile`, `make synth-engine` | synthesis of a level |
 | `make tile-final`, `make engine-final` | layout of a level to GDS |
+| `make signoff` | both levels to GDS, the sign-off runs and every own check |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make pictures` | pictures of the placed and routed levels |
 
 Give the layout targets `-o build/synth/pce_tile/pce_tile.v -o
