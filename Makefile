@@ -11,7 +11,7 @@ include tools/checks.mk
 include tools/handoff.mk
 
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels own-checks signoff \
-  scan-shift-tile scan-shift-engine idle-power
+  scan-shift-tile scan-shift-engine idle-power flat-timing
 
 help:
 	@echo "make model            build the C model and check it on every case"
@@ -74,7 +74,11 @@ scan-shift-engine: $(SCAN_CELL_MODELS)
 idle-power: $(IDLE_POWER_CELL_MODELS)
 	python3 scripts/idle_power.py
 
-OWN_CHECKS = reset-check check-slvt check-channels scan-shift-tile scan-shift-engine idle-power
+# Flat timing across the hierarchy at SS and FF in both modes
+flat-timing:
+	python3 scripts/flat_timing.py
+
+OWN_CHECKS = reset-check check-slvt check-channels scan-shift-tile scan-shift-engine idle-power flat-timing
 
 # Run every own check and fail at the end if any failed
 own-checks:

@@ -72,7 +72,9 @@ layout or sign-off run.
      - The tile clock pins are clocked earlier by the tile's insertion
        delay from the routed tile at SS and FF.  Budgets are counted at the
        registers.
-     - flat timing across the hierarchy at SS and FF (not run yet)
+     - flat timing across the hierarchy at SS and FF (``make flat-timing``):
+       tile registers +0.2 ps at SS and -6.2 ps at FF against the top's,
+       hold +7.5 ps at FF
    * - R7
      - START is written and the core is reset before the request passes its
        synchronizer.  The core leaves reset with the request still high and

@@ -86,9 +86,9 @@ registers on ``clk`` without the macros.
 Results
 -------
 
-The run read the current engine (layout of commit ``4bd4baa``, whose
-sign-off run was in progress and had written its netlist and SPEF) and the
-tile of the Tile sign-off pass.  Worst slack in ps, setup / hold:
+The run read the current engine, as signed off in Engine second full
+sign-off, and the tile of Tile sign-off pass.  Worst slack in ps,
+setup / hold:
 
 =========  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 session    whole engine    inside tiles    broadcast       stall           reset           return          scan
@@ -146,6 +146,15 @@ takes its derate off.  Only the slew at the tile's clock pin differs from the
 tile alone.  The 4 to 6 ps of loss that is known from flat runs of
 other blocks did not appear here, so the tile needs no hold reserve for it.
 
+The engine's own sign-off of the same netlist and SPEF, with the tile as
+its view, gave 16.6 ps of setup at SS and 7.5 ps of hold at FF, and the same mean
+clock arrival at the top registers (387.5 and 244.1 ps).  The worst setup
+path of both is the port path from ``drn_ready`` to ``u_drain.count[3]``.
+Its input delay counts from the register nearest the mean clock arrival,
+which flat is chosen among the tile registers too.  That register's late
+arrival is 418.1 ps against 415.4 ps in sign-off, so the flat setup is
+2.7 ps smaller.
+
 The run took 24.0 s, of which each session took 5.5 to 6.2 s.  Each session
 found 129 drivers without parasitics, none with a load: 113 unused ``CON``
 outputs of full adders and the unread ``pwdata[31:16]``.  The 18 untimed
@@ -176,9 +185,8 @@ run time                    20 s         611 s        24 s         602 s
 ==========================  ===========  ===========  ===========  ===========
 
 On the first layout the engine's own sign-off gave 20.9 ps of setup at SS
-and 7.9 ps of hold at FF with the tile as its view.  Setup differs by
-1.5 ps because the port budgets count from the mean clock arrival, which
-here includes the tile registers (2.9 ps earlier at SS on that layout).
+and 7.9 ps of hold at FF.  There the choice of the reference register gave
+the same port path 1.5 ps more flat.
 
 In the func mode the two timers agree within 1.2 ps except on the return
 path.  Its nets cross a tile's edge, and there ``sta`` keeps only part of the
@@ -218,9 +226,7 @@ Not checked
 * TT, which the specification does not ask for between the levels.
 * Slew, capacitance, fanout and pulse width limits, and crosstalk, because
   the check reads setup and hold only.
-* The current engine's own sign-off had not finished when it was read, so
-  its figures cannot be set beside the flat ones yet.
 * The reset crossing in shift, where ``test_mode`` holds it off.
-* The port budgets of the engine, whose reference now counts the tile
-  registers too.  The flat figures of port paths are therefore not the
-  sign-off's.
+* The engine's port paths as sign-off times them, because the flat run
+  chooses the reference register of the port budgets among the tile
+  registers too.

@@ -46,7 +46,7 @@ the configuration at commit `8160f13`. The RTL is frozen at `0e13f46`.
 | scan chains | 2 a tile, 17 in the engine | shift through all, lengths as traced | `runs/scan_shift.rst` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off runs |
 | mutants caught | 85% and 70% | tile 29/30, 19/20; engine 27/30, 19/20 | sign-off runs |
-| flat timing across the hierarchy | >= 0 at SS and FF | not landed | open |
+| flat timing across the hierarchy | >= 0 at SS and FF | setup +13.9 ps at SS, hold +7.5 ps at FF; tile clocks +0.2 / -6.2 ps against the top | `runs/flat_timing.rst` |
 
 The engine holds 54,256 placed cells and each tile 10,257, about 136,000
 in all, against the plan's 210,000: the tile came out at a third of its
@@ -61,8 +61,8 @@ runs) and the tile testbench (three runs), constraints by mode, synthesis,
 both levels from RTL to GDS with scan, clock gating and clock trees, the
 tile's SIGNOFF PASS, the engine's sign-off with every check but two passing,
 the hand-off views (`make handoff`), and the own checks: the four-state
-reset check, the scan shift simulation, the SLVT share, the channel widths
-and the idle power ratio.
+reset check, the scan shift simulation, the SLVT share, the channel widths,
+the idle power ratio and flat timing across the hierarchy.
 
 Open, each in `signoff/pending`:
 
@@ -70,8 +70,6 @@ Open, each in `signoff/pending`:
   cause not found; the deck ran on 115 of the 575 windows,
 - the engine's recorded figures (`runs/signoff.csv`), which need a run with
   `--record`,
-- flat timing across the hierarchy, so hold between the levels at FF is
-  checked only through the tile's views (finding R6),
 - layers whose groups do not split into equal chunks lose a few cycles a
   block (specification, Throughput), and the bump pattern used for the
   feed points is an assumption of `flow/scripts/bump_sources.py`, not the
