@@ -39,3 +39,7 @@ V0 cut against M1, and moved from cell to cell between the layout runs
 deck ran on 115 of the 575 windows, so other windows are unchecked.  The
 record check needs a run with ``--record``, which was not made in this
 session.
+
+The same layout was then signed off again with ``--record``, which wrote the
+engine's figures to ``runs/signoff.csv``.  That run passed the same 28
+checks, with ``drc`` open on the same marker.

@@ -18,9 +18,9 @@ wiring over the macro row), drawn by `make pictures` and scaled by
 ## Status
 
 The tile is signed off (SIGNOFF PASS). The engine is **not signed off**: its
-second full sign-off run passes 28 checks and fails two, `drc` (one marker
-inside a standard cell) and `record` (no recorded row yet), both listed in
-`signoff/pending`, which makes its verdict OPEN. The figures come from the
+third full sign-off run (the second repeated with `--record`) passes 28
+checks; `drc` (one marker inside a standard cell) stays open in
+`signoff/pending`, and its figures are recorded in `runs/signoff.csv`. The figures come from the
 runs named in the last column, recorded in `runs/`: the tile's pass from the
 configuration at commit `4fa5f1c` (repeated at `0e13f46`), the engine's from
 the configuration at commit `8160f13`. The RTL is frozen at `0e13f46`.
@@ -28,7 +28,7 @@ the configuration at commit `8160f13`. The RTL is frozen at `0e13f46`.
 | target | required | measured | run |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 27 checks | `runs/tile_signoff_pass.rst` |
-| engine sign-off | SIGNOFF PASS | FAIL on drc (1 marker) and record; OPEN with pending | `runs/engine_second_signoff.rst` |
+| engine sign-off | SIGNOFF PASS | 28 checks pass, drc open (1 marker); not signed off | `runs/engine_second_signoff.rst` |
 | tile setup at SS, hold at FF | >= 0 | +53.3 ps, +9.3 ps | tile sign-off |
 | engine setup at SS, hold at FF | >= 0 | +16.6 ps, +7.5 ps (tile by its views) | engine sign-off |
 | placed WNS at SS, tile and engine | >= -44 ps | -0.9 ps, -35.8 ps | `runs/placement_first.rst` |
@@ -68,8 +68,6 @@ Open, each in `signoff/pending`:
 
 - one DRC marker of rule V0.M1.AUX.3 inside a standard cell of the engine,
   cause not found; the deck ran on 115 of the 575 windows,
-- the engine's recorded figures (`runs/signoff.csv`), which need a run with
-  `--record`,
 - layers whose groups do not split into equal chunks lose a few cycles a
   block (specification, Throughput), and the bump pattern used for the
   feed points is an assumption of `flow/scripts/bump_sources.py`, not the
