@@ -65,3 +65,13 @@ output_ns = [0.0, 2.0]
 figure = "macs_per_cycle_per_lane"
 value = "bench_macs_per_cycle / bench_lanes"
 min = 32
+
+# the same throughput at 64 groups, run in chunks
+[[goal]]
+figure = "bench_macs_per_cycle_g64"
+min = 128
+
+# outline at RTL freeze, two rows of four tiles around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 56900

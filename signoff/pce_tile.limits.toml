@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze, a 2:3 core at 58% utilization with its die margin
+[[goal]]
+figure = "die_area_um2"
+min = 3360
+max = 3500
