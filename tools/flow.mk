@@ -19,6 +19,7 @@ PICTURES = build/pictures
 TILE_WORK = build/pce_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/pce_tile/base
 TILE_CONFIG = flow/pce_tile/config.mk
+TILE_CONFIG_FILES = $(TILE_CONFIG) flow/pce_tile/place.mk flow/pce_tile/cts.mk
 TILE_NETLIST ?= build/synth/pce_tile/pce_tile.v
 TILE_SDC ?= flow/sdc/pce_tile.sdc
 TILE_ARGS = DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
@@ -42,6 +43,7 @@ ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/pce_engine/base
 ENGINE_REPORTS = $(ENGINE_WORK)/reports/asap7/pce_engine/base
 ENGINE_FINAL = $(ENGINE_WORK)/final
 ENGINE_CONFIG = flow/pce_engine/config.mk
+ENGINE_CONFIG_FILES = $(ENGINE_CONFIG)
 ENGINE_NETLIST ?= build/synth/pce_engine/pce_engine.v
 ENGINE_SDC ?= flow/sdc/pce_engine.sdc
 ENGINE_THREADS = 8
@@ -91,10 +93,12 @@ $$($(1)_RESULTS)/1_synth.odb: $$(call stamp,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1
 endef
 
 # Each stage reads the database of the one before it and is redone only when
-# that database, its settings or its scripts change.
+# that database, its settings or its scripts change. Every stage depends on
+# all of its level's settings, because a setting of a later stage leaves the
+# earlier databases unchanged.
 # $(1) level, $(2) stage, $(3) previous stage, $(4) further inputs, $(5) flow steps
 define layout-stage
-$$($(1)_RESULTS)/$(2).odb: $$(call stamp,$$($(1)_RESULTS)/$(3).odb $(4))
+$$($(1)_RESULTS)/$(2).odb: $$(call stamp,$$($(1)_RESULTS)/$(3).odb $$($(1)_CONFIG_FILES) $(4))
 	$$($(1)_ORFS) $(5)
 endef
 
