@@ -3,6 +3,9 @@
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
 
+# Python with the klayout module
+PYTHON_EXE ?= python3
+
 include tools/flow.mk
 include tools/synth.mk
 include tools/bench.mk
@@ -10,7 +13,7 @@ include tools/ci.mk
 include tools/checks.mk
 include tools/handoff.mk
 
-.PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels own-checks signoff \
+.PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power flat-timing
 
 help:
@@ -62,6 +65,11 @@ check-channels:
 	python3 scripts/check_channels.py --def build/pce_engine/final/pce_engine.def \
 	  --lef build/pce_tile/views_routed/pce_tile.lef
 
+# Router M1 beside a cell pin's V0, over the whole of both final GDS files
+check-m1-access:
+	$(PYTHON_EXE) scripts/check_m1_access.py build/pce_tile/final/pce_tile.gds --layouts pce_tile
+	$(PYTHON_EXE) scripts/check_m1_access.py build/pce_engine/final/pce_engine.gds --layouts pce_engine pce_tile
+
 # Shift a pattern through every chain of the final netlists
 scan-shift-tile: $(SCAN_CELL_MODELS)
 	python3 scripts/scan_shift.py --level pce_tile --netlist $(TILE_FINAL)/pce_tile.v
@@ -78,7 +86,7 @@ idle-power: $(IDLE_POWER_CELL_MODELS)
 flat-timing:
 	python3 scripts/flat_timing.py
 
-OWN_CHECKS = reset-check check-slvt check-channels scan-shift-tile scan-shift-engine idle-power flat-timing
+OWN_CHECKS = reset-check check-slvt check-channels check-m1-access scan-shift-tile scan-shift-engine idle-power flat-timing
 
 # Run every own check and fail at the end if any failed
 own-checks:

@@ -27,7 +27,10 @@ export CORE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 
 # Routing layers
-export MIN_ROUTING_LAYER = M1
+# M1 carries the cells' own pins and the rails only. Signal wires on M1 let
+# the router reach a pin from beside it, which widens the pin's M1 over its
+# V0 (V0.M1.AUX.3).
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
