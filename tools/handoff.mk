@@ -7,6 +7,7 @@ HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_CORNERS = $(foreach pair,$(TILE_CORNERS),$(word 1,$(subst :, ,$(pair))))
 SIGNOFF_RUNS = build/signoff
+HANDOFF_MODES = func shift
 
 # Finished files
 # The hand-off only collects. It starts no layout stage and no sign-off run,
@@ -25,24 +26,24 @@ $$(HANDOFF)/$(1)/$(2): handoff-collect
 endef
 
 # Collect the files of a level
-# $(1) level, $(2) final folder, $(3) SDC, $(4) layout target, $(5) folder of
-# finished views, empty where the views are written here
+# $(1) level, $(2) final folder, $(3) layout target, $(4) folder of finished
+# views, empty where the views are written here
 define handoff-level
-$(eval $(call handoff-copy,$(1),$(1).gds,$(2)/$(1).gds,run make $(4)))
-$(eval $(call handoff-copy,$(1),$(1).v,$(2)/$(1).v,run make $(4)))
-$(eval $(call handoff-copy,$(1),$(1).sdc,$(3),check it out again))
+$(eval $(call handoff-copy,$(1),$(1).gds,$(2)/$(1).gds,run make $(3)))
+$(eval $(call handoff-copy,$(1),$(1).v,$(2)/$(1).v,run make $(3)))
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff-copy,$(1),$(1)_$(corner).spef,$(SIGNOFF_RUNS)/$(1)/parasitics/$(corner).spef,run the sign-off of $(1))))
-$(if $(5),\
-  $(eval $(call handoff-copy,$(1),$(1).lef,$(5)/$(1).lef,write the routed views))\
+$(if $(4),\
+  $(eval $(call handoff-copy,$(1),$(1).lef,$(4)/$(1).lef,write the routed views))\
   $(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff-copy,$(1),$(1)_$(corner).lib,$(5)/$(1)_$(corner).lib,write the routed views))))
-HANDOFF_FILES_$(1) = $(foreach name,$(1).gds $(1).v $(1).sdc $(1).lef,$(HANDOFF)/$(1)/$(name)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef)
+    $(eval $(call handoff-copy,$(1),$(1)_$(corner).lib,$(4)/$(1)_$(corner).lib,write the routed views))))
+HANDOFF_FILES_$(1) = $(foreach name,$(1).gds $(1).v $(1).lef,$(HANDOFF)/$(1)/$(name)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
 endef
 
-$(eval $(call handoff-level,pce_tile,$(TILE_FINAL),$(TILE_SDC),tile-final,$(TILE_VIEWS_5_route)))
-$(eval $(call handoff-level,pce_engine,$(ENGINE_FINAL),$(ENGINE_SDC),engine-final,))
+$(eval $(call handoff-level,pce_tile,$(TILE_FINAL),tile-final,$(TILE_VIEWS_5_route)))
+$(eval $(call handoff-level,pce_engine,$(ENGINE_FINAL),engine-final,))
 
 # Engine views
 # The LEF and each corner's Liberty are written from the final database
@@ -73,19 +74,147 @@ endef
 $(foreach pair,$(ENGINE_CORNERS),\
   $(eval $(call engine-view,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
+# Stand-alone constraints
+# The sign-off SDC counts its port budgets from the mean clock arrival at the
+# registers, which the sign-off helper measures. A session for each level and
+# corner measures that arrival on the final DEF with the hand-off's SPEF and
+# writes the SDC of every mode with plain port delays. The engine's tiles are
+# timed by the tile's hand-off Liberty.
+HANDOFF_SDC_ORFS_pce_tile = $(TILE_ORFS) NUM_CORES=$(LAYOUT_THREADS) WORK_HOME=$(HANDOFF_WORK)/pce_tile
+HANDOFF_SDC_ORFS_pce_engine = $(ENGINE_VIEW_ORFS)
+HANDOFF_SDC_INPUTS_pce_engine = $(HANDOFF)/pce_tile/pce_tile_$(1).lib $(HANDOFF)/pce_tile/pce_tile.lef
+handoff-sdc-files = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode)_$(2).sdc)
+
+# $(1) level, $(2) final folder, $(3) sign-off SDC, $(4) view name, $(5) flow corner
+define handoff-sdc
+$$(call handoff-sdc-files,$(1),$(4)) &: $$(HANDOFF)/$(1)/$(1).gds $$(HANDOFF)/$(1)/$(1)_$(4).spef \
+  $$(call HANDOFF_SDC_INPUTS_$(1),$(4)) $$(call stamp,flow/scripts/handoff_sdc.tcl $(3))
+	@test -s $(2)/$(1).def || { echo "handoff: $(2)/$(1).def is missing or empty, so run make $(1:pce_%=%)-final first"; exit 1; }
+	rm -f $$(call handoff-sdc-files,$(1),$(4))
+	$$(HANDOFF_SDC_ORFS_$(1)) run RUN_SCRIPT=flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$(4) CORNERS=$(5) \
+	  HANDOFF_CORNER=$(4) HANDOFF_MODES='$$(HANDOFF_MODES)' HANDOFF_DEF=$(2)/$(1).def \
+	  HANDOFF_SPEF=$$(HANDOFF)/$(1)/$(1)_$(4).spef HANDOFF_SIGNOFF_SDC=$(3) HANDOFF_FOLDER=$$(HANDOFF)/$(1)
+	$$(foreach file,$$(call handoff-sdc-files,$(1),$(4)),test -s $$(file) &&) true
+endef
+
+$(foreach pair,$(TILE_CORNERS),\
+  $(eval $(call handoff-sdc,pce_tile,$(TILE_FINAL),$(TILE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+$(foreach pair,$(ENGINE_CORNERS),\
+  $(eval $(call handoff-sdc,pce_engine,$(ENGINE_FINAL),$(ENGINE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+# Port slack checks
+# Each session times one design at one corner and mode and lists the worst
+# setup and hold slack of every port bus. The final layout is timed with the
+# generated SDC and with the sign-off SDC, and the engine's Liberty, as the
+# one cell of a wrapper, against the flat engine under the generated SDC.
+HANDOFF_CHECK = $(HANDOFF_WORK)/check
+HANDOFF_CHECK_CORNERS = SS:slow FF:fast
+HANDOFF_PORTS = $(call stamp,flow/scripts/handoff_ports.tcl)
+HANDOFF_FLAT_VIEWS = $(HANDOFF_WORK)/flat_views
+
+# The sign-off SDC counts each budget from one register's derated arrival,
+# where the plain delays count from the mean. The slacks may part by half the
+# early-to-late spread of the tree, 30 ps for the engine's clk at SS, less any
+# credit for the clock path that the register shares with the port path, and
+# by the register's distance from the mean.
+HANDOFF_SDC_TOLERANCE = 35
+
+# A view is a table model of each pin's worst paths, which may part from the
+# flat engine by 5% of the shortest port budget (400 ps). The view cannot
+# carry the latency-free bound of the asynchronous resets, so rst_n and
+# presetn are listed and not held to it.
+HANDOFF_LIBERTY_TOLERANCE = 20
+HANDOFF_LIBERTY_UNBOUND = rst_n presetn
+
+# $(1) level, $(2) final folder, $(3) sign-off SDC, $(4) view name, $(5) flow corner, $(6) mode
+define handoff-sdc-check
+$$(HANDOFF_CHECK)/$(1)/layout_signoff_$(6)_$(4).tsv: $$(HANDOFF)/$(1)/$(1)_$(6)_$(4).sdc $$(HANDOFF_PORTS)
+	$$(HANDOFF_SDC_ORFS_$(1)) run RUN_SCRIPT=flow/scripts/handoff_ports.tcl RUN_LOG_NAME_STEM=ports_signoff_$(6)_$(4) \
+	  CORNERS=$(5) PORTS_DESIGN=layout PORTS_MODE=$(6) PORTS_DEF=$(2)/$(1).def \
+	  PORTS_SPEF=$$(HANDOFF)/$(1)/$(1)_$(4).spef PORTS_SDC=$(3) PORTS_REPORT=$$@
+
+$$(HANDOFF_CHECK)/$(1)/layout_handoff_$(6)_$(4).tsv: $$(HANDOFF)/$(1)/$(1)_$(6)_$(4).sdc $$(HANDOFF_PORTS)
+	$$(HANDOFF_SDC_ORFS_$(1)) run RUN_SCRIPT=flow/scripts/handoff_ports.tcl RUN_LOG_NAME_STEM=ports_handoff_$(6)_$(4) \
+	  CORNERS=$(5) PORTS_DESIGN=layout PORTS_MODE=$(6) PORTS_DEF=$(2)/$(1).def \
+	  PORTS_SPEF=$$(HANDOFF)/$(1)/$(1)_$(4).spef PORTS_SDC=$$< PORTS_REPORT=$$@
+
+HANDOFF_SDC_PAIRS_$(1) += --pair $(1)/$(6)/$(4) $$(HANDOFF_CHECK)/$(1)/layout_signoff_$(6)_$(4).tsv \
+  $$(HANDOFF_CHECK)/$(1)/layout_handoff_$(6)_$(4).tsv
+HANDOFF_SDC_REPORTS_$(1) += $$(HANDOFF_CHECK)/$(1)/layout_signoff_$(6)_$(4).tsv \
+  $$(HANDOFF_CHECK)/$(1)/layout_handoff_$(6)_$(4).tsv
+endef
+
+# The flat engine reads no tile Liberty, so its tile views hold the LEF alone.
+# $(1) view name, $(2) flow corner, $(3) mode
+define handoff-liberty-check
+$$(HANDOFF_CHECK)/pce_engine/flat_$(3)_$(1).tsv: $$(HANDOFF)/pce_engine/pce_engine_$(3)_$(1).sdc \
+  $$(HANDOFF)/pce_engine/pce_engine.v $$(HANDOFF)/pce_tile/pce_tile.v $$(HANDOFF)/pce_tile/pce_tile_$(1).spef \
+  $$(HANDOFF)/pce_tile/pce_tile.lef $$(HANDOFF_PORTS)
+	mkdir -p $$(HANDOFF_FLAT_VIEWS)
+	cp $$(HANDOFF)/pce_tile/pce_tile.lef $$(HANDOFF_FLAT_VIEWS)/pce_tile.lef
+	$$(HANDOFF_SDC_ORFS_pce_engine) TILE_VIEWS=$$(HANDOFF_FLAT_VIEWS) run RUN_SCRIPT=flow/scripts/handoff_ports.tcl \
+	  RUN_LOG_NAME_STEM=ports_flat_$(3)_$(1) CORNERS=$(2) PORTS_DESIGN=flat PORTS_MODE=$(3) \
+	  PORTS_NETLIST=$$(HANDOFF)/pce_engine/pce_engine.v PORTS_TILE_NETLIST=$$(HANDOFF)/pce_tile/pce_tile.v \
+	  PORTS_SPEF=$$(HANDOFF)/pce_engine/pce_engine_$(1).spef PORTS_TILE_SPEF=$$(HANDOFF)/pce_tile/pce_tile_$(1).spef \
+	  PORTS_SDC=$$< PORTS_REPORT=$$@
+
+$$(HANDOFF_CHECK)/pce_engine/liberty_$(3)_$(1).tsv: $$(HANDOFF)/pce_engine/pce_engine_$(3)_$(1).sdc \
+  $$(HANDOFF)/pce_engine/pce_engine_$(1).lib $$(HANDOFF_PORTS)
+	$$(HANDOFF_SDC_ORFS_pce_engine) run RUN_SCRIPT=flow/scripts/handoff_ports.tcl RUN_LOG_NAME_STEM=ports_liberty_$(3)_$(1) \
+	  CORNERS=$(2) PORTS_DESIGN=liberty PORTS_MODE=$(3) PORTS_LIBERTY=$$(HANDOFF)/pce_engine/pce_engine_$(1).lib \
+	  PORTS_SDC=$$< PORTS_REPORT=$$@
+
+HANDOFF_LIBERTY_PAIRS += --pair pce_engine/$(3)/$(1) $$(HANDOFF_CHECK)/pce_engine/flat_$(3)_$(1).tsv \
+  $$(HANDOFF_CHECK)/pce_engine/liberty_$(3)_$(1).tsv
+HANDOFF_LIBERTY_REPORTS += $$(HANDOFF_CHECK)/pce_engine/flat_$(3)_$(1).tsv \
+  $$(HANDOFF_CHECK)/pce_engine/liberty_$(3)_$(1).tsv
+endef
+
+$(foreach pair,$(HANDOFF_CHECK_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff-sdc-check,pce_tile,$(TILE_FINAL),$(TILE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))\
+  $(eval $(call handoff-sdc-check,pce_engine,$(ENGINE_FINAL),$(ENGINE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))\
+  $(eval $(call handoff-liberty-check,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))))
+
+# $(1) level
+define handoff-sdc-compare
+.PHONY: handoff-sdc-check-$(1)
+handoff-sdc-check-$(1): $$(HANDOFF_SDC_REPORTS_$(1))
+	python3 flow/scripts/handoff_compare.py $$(HANDOFF_SDC_PAIRS_$(1)) --reference signoff --candidate handoff \
+	  --tolerance $$(HANDOFF_SDC_TOLERANCE) --out $$(HANDOFF_CHECK)/$(1)/sdc.tsv
+endef
+
+$(eval $(call handoff-sdc-compare,pce_tile))
+$(eval $(call handoff-sdc-compare,pce_engine))
+
+.PHONY: handoff-sdc-check handoff-liberty-check
+handoff-sdc-check: handoff-sdc-check-pce_tile handoff-sdc-check-pce_engine
+
+handoff-liberty-check: $(HANDOFF_LIBERTY_REPORTS)
+	python3 flow/scripts/handoff_compare.py $(HANDOFF_LIBERTY_PAIRS) --reference flat --candidate liberty --arcs \
+	  --tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(addprefix --unbound ,$(HANDOFF_LIBERTY_UNBOUND)) --allow-missing \
+	  --out $(HANDOFF_CHECK)/pce_engine/liberty.tsv
+
 # Check each level's folder
 # The SPEF counts only if its sign-off run read the final layouts as they
-# are now.
+# are now. No SDC of the folder may source a file or name an installed tool.
+HANDOFF_TOOL_NAMES = gatesyn laypnr poppy eqcheck signoff openroad yosys
+HANDOFF_CHECK_ARGS = --corners '$(HANDOFF_CORNERS)' --modes '$(HANDOFF_MODES)' \
+  --finals $(TILE_FINAL) $(ENGINE_FINAL) --tool-names '$(HANDOFF_TOOL_NAMES)'
+
 .PHONY: handoff handoff-tile handoff-engine
 handoff: handoff-tile handoff-engine
 	@echo "handoff: both levels in $(HANDOFF)"
 
-handoff-tile: $(HANDOFF_FILES_pce_tile)
-	python3 flow/scripts/check_handoff.py --level pce_tile --folder $(HANDOFF)/pce_tile \
-	  --corners '$(HANDOFF_CORNERS)' --signoff $(SIGNOFF_RUNS)/pce_tile/report.json
+# The single SDC of earlier hand-offs sourced the sign-off helper, so it is
+# removed before the folder is checked.
+handoff-tile: $(HANDOFF_FILES_pce_tile) handoff-sdc-check-pce_tile
+	rm -f $(HANDOFF)/pce_tile/pce_tile.sdc
+	python3 flow/scripts/check_handoff.py --level pce_tile --folder $(HANDOFF)/pce_tile $(HANDOFF_CHECK_ARGS) \
+	  --signoff $(SIGNOFF_RUNS)/pce_tile/report.json
 
-handoff-engine: $(HANDOFF_FILES_pce_engine)
-	python3 flow/scripts/check_handoff.py --level pce_engine --folder $(HANDOFF)/pce_engine \
-	  --corners '$(HANDOFF_CORNERS)' --signoff $(SIGNOFF_RUNS)/pce_engine/report.json
+handoff-engine: $(HANDOFF_FILES_pce_engine) handoff-sdc-check-pce_engine
+	rm -f $(HANDOFF)/pce_engine/pce_engine.sdc
+	python3 flow/scripts/check_handoff.py --level pce_engine --folder $(HANDOFF)/pce_engine $(HANDOFF_CHECK_ARGS) \
+	  --signoff $(SIGNOFF_RUNS)/pce_engine/report.json
 
 .DEFAULT_GOAL := $(HANDOFF_SAVED_GOAL)
