@@ -48,6 +48,19 @@ IDLE_POWER_SIM_WINDOW_EXIT = 0 1
 IDLE_POWER_TIMER = laypnr -threads 4 -exit {script}
 export IDLE_POWER_SIM IDLE_POWER_SIM_WINDOW IDLE_POWER_SIM_WINDOW_EXIT IDLE_POWER_TIMER
 
+# Netlist throughput: bench runs on the final netlists, as a template that
+# scripts/netlist_throughput.py fills in. The runs start in two states from a
+# random state, as the idle power runs do, because most data registers have no reset.
+NETLIST_THROUGHPUT_CELL_MODELS = $(IDLE_POWER_CELL_MODELS)
+NETLIST_THROUGHPUT_THREADS ?= 2
+NETLIST_THROUGHPUT_SIM = poppy sim --timescale 1ns/1ps --threads $(NETLIST_THROUGHPUT_THREADS) \
+  --build-threads $(NETLIST_THROUGHPUT_THREADS) --seed {seed} -nospecify --two-state=random:{seed} \
+  --two-state-module {dut_module} --cache {cache} -f {files} --top {top} {plusargs}
+export NETLIST_THROUGHPUT_CELL_MODELS NETLIST_THROUGHPUT_SIM
+
+.PHONY: netlist-throughput-models
+netlist-throughput-models: $(NETLIST_THROUGHPUT_CELL_MODELS)
+
 # Flat timing of the engine runs in laypnr, which links a netlist from
 # Liberty alone and joins each tile's parasitics to the top's at the tile's
 # pins. sta runs the same script 25 times slower and drops part of the wire
