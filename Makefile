@@ -14,7 +14,7 @@ include tools/checks.mk
 include tools/handoff.mk
 
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
-  scan-shift-tile scan-shift-engine idle-power flat-timing
+  scan-shift-tile scan-shift-engine idle-power netlist-throughput flat-timing
 
 help:
 	@echo "make model            build the C model and check it on every case"
@@ -81,6 +81,13 @@ scan-shift-engine: $(SCAN_CELL_MODELS)
 # Standard-cell power idle against the workload at TT, from the sign-off runs
 idle-power: $(IDLE_POWER_CELL_MODELS)
 	python3 scripts/idle_power.py
+
+# Sustained MACs a cycle of the throughput tests on the final netlists, without delays
+NETLIST_THROUGHPUT_WORK ?= build/netlist_throughput
+NETLIST_THROUGHPUT_TESTS ?=
+netlist-throughput: $(NETLIST_THROUGHPUT_CELL_MODELS)
+	python3 scripts/netlist_throughput.py --engine-final $(ENGINE_FINAL) --tile-final $(TILE_FINAL) \
+	  --work $(NETLIST_THROUGHPUT_WORK) $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
 
 # Flat timing across the hierarchy at SS and FF in both modes
 flat-timing:
