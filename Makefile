@@ -14,7 +14,7 @@ include tools/checks.mk
 include tools/handoff.mk
 
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
-  scan-shift-tile scan-shift-engine idle-power netlist-throughput flat-timing
+  scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
 
 help:
 	@echo "make model            build the C model and check it on every case"
@@ -88,6 +88,14 @@ NETLIST_THROUGHPUT_TESTS ?=
 netlist-throughput: $(NETLIST_THROUGHPUT_CELL_MODELS)
 	python3 scripts/netlist_throughput.py --engine-final $(ENGINE_FINAL) --tile-final $(TILE_FINAL) \
 	  --work $(NETLIST_THROUGHPUT_WORK) $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
+
+# Tables of doc/integration_figures.rst, after make handoff and make idle-power
+INTEGRATION_IDLE_POWER ?= build/idle_power/run
+integration-figures:
+	python3 scripts/integration_figures.py --engine-final $(ENGINE_FINAL) --tile-final $(TILE_FINAL) \
+	  --tile-views $(TILE_VIEWS_5_route) --engine-lef $(HANDOFF)/pce_engine/pce_engine.lef \
+	  --engine-signoff $(SIGNOFF_RUNS)/pce_engine --tile-signoff $(SIGNOFF_RUNS)/pce_tile \
+	  --idle-power $(INTEGRATION_IDLE_POWER)
 
 # Flat timing across the hierarchy at SS and FF in both modes
 flat-timing:
