@@ -457,6 +457,50 @@ accumulator         macro read          e7                24-bit saturating add
 levels at FF is checked by flat timing, because the tile's views hide its own
 tree.
 
+Reference model
+---------------
+
+The C model in ``model/`` draws the tensors of a layer from a seed and
+computes its load stream and its drain stream, bit for bit as the engine
+must send and return them.  You build and check it from the project root::
+
+    make model
+
+This builds ``build/model/pce_case``, ``build/model/pce_check`` and the
+library ``build/model/libpce_model.a`` (the functions of
+``model/pce_model.h``).  ``pce_check`` then runs 24 layers, 14 fixed and 10
+drawn, and every case that ``tests/cases/cases.txt`` lists.  For each it
+decodes both streams, recomputes every sum with plain loops in the
+saturating order and compares.  It ends with ``pce_check: passed`` and
+exits with 1 on any mismatch.
+
+You write the files of one layer with ``pce_case``.  This command writes
+the committed ``workload`` case again, byte for byte::
+
+    build/model/pce_case --blocks 8 --in-groups 64 --out-groups 16 --chunk 0 \
+        --seed 1 --out build/model/workload
+
+==================  ============================================================
+option              meaning
+==================  ============================================================
+``--blocks``        ``B``
+``--in-groups``     ``N``
+``--out-groups``    ``G``
+``--chunk``         ``C``
+``--seed``          seed of the xorshift64 generator that draws the tensors
+``--saturate``      extreme tensors, which clamp at both limits of deep layers
+``--out PREFIX``    writes ``PREFIX.cfg``, ``PREFIX.dma`` and ``PREFIX.drn``
+==================  ============================================================
+
+A layer outside the ranges of Function is refused with exit code 2.  The
+``.dma`` file is the load stream, one beat a line, and the ``.drn`` file the
+drain stream that the engine must return.  The ``.cfg`` file holds the dimensions and the counts of
+beats and compute operations.  ``tests/cases/README.rst`` gives the formats
+and the committed cases, which ``python3 tests/cases/gen_cases.py`` writes
+again.  The testbench reads the same files from ``tests/cases/`` (or the
+folder of ``+cases=``), and ``build/model/pce_check PREFIX`` checks a case
+of your own.
+
 RTL freeze
 ----------
 
