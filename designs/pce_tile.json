@@ -56,6 +56,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_cross",
+      "+test=unequal",
       "+test=idle",
       "+test=apb_errors"
     ]

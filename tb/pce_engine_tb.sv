@@ -254,6 +254,11 @@ module pce_engine_tb;
     return layer.dma_hold_from >= 0 && item.index >= layer.dma_hold_from;
   endfunction
 
+  function automatic bit drain_held(drain_item_t item);
+    pce_layer layer = layers[item.layer];
+    return layer.drain_hold_from >= 0 && item.index >= layer.drain_hold_from;
+  endfunction
+
   function automatic void advance_open_layer();
     while (open_layer < layers.size() &&
            (layers[open_layer].dropped ||
@@ -483,7 +488,9 @@ module pce_engine_tb;
       drain_serial_loaded = drain_queue[0].serial;
       drn_hold_left = drain_queue[0].hold;
     end
-    if (drn_hold_left > 0 && drn_valid === 1'b1) begin
+    if (drain_queue.size() > 0 && drain_held(drain_queue[0])) begin
+      drn_ready = 1'b0;
+    end else if (drn_hold_left > 0 && drn_valid === 1'b1) begin
       drn_ready = 1'b0;
       drn_hold_left--;
     end else begin
@@ -728,6 +735,62 @@ module pce_engine_tb;
     apb_reset_left = cycles;
     irq_en_model = 1'b0;
     wait (apb_release_count != release_count);
+  endtask
+
+  // Hold a STATUS read through an APB reset.  The port registers prdata
+  // again in every cycle that waits on pready, and every STATUS field is
+  // reset, so from the fourth low edge of presetn the read shows 0.
+  task automatic read_through_apb_reset(input string context_text);
+    int release_count = apb_release_count;
+    int checked = 0;
+    int waits = 0;
+    bit wrong = 1'b0;
+    @(negedge pclk);
+    presetn = 1'b0;
+    apb_reset_left = APB_RESET_CYCLES;
+    irq_en_model = 1'b0;
+
+    // start the read once the port waits
+    while (pready !== 1'b0 && waits < 8) begin
+      waits++;
+      @(negedge pclk);
+    end
+    if (pready !== 1'b0) fail($sformatf("%s: pready stays %b after presetn falls", context_text, pready));
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = ADDR_STATUS;
+    pwdata = 32'(noise.next());
+    @(negedge pclk);
+    penable = 1'b1;
+
+    // every waiting cycle and the completing one
+    waits = 0;
+    while (!wrong) begin
+      if (apb_low_edges >= 4) begin
+        checked++;
+        if (prdata !== 32'h0 || pslverr !== 1'b0) begin
+          string phase = "in the reset";
+          if (apb_release_count != release_count) phase = "after the release";
+          fail($sformatf("%s: STATUS read held through the APB reset shows 0x%08x, pslverr %b, %s", context_text,
+                         prdata, pslverr, phase));
+          wrong = 1'b1;
+        end
+      end
+      if (pready === 1'b1) break;
+      if (waits == 64) begin
+        fail($sformatf("%s: STATUS read held through the APB reset waits on pready for 64 cycles", context_text));
+        break;
+      end
+      waits++;
+      @(negedge pclk);
+    end
+    if (checked < 2 && !wrong) fail($sformatf("%s: only %0d cycles of the held read were checked", context_text, checked));
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_free_time = $realtime;
+    note($sformatf("%s: STATUS read held through the APB reset, %0d cycles checked", context_text, checked));
   endtask
 
   task automatic core_reset(input int cycles);
@@ -1207,6 +1270,8 @@ module pce_engine_tb;
     run_layer(layer);
     while (layer.drains_taken < layer.drain.size() / 4) @(negedge clk);
 
+    read_through_apb_reset("BUSY before the reset");
+
     // DONE stays 0 through the reset, whatever BUSY shows
     note("APB reset of 8 cycles");
     apb_reset(APB_RESET_CYCLES);
@@ -1234,6 +1299,11 @@ module pce_engine_tb;
 
     wait_drained(layer);
     wait_done("after the surviving layer");
+    read_through_apb_reset("DONE before the reset");
+    begin
+      logic [31:0] status;
+      wait_status(4'b0111, 4'b0010, 4, "DONE after the held read", status);
+    end
     check_irq(1'b0, "DONE without IRQ_EN");
     reg_write(ADDR_CTRL, 32'h2);
     check_irq(1'b1, "DONE with IRQ_EN");
@@ -1282,6 +1352,63 @@ module pce_engine_tb;
     if (status[3:0] !== 4'b0000) fail($sformatf("%s: STATUS is %s", context_text, status_text(status)));
     repeat (16) @(negedge clk);
     expect_status(4'b0000, context_text);
+  endtask
+
+  // Layer A runs with its last drain beat held and layer B waits behind it
+  // with its START pending.  The APB reset falls the given number of pclk
+  // cycles after the release of that beat, which ends A (negative: before).
+  // B must then run completely or not at all.
+  task automatic pending_start_trial(input int offset, input bench_random source, output bit ran);
+    pce_layer ahead = own_layer($sformatf("ahead%0d", offset), 1, 2, 3, 0, source);
+    pce_layer pending = own_layer($sformatf("pending%0d", offset), 1, 3, 5, 2, source);
+    string context_text = $sformatf("APB reset %0d pclk cycles from the end of the layer ahead", offset);
+    int apb_count;
+
+    ahead.drain_hold_from = ahead.drain.size() - 1;
+    run_layer(ahead);
+    while (ahead.drains_taken < ahead.drain.size() - 1 || drn_valid !== 1'b1) @(negedge clk);
+    configure(pending);
+    queue_layer(pending);
+    start_layer(pending);
+    expect_status(4'b0101, $sformatf("%s: START behind the held layer", context_text));
+
+    // place the reset and the end of A
+    apb_count = apb_release_count;
+    @(negedge pclk);
+    if (offset < 0) begin
+      presetn = 1'b0;
+      apb_reset_left = APB_RESET_CYCLES;
+      irq_en_model = 1'b0;
+      repeat (-offset) @(negedge pclk);
+      ahead.drain_hold_from = -1;
+    end else begin
+      ahead.drain_hold_from = -1;
+      repeat (offset) @(negedge pclk);
+      presetn = 1'b0;
+      apb_reset_left = APB_RESET_CYCLES;
+      irq_en_model = 1'b0;
+    end
+    wait (apb_release_count != apb_count);
+    repeat (4) @(negedge pclk);
+    wait_drained(ahead);
+    repeat (200) @(negedge clk);
+
+    // judge B
+    ran = pending.beats_accepted > 0;
+    if (ran) begin
+      wait_drained(pending);
+      wait_done($sformatf("%s: after the pending layer", context_text));
+    end else begin
+      expect_status(4'b0010, $sformatf("%s: pending layer not run", context_text));
+      repeat (200) @(negedge clk);
+      if (pending.beats_accepted != 0)
+        fail($sformatf("%s: the pending layer took a DMA beat after STATUS showed it dropped", context_text));
+      drop_layer(pending);
+    end
+    if (ran) note($sformatf("%s: pending layer ran", context_text));
+    else note($sformatf("%s: pending layer not run", context_text));
+    reg_expect(ADDR_BLOCKS, 32'h0, context_text);
+    reg_expect(ADDR_OUT_GROUPS, 32'h0, context_text);
   endtask
 
   task automatic test_reset_cross();
@@ -1368,6 +1495,65 @@ module pce_engine_tb;
       wait_drained(tiny);
       wait_done("after both resets");
     end
+
+    // APB reset around the end of a layer, with the next START pending
+    begin
+      int ran_count = 0;
+      int dropped_count = 0;
+      for (int offset = -8; offset <= 3; offset++) begin
+        bit ran;
+        pending_start_trial(offset, source, ran);
+        if (ran) ran_count++;
+        else dropped_count++;
+      end
+      note($sformatf("pending START through an APB reset: %0d offsets, layer ran in %0d, not run in %0d",
+                     ran_count + dropped_count, ran_count, dropped_count));
+      if (ran_count == 0 || dropped_count == 0) fail("the pending START sweep reached only one outcome");
+      tiny = own_layer("tiny", 1, 1, 1, 0, source);
+      run_layer(tiny);
+      wait_drained(tiny);
+      wait_done("after the pending START sweep");
+    end
+  endtask
+
+  // Time a layer in unequal chunks.  With N >= S the first segment of every
+  // block holds S * (Cm - G_last) more index words than the segment before it
+  // has operations, and the issue waits for exactly those.
+  task automatic unequal_layer(input int blocks, input int in_groups, input int out_groups, input int chunk,
+                               input bench_random source, output pce_layer layer);
+    int last_groups;
+    longint lost;
+    longint expected_cycles;
+    longint cycles;
+    layer = own_layer($sformatf("unequal_n%0d", in_groups), blocks, in_groups, out_groups, chunk, source);
+    last_groups = out_groups - (layer.chunks - 1) * layer.chunk_groups;
+    lost = longint'(layer.segment_passes) * (layer.chunk_groups - last_groups);
+    run_layer(layer);
+    wait_drained(layer);
+    wait_done($sformatf("after %s", layer.name));
+
+    // compare the steady blocks
+    cycles = layer.block_first_cycle[blocks - 1] - layer.block_first_cycle[1];
+    expected_cycles = longint'(blocks - 2) * (longint'(in_groups) * out_groups + lost);
+    note($sformatf("%s: %0d cycles for blocks 1 to %0d, %0d expected with %0d lost a block (S %0d, chunks of %0d and %0d)",
+                   layer.describe(), cycles, blocks - 2, expected_cycles, lost, layer.segment_passes,
+                   layer.chunk_groups, last_groups));
+    if (cycles < expected_cycles - 2 || cycles > expected_cycles + 2)
+      fail($sformatf("%s: %0d cycles for blocks 1 to %0d, expected %0d", layer.describe(), cycles, blocks - 2,
+                     expected_cycles));
+  endtask
+
+  task automatic test_unequal();
+    bench_random source = new(64'(seed) * 23 + 11);
+    pce_layer layer;
+
+    // G = 33 splits only into 17 and 16, and N = S = 15 loses the largest share
+    unequal_layer(6, 15, 33, 17, source, layer);
+    print_throughput(layer, "macs_per_cycle_unequal", 1'b0);
+
+    // the same G, and G = 47 in 24 and 23, at N = 64
+    unequal_layer(3, 64, 33, 17, source, layer);
+    unequal_layer(3, 64, 47, 24, source, layer);
   endtask
 
   task automatic test_idle();
@@ -1532,6 +1718,7 @@ module pce_engine_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reset_cross": test_reset_cross();
+      "unequal": test_unequal();
       "idle": test_idle();
       "apb_errors": test_apb_errors();
       default: fail($sformatf("unknown test %s", test_name));

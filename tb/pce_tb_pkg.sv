@@ -96,6 +96,7 @@ package pce_tb_pkg;
 
     // run state
     int dma_hold_from;
+    int drain_hold_from;
     int beats_accepted;
     int drains_taken;
     bit start_written;
@@ -118,6 +119,7 @@ package pce_tb_pkg;
       channels = LANES * in_groups;
       id = -1;
       dma_hold_from = -1;
+      drain_hold_from = -1;
       beats_accepted = 0;
       drains_taken = 0;
       start_written = 0;
