@@ -54,7 +54,7 @@ TILE_VIEWS = $(TILE_VIEWS_$(TILE_VIEW_SOURCE))
 TILE_LEF = $(TILE_VIEWS)/pce_tile.lef
 ENGINE_TILE_VIEW_SOURCE ?= 5_route
 ENGINE_TILE_VIEWS = $(TILE_VIEWS_$(ENGINE_TILE_VIEW_SOURCE))
-ENGINE_ARGS = DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
+ENGINE_ARGS = DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   SYNTH_NETLIST_FILES=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) TILE_VIEWS=$(ENGINE_TILE_VIEWS)
 
 # The tree of the engine holds its port registers within 30 ps, the tighter
@@ -62,7 +62,11 @@ ENGINE_ARGS = DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
 # LVT buffers keep its latency down. They match the tile's own LVT tree, so
 # the early tile clock pins stay right at every corner.
 ENGINE_CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-ENGINE_CTS_ARGS = -max_skew 30 -root_buf BUFx24_ASAP7_75t_L -buf_list {$(ENGINE_CTS_BUFFERS)}
+ENGINE_CTS_ARGS = -max_skew 30 -root_buf BUFx24_ASAP7_75t_L -buf_list {$(ENGINE_CTS_BUFFERS)} -latency_as_skew
+
+# Repair options that are laypnr's own, read by the engine's clock tree and
+# global route hooks
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 ENGINE_ORFS = $(FLOW_MAKE) $(ENGINE_ARGS) NUM_CORES=$(ENGINE_THREADS) CTS_ARGS='$(ENGINE_CTS_ARGS)'
 ENGINE_CORNERS = $(TILE_CORNERS)
 
@@ -230,10 +234,10 @@ $(eval $(call layout-stage,ENGINE,3_2_place_iop,3_1_place_gp_skip_io,flow/script
 $(eval $(call layout-stage,ENGINE,3_3_place_gp,3_2_place_iop,flow/scripts/engine_scan_branch.tcl flow/scripts/engine_scan_stitch.tcl,do-3_3_place_gp))
 $(eval $(call layout-stage,ENGINE,3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
 $(eval $(call layout-stage,ENGINE,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
-ENGINE_CTS_SCRIPTS = flow/scripts/engine_cts_budgets.tcl flow/scripts/engine_clock_report.tcl \
+ENGINE_CTS_SCRIPTS = flow/scripts/engine_cts_budgets.tcl flow/scripts/engine_clock_report.tcl flow/scripts/engine_pre_cts.tcl $(LAYOUT_HOOKS) \
   flow/scripts/cts_budgets.tcl flow/scripts/cts_wire_rc.tcl
 $(eval $(call layout-stage,ENGINE,4_1_cts,3_5_place_dp,$(ENGINE_CTS_SCRIPTS) $(call value-stamp,ENGINE_CTS_ARGS),do-4_1_cts do-4_cts))
-$(eval $(call layout-stage,ENGINE,5_1_grt,4_1_cts,,do-5_1_grt))
+$(eval $(call layout-stage,ENGINE,5_1_grt,4_1_cts,$(LAYOUT_HOOKS),do-5_1_grt))
 $(eval $(call layout-stage,ENGINE,5_2_route,5_1_grt,,do-5_2_route))
 $(eval $(call layout-stage,ENGINE,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call layout-stage,ENGINE,6_final,5_3_fillcell,$(TILE_FINAL)/pce_tile.gds flow/scripts/engine_final_rc.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
