@@ -66,15 +66,24 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/engine_scan_stitch.tcl
 export SCAN_SYNC_INSTANCES = u_core_reset.* u_apb_reset.* *_sync.*
 
 # Clock tree
-# The tree builder balances the memories with the registers and clocks the
-# tile pins early by the insertion delay of the tile views, so no sink is
+# The tree builder clocks the tile pins early by the insertion delay of the
+# tile views and the memories early by the latencies below, so no sink is
 # moved by hand. The port budgets count from the built tree, so repair runs
 # in the hook once the constraints are read again.
-export PRE_CTS_TCL = flow/scripts/cts_wire_rc.tcl
+export PRE_CTS_TCL = flow/scripts/engine_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/engine_cts_budgets.tcl
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# Memory clocks, built as skew ahead of the registers' mean arrival
+export ACCUMULATOR_WCLK_LATENCY ?= -60
+export ACCUMULATOR_RCLK_LATENCY ?= -25
+export BUFFER_CLK_LATENCY ?= -40
+
+# Hold repair pads only the ends that miss its margin
+export HOLD_MISSED_ONLY ?= 1
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_HOOKS)
 
 # Final stage
 TILE_GDS ?= build/pce_tile/final/pce_tile.gds

@@ -125,11 +125,13 @@ proc centre_y { inst } {
   return [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 
-# Order flops in bands of rows, alternating direction from band to band.
-# Within a band the flops of one clock net follow each other, so that most
-# links of the chain join flops on the same branch of the clock tree.
+# Order flops by clock net, then in bands of rows, alternating direction
+# from band to band. A chain link between two clock gates crosses branches
+# that share little of the tree, so each gated net is stitched whole before
+# the chain moves on, the nets taken in the order of their mean band.
 proc serpentine { flops band_height downward } {
   set keyed {}
+  set bands [dict create]
   foreach inst $flops {
     set band [expr { [centre_y $inst] / $band_height }]
     set x [centre_x $inst]
@@ -137,13 +139,20 @@ proc serpentine { flops band_height downward } {
       set x [expr { -$x }]
     }
     set clock [[[$inst findITerm CLK] getNet] getName]
+    dict lappend bands $clock $band
     lappend keyed [list $band $clock $x $inst]
   }
+  set rank [dict create]
+  dict for {clock members} $bands {
+    dict set rank $clock [expr { double([tcl::mathop::+ {*}$members]) / [llength $members] }]
+  }
   set direction [expr { $downward ? "-decreasing" : "-increasing" }]
-  set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $direction $keyed]
-  return [lmap entry $keyed { lindex $entry 3 }]
+  set keyed [lmap entry $keyed { linsert $entry 0 [dict get $rank [lindex $entry 1]] }]
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -integer -index 1 $direction $keyed]
+  set keyed [lsort -index 2 $keyed]
+  set keyed [lsort -real -index 0 $direction $keyed]
+  return [lmap entry $keyed { lindex $entry 4 }]
 }
 
 proc sort_by { flops axis } {
