@@ -104,7 +104,16 @@ layout or sign-off run.
      - The loader writes a released bank only from the edge on which the
        broadcast register captures the last operation of the old segment.
        The macro model writes through, so a write during the hold shows.
-     - ``stall_points``, ``random``
+     - Not reachable in the design as built.  The hold is ``release_hold &
+       stall_q``, and ``release_hold`` is set only in the cycle after a
+       hand-over edge, whose ``stall_q`` comes from the hand-over cycle.  In
+       that cycle the issue advances onto operation 0 of a pass.  Both stall
+       causes need the next operation to open a segment or a unit, which
+       only operation 0 of a pass does, and every pass has at least 16
+       operations except the layer's last, after which no operation
+       follows.  A probe in every bench run counted 448 hand-overs and no
+       hold.  The hold would matter only for a stall that the design does
+       not have, such as the planned stall before the FIFO runs empty.
    * - S3
      - The requirement of 128 MACs per cycle for every layer with 64 or
        more output channels is missed above 80 output channels, because the
@@ -114,7 +123,10 @@ layout or sign-off run.
        each with its own accumulator half, and the FIFO holds 12 words.  A
        chunk of 31 needs at most ``2*31/3 + 12`` words of capacity.  The
        activations are sent again for every chunk.
-     - ``g64`` (``FIGURE macs_per_cycle_g64``)
+     - ``g64`` (``FIGURE macs_per_cycle_g64``).  ``unequal`` (``FIGURE
+       macs_per_cycle_unequal``) gives 124.2 at ``G = 33`` in chunks of 17
+       and 16 with ``N = 15``, so the requirement is still missed where
+       ``G`` has no split into equal chunks
    * - S4
      - At power-up every tile's root gate is closed, so a synchronous reset
        never reaches the stage flags behind it.  The drain's FIFO count can
@@ -134,4 +146,9 @@ layout or sign-off run.
      - The APB reset clears the request first and the configuration two
        ``pclk`` cycles later.  Configuration writes are refused while a
        request is pending.
-     - ``reset_cross``, ``apb_errors``
+     - ``reset_cross``, whose pending START sweep puts an APB reset in each
+       ``pclk`` cycle around the end of the layer ahead.  The pending layer
+       was not run at 6 of 12 offsets and ran completely at the other 6.
+       On a copy of ``pce_apb.sv`` that clears the configuration with the
+       request, the core copied the cleared configuration at one offset
+       and the run failed.  ``apb_errors``
