@@ -13,3 +13,5 @@ engine_power_grid_1,pce_engine,signoff,20.8,0,7.5,30,0,9041.3,54569,layout check
 engine_power_grid_2,pce_engine,signoff,19.6,0,8.3,24,0,9025.2,54291,bump columns shared by both rails; spine M8 at 5.4 um and M9 at 8.334 um per net; ir 2.50% VDD and 2.76% VSS at cells in the tile channel under u_acc7; drc V0.M1.AUX.3 in one cell
 engine_power_grid_3,pce_engine,signoff,37.4,0,7.3,30,0,8996.4,53839,M5 straps carried into the tile channels; ir 1.84% VDD at u_tile6 and 1.85% VSS at cells under the macro row (limit 2.4); routing 0; drc fails on one V0.M1.AUX.3 inside remap14431 (OR2x2); layout checks only
 engine_second_signoff,pce_engine,signoff,16.6,0,7.5,0,1,8982.4,54256,FAIL on drc (one V0.M1.AUX.3 marker in a cell) and record only; ir 1.83% at the bumps
+drc_m2_tile,pce_tile,signoff,67.0,0,9.8,0,0,1879.4,,signals routed from M2; SIGNOFF PASS; check-m1-access 0 sides beside a V0 (201 routed from M1)
+drc_m2_engine,pce_engine,drc only,,,,,0,,,signals routed from M2; 115 of 575 windows, no judged marker; check-m1-access 0 (1928 routed from M1)
