@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed by working concrete cases through it, and the faults
 that could be shown with a failing case are listed here.  R1 to R7 came
-from the first review of the plan, S1 to S5 from a second one.  Each row
+from the first review of the plan, S1 to S5 from a second one, and T1 to
+T3 from the closure of both levels.  Each row
 names the fix, or the reason for none, and the run that covers it.  Runs are
 those of the testbench (Bluefin-PCE testbench guide) unless they name a
 layout or sign-off run.
@@ -152,3 +153,41 @@ layout or sign-off run.
        On a copy of ``pce_apb.sv`` that clears the configuration with the
        request, the core copied the cleared configuration at one offset
        and the run failed.  ``apb_errors``
+   * - T1
+     - Signals routed from M1: the router reaches an OAI22x1 output from M1
+       wires on both sides of the pin's leg, which widens the cell's M1
+       over its V0 (V0.M1.AUX.3 at (104.89, 145.94) um in the engine).  The
+       deck samples windows, so the marker moved from cell to cell between
+       layouts.
+     - high
+     - Both levels route signals from M2, and M1 keeps the cells' own pins
+       and the rails.  No router M1 then lies outside the cells' M1.
+     - ``make check-m1-access`` over the whole GDS of each level (201 and
+       1,928 router sides beside a V0 routed from M1, none from M2), and
+       sign-off ``drc`` (run record DRC marker V0.M1.AUX.3 and signal
+       routing from M2)
+   * - T2
+     - Six mutants survived the benches: engine 13, 16, 28 and 95, tile 10
+       and 91.  Mutant 16 inverts the reset value of the DONE synchronizer
+       and shows in STATUS while an APB reset holds.
+     - medium
+     - A STATUS read held through an APB reset in ``apb_reset`` catches
+       mutant 16.  The other five change no defined value at any port in
+       any mode, as argued for each in the testbench guide (Mutants).  The
+       design is unchanged.
+     - sign-off ``mutants``: engine 28 of 30 and 19 of 20, tile 29 of 30 and
+       19 of 20 (90% and 75% by the engine's bench alone)
+   * - T3
+     - ``G = 33`` in chunks of 17 and 16 with ``N = 15``: the first segment
+       of each block holds 15 more index words than the segment before it
+       has operations, and the issue waits for them.  The layer runs at
+       124.2 MACs a cycle against the 128 that every layer of 64 or more
+       output channels needs.
+     - medium
+     - None at the frozen RTL.  A fix would size segments by index words
+       rather than by passes, so that no segment holds more words than the
+       one before it has operations, or would add a third index bank that
+       the loader fills ahead; both change the loader and the issue.  The
+       item stands in the pending list.
+     - ``unequal`` (``FIGURE macs_per_cycle_unequal``), checked against
+       ``N*G + S*(Cm - G_last)`` cycles a block

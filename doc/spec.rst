@@ -86,10 +86,13 @@ layer                                MACs per cycle
 
 Where ``G`` has no split into equal chunks of 16 to 31 groups, the issue
 loses ``S * (Cm - G_last)`` cycles a block, ``G_last`` being the last chunk's
-size (0.3% at ``G = 47`` in chunks of 24 and 23 with ``N = 64``).  The bench
-measures the workload (``G = 16``, ``N = 64``, ``B = 8``) and a layer with
-``G = 64`` in four chunks of 16 groups.  The cost of unequal chunks is
-computed here and not measured.  The figures are in the README and in
+size.  The loss is 0.3% at ``G = 47`` in chunks of 24 and 23 with ``N = 64``
+and 0.7% at ``G = 33`` in chunks of 17 and 16 with ``N = 64``, and it is
+largest at ``G = 33`` with ``N = 15``, where the layer runs at 124.2 MACs a
+cycle (2.9% less).  Such layers miss the requirement of 128 MACs a cycle,
+which is listed as open.  The bench measures the workload (``G = 16``,
+``N = 64``, ``B = 8``), a layer with ``G = 64`` in four chunks of 16 groups
+and the case ``G = 33``, ``N = 15``.  The figures are in the README and in
 ``runs/``.
 
 Pipeline
