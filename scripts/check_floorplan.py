@@ -12,6 +12,7 @@ ASPECT_TOLERANCE = 0.02
 UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 3.0
 ROUTING_LAYERS = ("M1", "M5")
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 FILL_MASTERS = re.compile(r"^(FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
@@ -256,9 +257,15 @@ def main():
            + (f", off it: {' '.join(off_edge[:8])}" if off_edge else ""))
 
     # Routing layers in the settings
+    # The tile may use M1 to M5 and must leave M6 and up to the top. Signals
+    # may start above M1, which then keeps the cells' own pins and rails.
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
-    report("routing layers", layers == ROUTING_LAYERS,
-           f"{layers[0]}..{layers[1]} (target {ROUTING_LAYERS[0]}..{ROUTING_LAYERS[1]})")
+    within = (all(layer in LAYER_ORDER for layer in layers)
+              and LAYER_ORDER.index(layers[0]) >= LAYER_ORDER.index(ROUTING_LAYERS[0])
+              and LAYER_ORDER.index(layers[0]) <= LAYER_ORDER.index(layers[1])
+              and layers[1] == ROUTING_LAYERS[1])
+    report("routing layers", within,
+           f"{layers[0]}..{layers[1]} (target within {ROUTING_LAYERS[0]}..{ROUTING_LAYERS[1]}, up to {ROUTING_LAYERS[1]})")
 
     # Scan chains
     if not args.no_scan:
