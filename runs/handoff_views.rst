@@ -9,8 +9,8 @@ not have.  The hand-off now carries an SDC for each mode and corner instead,
 delays are plain numbers.  The sign-off SDC is unchanged and still drives
 layout and sign-off.  This run checked the new files against the sign-off
 SDC, checked the engine's Liberty against the flat engine, and showed the
-hand-off check failing on bad input.  It ran on the frozen layouts of
-``/var/cache/bluefin/snap_m1`` (copies in ``build/handoffdev``).
+hand-off check failing on bad input.  It ran on copies of the layouts and
+sign-off runs of commit ``c4e0c1e`` in ``build/handoffdev``.
 
 Generated constraints
 ---------------------

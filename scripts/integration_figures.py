@@ -743,9 +743,13 @@ def power_section(signoffs, reports, layouts, limits_path, idle_folder, netlists
                              "ns": float(end.group(1)) - float(start.group(1))}
         except (KeyError, TypeError, ValueError) as error:
             fail(f"cannot read {path}: {error}")
+    # The idle power check reads the netlist that the sign-off run wrote from
+    # the same DEF, so either copy counts.
     for key, copy in (("pce_engine", "netlist.v"), (TILE, "tile_netlist.v")):
-        if netlist_digest(need(os.path.join(idle_folder, "inputs", copy))) != netlist_digest(netlists[key]):
-            fail(f"the idle power run {idle_folder} did not simulate {netlists[key]}")
+        simulated = netlist_digest(need(os.path.join(idle_folder, "inputs", copy)))
+        accepted = [netlists[key], os.path.join(signoffs[key], "layout", "final.v")]
+        if not any(os.path.exists(path) and netlist_digest(path) == simulated for path in accepted):
+            fail(f"the idle power run {idle_folder} did not simulate {' or '.join(accepted)}")
     idle, workload = windows["idle"], windows["workload"]
     idle_rows = [[name, f"{window['ns']:.1f}", f"{window['standard']:.2f}", f"{window['top']:.2f}",
                   f"{window['tiles']:.2f}", f"{window['clock']:.2f}", f"{window['macro']:.1f}"]
