@@ -3,6 +3,9 @@
 # Keep the including makefile's default goal
 FLOW_SAVED_GOAL := $(.DEFAULT_GOAL)
 
+# Installed flow scripts, where the environment names none
+export FLOW_HOME ?= /opt/orfs/flow
+
 # Place and route runs through OpenROAD-flow-scripts on laypnr. The thread
 # count is fixed so that a stage repeats exactly.
 LAYOUT_EXE ?= /usr/local/bin/laypnr
