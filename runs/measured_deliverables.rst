@@ -1,16 +1,31 @@
 Measured deliverables on the final netlists
 ===========================================
 
-The sustained throughput and the idle power ratio were measured on the final
-netlists of both levels, and the integration figures were generated from the
-same layout.  All runs read the frozen copy of the last complete and
-consistent layout and sign-off, ``/var/cache/bluefin/snap_m1``, because
-``build/pce_*`` and ``build/signoff/pce_*`` were being rebuilt meanwhile.
-The checkout stood at commit ``044cf74``.  The lead will regenerate the
-figures after the final layout with the commands below and their defaults.
+The sustained throughput and the idle power ratio are measured on the final
+netlists of both levels.  The figures of release 1.0 come from the clean
+checkout's ``make signoff`` of commit ``3738125`` (run record Sign-off from a
+clean checkout), followed by ``make netlist-throughput`` and ``make
+integration-figures`` on the same build:
+
+===========================  ===============  ==========================
+figure                       final netlists   RTL bench of the sign-off
+===========================  ===============  ==========================
+MACs a cycle, ``workload``   128.000          128.0
+MACs a cycle, ``g64``        128.000          128.0
+MACs a cycle, ``unequal``    124.235          124.235
+idle ratio at TT             8.39%            not measured there
+===========================  ===============  ==========================
+
+The idle ratio is 5.388 mW of standard-cell power idle against 64.252 mW on
+the workload, with the clock network 2.183 mW of the idle figure (40.5%).
+The netlists ran with zero delay, because the simulator reads no SDF.
+
+The sections below describe the first measurement, made on copies of the
+layouts and sign-off runs of commit ``c4e0c1e`` (signals routed from M1),
+with the checkout at commit ``044cf74``, and the checks seen failing.
 
 ==================  ==============================================  ============
-file                copy in ``snap_m1``                             sha256
+file                copy of the ``c4e0c1e`` layout                  sha256
 ==================  ==============================================  ============
 engine DEF          ``engine_final/pce_engine.def``                 a6870dbf308d
 engine netlist      ``engine_final/pce_engine.v``                   880e00775096
@@ -18,10 +33,11 @@ tile DEF            ``tile_final/pce_tile.def``                     6113ba2dd1fa
 tile netlist        ``tile_final/pce_tile.v``                       1efa1929efd8
 ==================  ==============================================  ============
 
-Both DEFs and the tile's LEF are the files that the sign-off runs of
-``snap_m1/signoff`` judged: the generator compares them with the hashes in
+Both DEFs and the tile's LEF are the files that the copied sign-off runs
+judged: the generator compares them with the hashes in
 each ``report.json`` and stops on a difference.  The engine's sign-off
-verdict is FAIL (the open DRC marker and the record row), the tile's PASS.
+verdict at that commit was FAIL (the open DRC marker and the record row),
+the tile's PASS.
 
 Throughput
 ----------
@@ -33,8 +49,8 @@ netlists run with zero delay, because the simulator reads no SDF.  They
 start in two states from a random state (seed 1), as in the idle power
 check.  The run was::
 
-    make netlist-throughput ENGINE_FINAL=/var/cache/bluefin/snap_m1/engine_final \
-      TILE_FINAL=/var/cache/bluefin/snap_m1/tile_final NETLIST_THROUGHPUT_WORK=build/integ_work/throughput
+    make netlist-throughput ENGINE_FINAL=COPY/engine_final \
+      TILE_FINAL=COPY/tile_final NETLIST_THROUGHPUT_WORK=build/integ_work/throughput
 
 The script found the test ``unequal`` in the bench, which was being added
 while this ran (``tb/pce_engine_tb.sv`` uncommitted, sha256
@@ -44,7 +60,7 @@ while this ran (``tb/pce_engine_tb.sv`` uncommitted, sha256
     FIGURE macs_per_cycle 128.000
     FIGURE macs_per_cycle_g64 128.000
     FIGURE macs_per_cycle_unequal 124.235
-    netlist throughput: PASS, 3 tests on /var/cache/bluefin/snap_m1/engine_final/pce_engine.v with /var/cache/bluefin/snap_m1/tile_final/pce_tile.v
+    netlist throughput: PASS, 3 tests on COPY/engine_final/pce_engine.v with COPY/tile_final/pce_tile.v
 
 ===========================  ===============  ===============  =========================
 test                         layer            MACs a cycle,    MACs a cycle, RTL bench
@@ -75,7 +91,7 @@ Idle power
 ----------
 
 ``scripts/idle_power.py`` ran unchanged on the same netlists with the TT
-parasitics of ``snap_m1/signoff``, two threads instead of four, into
+parasitics of the copied sign-off runs, two threads instead of four, into
 ``build/integ_work/idle_power``::
 
     [workload] standard cells 65.695 mW (sequential 23.442, combinational 33.761, clock 8.492; top 27.989, tiles 37.706), macros 86.021 mW left out
@@ -84,7 +100,7 @@ parasitics of ``snap_m1/signoff``, two threads instead of four, into
     PASS: idle power is 8.14% of the workload's (at most 15.0%)
 
 =================================  ==============  ==============  ==============
-figure                             first sign-off  rebuilt layout  frozen layout
+figure                             first sign-off  rebuilt layout  c4e0c1e
                                    layout                          (this run)
 =================================  ==============  ==============  ==============
 workload, standard cells           66.41 mW        66.17 mW        65.70 mW
@@ -99,9 +115,9 @@ Integration figures
 -------------------
 
 ``doc/integration_figures.rst`` was written by ``make integration-figures``
-with the make variables pointed at ``snap_m1`` and at this run's idle power
+with the make variables pointed at the copy and at this run's idle power
 folder, and its header gives the full command.  The engine's LEF was not
-in ``snap_m1``, so it was written from ``engine_results/6_final.odb`` in
+in the copy, so it was written from ``engine_results/6_final.odb`` in
 one session of the router (``read_db``, then ``write_abstract_lef
 -bloat_occupied_layers``, as ``flow/scripts/engine_lef.tcl`` does) into
 ``build/integ_work/handoff/pce_engine``.  It is identical to the LEF that

@@ -15,3 +15,5 @@ engine_power_grid_3,pce_engine,signoff,37.4,0,7.3,30,0,8996.4,53839,M5 straps ca
 engine_second_signoff,pce_engine,signoff,16.6,0,7.5,0,1,8982.4,54256,FAIL on drc (one V0.M1.AUX.3 marker in a cell) and record only; ir 1.83% at the bumps
 drc_m2_tile,pce_tile,signoff,67.0,0,9.8,0,0,1879.4,,signals routed from M2; SIGNOFF PASS; check-m1-access 0 sides beside a V0 (201 routed from M1)
 drc_m2_engine,pce_engine,drc only,,,,,0,,,signals routed from M2; 115 of 575 windows, no judged marker; check-m1-access 0 (1928 routed from M1)
+clean_signoff,pce_tile,signoff,67.0,0,9.8,0,0,1879.4,10370,make signoff from a clean checkout of 3738125; SIGNOFF PASS 27 checks; record passed
+clean_signoff,pce_engine,signoff,28.2,0,6.0,0,0,8561.7,48876,make signoff from a clean checkout of 3738125; SIGNOFF PASS 29 checks; own checks PASS; 2263 hold buffers; 52 min in all
