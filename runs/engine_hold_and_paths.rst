@@ -24,8 +24,20 @@ other register and logic paths         799        1,781      111
 total                                  7,665      11,660     2,263
 =====================================  =========  =========  ==========
 
-At ``c4e0c1e`` the buffers took 640.7 um2 (7.1% of the standard-cell area)
-and 2.81 mW (10.3% of the standard-cell power at TT on the workload).
+==========================================  ==============  ==============
+figure                                      ``c4e0c1e``     ``1ea78b9``
+==========================================  ==============  ==============
+hold buffers                                7,665           2,263
+their area                                  640.7 um2       174.5 um2
+their power at TT on the workload           2.81 mW         0.57 mW
+engine placed cells                         54,256          48,876
+engine standard-cell area                   8,982.4 um2     8,561.7 um2
+engine standard-cell power at TT            27.3 mW         26.1 mW
+engine power at TT, tiles and memories in   191.3 mW        189.8 mW
+==========================================  ==============  ==============
+
+The power of each buffer is the sign-off power run's own figure for that
+instance (``power/instances.tsv``).
 
 The causes were these.
 
