@@ -26,6 +26,9 @@ help:
 	@echo "make engine-place     lay out the engine through detailed placement"
 	@echo "make ci               the checks that run on every landing"
 	@echo "make signoff          both levels to GDS, the sign-off runs and the own checks"
+	@echo "make handoff          after make signoff: the hand-off views of both levels"
+	@echo "make netlist-throughput  after make signoff: MACs a cycle on the final netlists"
+	@echo "make integration-figures after make handoff: the integration guide's tables"
 
 # Reference model
 model:
