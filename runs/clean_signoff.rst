@@ -78,3 +78,22 @@ a cycle.
 idle power check's input with the flow's final netlist, while the check
 reads the netlist that the sign-off run wrote from the same DEF. The
 generator now accepts either, and it ran again on this build.
+
+Release runs
+------------
+
+``signoff run --release`` then ran on the same build, each into a folder of
+its own, and judged both levels by the release bars, with nothing open:
+
+==============  ===========  ==========================================
+level           time         verdict
+==============  ===========  ==========================================
+``pce_tile``    669 s        SIGNOFF PASS, 27 checks
+``pce_engine``  1,542 s      SIGNOFF PASS, 29 checks
+==============  ===========  ==========================================
+
+::
+
+    SIGNOFF PASS pce_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pce_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+

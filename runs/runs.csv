@@ -17,3 +17,5 @@ drc_m2_tile,pce_tile,signoff,67.0,0,9.8,0,0,1879.4,,signals routed from M2; SIGN
 drc_m2_engine,pce_engine,drc only,,,,,0,,,signals routed from M2; 115 of 575 windows, no judged marker; check-m1-access 0 (1928 routed from M1)
 clean_signoff,pce_tile,signoff,67.0,0,9.8,0,0,1879.4,10370,make signoff from a clean checkout of 3738125; SIGNOFF PASS 27 checks; record passed
 clean_signoff,pce_engine,signoff,28.2,0,6.0,0,0,8561.7,48876,make signoff from a clean checkout of 3738125; SIGNOFF PASS 29 checks; own checks PASS; 2263 hold buffers; 52 min in all
+release_1_0,pce_tile,release,67.0,0,9.8,0,0,1879.4,10370,signoff run --release on the clean build of 3738125; SIGNOFF PASS 27 checks
+release_1_0,pce_engine,release,28.2,0,6.0,0,0,8561.7,48876,signoff run --release on the clean build of 3738125; SIGNOFF PASS 29 checks
