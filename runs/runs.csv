@@ -19,3 +19,9 @@ clean_signoff,pce_tile,signoff,67.0,0,9.8,0,0,1879.4,10370,make signoff from a c
 clean_signoff,pce_engine,signoff,28.2,0,6.0,0,0,8561.7,48876,make signoff from a clean checkout of 3738125; SIGNOFF PASS 29 checks; own checks PASS; 2263 hold buffers; 52 min in all
 release_1_0,pce_tile,release,67.0,0,9.8,0,0,1879.4,10370,signoff run --release on the clean build of 3738125; SIGNOFF PASS 27 checks
 release_1_0,pce_engine,release,28.2,0,6.0,0,0,8561.7,48876,signoff run --release on the clean build of 3738125; SIGNOFF PASS 29 checks
+hold_trial_1,pce_engine,trial,8.1,0,8.4,0,,,,memory clocks early (-60/-25/-40 ps); 5500 hold buffers; sign-off timing checks only
+hold_trial_2,pce_engine,trial,32.6,0,2.9,0,,,,and pad only missed hold ends; 3394 hold buffers
+hold_trial_3,pce_engine,trial,28.2,0,6.0,0,,,,and scan stitched by clock gate; 2263 hold buffers; taken
+hold_trial_4,pce_engine,trial,30.1,0,7.4,0,,,,same with GRT hold margin 13 ps; 3013 hold buffers; not taken
+hold_trial_5,pce_engine,trial,,,,,,,,hold margin 15 ps at both stages; 8104 hold buffers; flow figures only, not signed off
+engine_m2_recorded,pce_engine,signoff,28.2,0,6.0,0,0,8561.7,48876,1ea78b9 with --record; 28 checks pass; drc failed only on the stale pending row pce_engine:drc, then removed
