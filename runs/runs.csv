@@ -14,7 +14,7 @@ engine_power_grid_2,pce_engine,signoff,19.6,0,8.3,24,0,9025.2,54291,bump columns
 engine_power_grid_3,pce_engine,signoff,37.4,0,7.3,30,0,8996.4,53839,M5 straps carried into the tile channels; ir 1.84% VDD at u_tile6 and 1.85% VSS at cells under the macro row (limit 2.4); routing 0; drc fails on one V0.M1.AUX.3 inside remap14431 (OR2x2); layout checks only
 engine_second_signoff,pce_engine,signoff,16.6,0,7.5,0,1,8982.4,54256,FAIL on drc (one V0.M1.AUX.3 marker in a cell) and record only; ir 1.83% at the bumps
 drc_m2_tile,pce_tile,signoff,67.0,0,9.8,0,0,1879.4,,signals routed from M2; SIGNOFF PASS; check-m1-access 0 sides beside a V0 (201 routed from M1)
-drc_m2_engine,pce_engine,drc only,,,,,0,,,signals routed from M2; 115 of 575 windows, no judged marker; check-m1-access 0 (1928 routed from M1)
+drc_m2_engine,pce_engine,drc only,,,,,0,,,signals routed from M2; 115 of 575 windows and no judged marker; check-m1-access 0 (1928 routed from M1)
 clean_signoff,pce_tile,signoff,67.0,0,9.8,0,0,1879.4,10370,make signoff from a clean checkout of 3738125; SIGNOFF PASS 27 checks; record passed
 clean_signoff,pce_engine,signoff,28.2,0,6.0,0,0,8561.7,48876,make signoff from a clean checkout of 3738125; SIGNOFF PASS 29 checks; own checks PASS; 2263 hold buffers; 52 min in all
 release_1_0,pce_tile,release,67.0,0,9.8,0,0,1879.4,10370,signoff run --release on the clean build of 3738125; SIGNOFF PASS 27 checks
@@ -23,5 +23,5 @@ hold_trial_1,pce_engine,trial,8.1,0,8.4,0,,,,memory clocks early (-60/-25/-40 ps
 hold_trial_2,pce_engine,trial,32.6,0,2.9,0,,,,and pad only missed hold ends; 3394 hold buffers
 hold_trial_3,pce_engine,trial,28.2,0,6.0,0,,,,and scan stitched by clock gate; 2263 hold buffers; taken
 hold_trial_4,pce_engine,trial,30.1,0,7.4,0,,,,same with GRT hold margin 13 ps; 3013 hold buffers; not taken
-hold_trial_5,pce_engine,trial,,,,,,,,hold margin 15 ps at both stages; 8104 hold buffers; flow figures only, not signed off
-engine_m2_recorded,pce_engine,signoff,28.2,0,6.0,0,0,8561.7,48876,1ea78b9 with --record; 28 checks pass; drc failed only on the stale pending row pce_engine:drc, then removed
+hold_trial_5,pce_engine,trial,,,,,,,,hold margin 15 ps at both stages; 8104 hold buffers; flow figures only and not signed off
+engine_m2_recorded,pce_engine,signoff,28.2,0,6.0,0,0,8561.7,48876,1ea78b9 with --record; 28 checks pass; drc failed only on the stale pending row pce_engine:drc which was then removed
