@@ -93,10 +93,12 @@ project key that the sign-off command does not judge.
 * Placed cells. The two levels hold 131,836 placed cells against the
   customer's figure of about 210,000, because the tile synthesized to a
   third of its estimate. Nothing is padded.
-* Liberty in shift mode. The engine's Liberty views are written in the
-  functional mode. In shift mode, flat timing puts ``drn_valid`` 25.1 ps
+* Liberty in shift mode. The engine's Liberty views are written from the
+  layout-mode constraints, with ``test_mode`` and ``scan_en`` free. In shift
+  mode, where both are held at 1, flat timing puts ``drn_valid`` 25.1 ps
   (SS) and 28.2 ps (FF) later than the view, and ``make
-  handoff-liberty-check`` (limit 20 ps) fails there. In func mode the views
-  agree with flat timing within 13.9 ps.
+  handoff-liberty-check`` (limit 20 ps) fails there. In func mode the same
+  arc agrees within 3.8 ps and every port within 13.9 ps. The cause is not
+  traced.
 
 Weaknesses that do not fail a check are listed in the README.

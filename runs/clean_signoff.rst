@@ -74,6 +74,16 @@ the check's 35 ps. ``make netlist-throughput`` (30 s) ran the three
 throughput tests on the final netlists: 128.000, 128.000 and 124.235 MACs
 a cycle.
 
+``make handoff-liberty-check`` compared the engine's Liberty views with the
+flat engine on every port. In func mode the largest difference was 13.9 ps
+at SS (a setup constraint) and 6.4 ps at FF. In shift mode ``drn_valid``
+came out 25.1 ps (SS) and 28.2 ps (FF) later in flat timing than in the
+view, over the check's 20 ps, so the check failed; the same arc agreed
+within 3.8 ps in func mode. The item is listed as open::
+
+    handoff compare: FAIL pce_engine/shift/SS drn_valid out setup: +25.09 ps
+    handoff compare: FAIL pce_engine/shift/FF drn_valid out setup: +28.19 ps
+
 ``make integration-figures`` first failed. Its generator compared the
 idle power check's input with the flow's final netlist, while the check
 reads the netlist that the sign-off run wrote from the same DEF. The

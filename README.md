@@ -78,9 +78,11 @@ sign-off command judges:
   the issue changed (design review T3),
 - the IR drop rests on an assumed bump pattern, not the NPU's drawing,
 - 131,836 placed cells against the customer's figure of about 210,000,
-- the engine's Liberty views are written in the functional mode, and in
-  shift mode `drn_valid` comes out 25.1 ps (SS) and 28.2 ps (FF) later in
-  flat timing than in the view, so `make handoff-liberty-check` fails there.
+- in shift mode, with `test_mode` and `scan_en` held at 1, flat timing puts
+  `drn_valid` 25.1 ps (SS) and 28.2 ps (FF) later than the engine's Liberty
+  views, which are written from the layout-mode constraints, so `make
+  handoff-liberty-check` fails there; in func mode every port agrees within
+  13.9 ps, and the cause is not traced.
 
 Also listed as weaknesses: five mutants (engine 13, 28 and 95, tile 10 and
 91) survive and are argued unobservable at the ports in the testbench guide;
