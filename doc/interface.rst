@@ -232,12 +232,12 @@ Resets
 ==============  ============================================================
 reset           effect
 ==============  ============================================================
-``rst_n`` alone The running layer is dropped.  All ``clk`` state returns to
+``rst_n``       The running layer is dropped.  All ``clk`` state returns to
                 idle: the loader's holding buffers are emptied, ``dma_ready``
                 and ``drn_valid`` are 0, the drain FIFO is empty, BUSY and
                 DONE are 0.  CORE_RESET reads 1, and a pending request is
                 cleared.  The APB registers keep their values.  The memory
-                contents are undefined.
+alone           contents are undefined.
 ``presetn``     The APB registers return to their reset values and ``irq``
 alone           to 0.  A pending request is cleared before the
                 configuration.  A running layer continues, and BUSY and

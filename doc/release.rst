@@ -12,12 +12,12 @@ gives the same layouts.
 Verdicts
 --------
 
-=============  ========================  ==========================
-level          ``signoff run``           ``signoff run --release``
-=============  ========================  ==========================
-``pce_tile``   SIGNOFF PASS, 27 checks   SIGNOFF PASS, 27 checks
-``pce_engine`` SIGNOFF PASS, 29 checks   SIGNOFF PASS, 29 checks
-=============  ========================  ==========================
+==============  ========================  ==========================
+level           ``signoff run``           ``signoff run --release``
+==============  ========================  ==========================
+``pce_tile``    SIGNOFF PASS, 27 checks   SIGNOFF PASS, 27 checks
+``pce_engine``  SIGNOFF PASS, 29 checks   SIGNOFF PASS, 29 checks
+==============  ========================  ==========================
 
 Every own check of ``make signoff`` passed: the four-state reset check, the
 SLVT share, the channel widths, router M1 beside the cells' V0 cuts, the

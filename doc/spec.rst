@@ -211,12 +211,12 @@ the hold of the stage valid flags.  Its fanout is about 15 loads a tile.
 Buffers and segments
 --------------------
 
-==========================  =====================  ====================
-role                        instances              macro
-==========================  =====================  ====================
+==========================  ========================  ====================
+role                        instances                 macro
+==========================  ========================  ====================
 index buffers               ``u_ibuf0``, ``u_ibuf1``  ``fakeram_256x64``
 activation and codebook     ``u_abuf0``, ``u_abuf1``  ``fakeram_256x64``
-==========================  =====================  ====================
+==========================  ========================  ====================
 
 Each pair is a two-bank ping-pong store, and both pairs change hands
 together.  A segment is a run of whole passes that fits one bank of each
@@ -452,8 +452,8 @@ stall               ``stall_q``         tile stage gates  400 ps top, tile the r
                                                           less the gate's early clock
 partial-sum return  tile e5             top e6            450 ps as the tile's
                                                           output delay
-accumulator         macro read          e7                24-bit saturating add
-                    (218 ps, 10% derate)
+accumulator         macro read          e7                24-bit saturating add, after
+                                                          a 218 ps read (10% derate)
 ==================  ==================  ================  ==========================
 
 862 ps is the period less the 27 ps setup uncertainty.  Hold between the

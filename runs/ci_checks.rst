@@ -8,15 +8,15 @@ purpose, to see that it fails.  The bad inputs were scratch copies under
 ========================  ==================================  =====================================
 check                     bad input                           result
 ========================  ==================================  =====================================
-placed-tile checks        the tile's constraints with         ``gp checks: FAIL, constraints that
+placed-tile checks        the tile's constraints with         gp checks: FAIL, constraints that
 (``gp_checks.tcl``)       ``set_input_delay`` on a port       match nothing: [WARNING STA-0366]
-                          that does not exist                 port 'no_such_port' not found``,
+                          that does not exist                 port 'no_such_port' not found,
                                                               exit 2
 placed-tile checks        global placement read without       ``PSM-0069`` on VDD and VSS: the
                           legalization (the first version     check then legalizes in its own
                           of the script)                      session
-floorplan and scan check  ``tests/cases/tile_pin_off_edge``   ``FAIL signal pins: 4 of 5 ...
-(``check_floorplan.py``)  (one pin off the bottom edge)       scan_out[1]``, exit 1
+floorplan and scan check  ``tests/cases/tile_pin_off_edge``   FAIL signal pins: 4 of 5 ...
+(``check_floorplan.py``)  (one pin off the bottom edge)       scan_out[1], exit 1
 floorplan and scan check  a DEF with one scan-in pin cut;     each fails its check, exit 1
                           M7 as top routing layer
 equivalence job           the tile's netlist with one gate    the checker exits 1, the job fails
@@ -27,9 +27,15 @@ C model check             one drain byte, one activation      ``MISMATCH drain v
 engine testbench          one flipped drain bit; a dropped    fails 10, 5 and 4 of 11 runs with
                           ``drn_last``; ``irq`` stuck at 0    the first mismatch named
 tile testbench            seven wrong copies of the tile      every copy fails the directed run,
-                          (root enable without ``idx_valid``, five fail the random runs too
-                          entry gate ignoring its entry,
-                          reset register stuck, and others)
+                          (root enable without                five fail the random runs too
+                          ``idx_valid``, entry gate ignoring
+                          its entry, reset register stuck,
+                          and others)
+router M1 beside a V0     the final GDS of both levels        ``m1 access: FAIL``, 201 (tile) and
+(``check_m1_access.py``)  routed from M1 (commit              1,928 (engine) sides beside a V0,
+                          ``c4e0c1e``)                        exit 1
+floorplan routing layers  the tile's settings with            ``FAIL routing layers: M2..M6``,
+                          ``MAX_ROUTING_LAYER = M6``          exit 1
 ========================  ==================================  =====================================
 
 The first placed-tile failure was a fault of the check, not of the layout:

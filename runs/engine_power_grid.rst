@@ -120,8 +120,7 @@ placement,macros,slack,clocks,electrical`` with the bump sources, except the
 first column (the first full sign-off, fed at the whole M9 straps).
 
 ======================  ===============  ================  ================  ================
-figure                  engine_first_    engine_power_     engine_power_     engine_power_
-                        signoff          grid_1            grid_2            grid_3
+figure                  first sign-off   power grid 1      power grid 2      power grid 3
 ======================  ===============  ================  ================  ================
 change                                   memory grids,     shared bump       M5 in the tile
                                          M5 blockages,     columns, M8 and   channels
