@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed by working concrete cases through it, and the faults
 that could be shown with a failing case are listed here.  R1 to R7 came
-from the first review of the plan, S1 to S5 from a second one, and T1 to
-T3 from the closure of both levels.  Each row
+from the first review of the plan, S1 to S5 from a second one, T1 to T3
+from the closure of both levels, and U1 to U7 from the review of release
+1.1's buffer segmentation (Bluefin-PCE specification, Buffers and
+segments), which worked cases through a cycle model of the loader, the
+link, the issue and the drain.  Each row
 names the fix, or the reason for none, and the run that covers it.  Runs are
 those of the testbench (Bluefin-PCE testbench guide) unless they name a
 layout or sign-off run.
@@ -188,6 +191,69 @@ layout or sign-off run.
        rather than by passes, so that no segment holds more words than the
        one before it has operations, or would add a third index bank that
        the loader fills ahead; both change the loader and the issue.  The
-       item stands in the pending list.
+       item stands in the pending list.  Release 1.1 takes the first way
+       (rows U1 to U7).
      - ``unequal`` (``FIGURE macs_per_cycle_unequal``), checked against
-       ``N*G + S*(Cm - G_last)`` cycles a block
+       ``N*G + S*(Cm - G_last)`` cycles a block in release 1.0 and ``N*G``
+       in release 1.1
+   * - U1
+     - ``G = 20`` in one chunk, ``N = 3``: an index segment starts at op 4
+       of pass 51, so the activation hand-over follows 16 operations later.
+       Meanwhile the activation buffer is full of the next segment's slot,
+       the link stops, and the index writer, which has no cycle to spare,
+       runs dry for 9 cycles.  127.1 MACs a cycle; 29 of the 49 rule layers
+       lose at ``N = 3``.
+     - high
+     - ``dma_ready`` follows the kind of the next beat of the stream, and
+       the activation holding buffer takes six beats.  The cycle model then
+       loses no cycle at any rule layer at ``N = 3``, 15 and 64.
+     - ``eco_sweep`` (sweep), ``unequal``, ``eco_handover_stall``
+   * - U2
+     - ``G = 17``, ``N = 64``: the last slot of activation segment 18
+       follows index word 254 of the segment in the stream, behind a full
+       index holding buffer, and is written 3 cycles after the hand-over is
+       due.
+     - medium
+     - The link rule of U1 takes the slot into its own buffer.
+     - ``eco_sweep`` (sweep, ``G = 17`` and 34)
+   * - U3
+     - ``G = 21``, ``N = 64`` with slot 73 held back for 400 cycles: an
+       activation hand-over falls on the operation after an index
+       hand-over, the issue stalls for the activation segment, and a write
+       hold shared by both pairs also stops the activation writer.  The
+       engine hangs.
+     - medium
+     - Each pair has its own owner bank and write hold, and the assertion
+       that the issue takes a segment outside the hold is kept per pair.
+     - ``eco_handover_stall``, ``random``, ``stall_points``
+   * - U4
+     - The throughput row "every chunk of 16 to 36 groups" is false:
+       ``G = 33`` in one chunk at ``N = 3`` runs at 98.9 MACs a cycle,
+       because the drain reads back words only in first passes.
+     - medium
+     - The claim is limited to the chunk rule (16 to 31 groups), whose
+       layers are measured.  Other chunkings are stated as losing cycles.
+     - ``eco_sweep`` (sweep at ``N = 3``)
+   * - U5
+     - ``G = 64``, ``C = 63``, ``N = 15``: a one-group chunk puts 168
+       activation words behind 177 index words in one segment, and the
+       issue waits 69 cycles a block (5.9%).
+     - low
+     - The claim of the derivation is limited to the chunk rule.  Padded
+       chunks lose cycles as stated in the specification (Throughput).
+     - ``eco_padded``
+   * - U6
+     - The index cut rule did not say that the layer's last word ends the
+       last segment, nor what happens to a last segment that holds only the
+       tail of the last pass (``G = 17``, ``N = 241``, ``B = 1``).
+     - low
+     - The specification states both.  Such a segment has no activation
+       segment and no activation hand-over.
+     - ``eco_short_segments``
+   * - U7
+     - "Chunks as equal as the division allows" does not describe the rule
+       at ``G = 64``, which gives 22, 22 and 20.
+     - low
+     - The specification states the rule as ``C = ceil(G / ceil(G/31))``
+       with that example.
+     - ``eco_sweep``

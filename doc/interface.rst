@@ -141,10 +141,12 @@ every chunk.
 
 The engine accepts exactly the beats of the stream of the accepted layer.
 ``dma_ready`` is 0 before the start is accepted, after the last beat, and
-while the core is in reset.  It is also 0 while either holding buffer (four
-beats of each kind) could be full at the next edge, so a full buffer of one
-kind can hold back a beat of the other kind.  The stream order guarantees
-that this never deadlocks.
+while the core is in reset.  It is also 0 while the holding buffer of the
+next beat's kind (four index beats, six activation and codebook beats)
+could be full at the next edge.  The engine knows that kind from the stream
+order, so a full buffer of one kind never holds back a beat of the other.
+Release 1.0 held both kinds back while either of its two four-beat buffers
+could be full.  The stream order guarantees that neither rule deadlocks.
 
 Drain stream
 ------------

@@ -62,12 +62,12 @@ groups ``k*C`` to ``min((k+1)*C, G) - 1``.  Each chunk is a unit: ``N``
 passes over its own groups, with its own accumulator half.  The DMA re-sends
 the activations for every chunk.  A layer has ``K = ceil(G/C)`` chunks per
 block, ``U = B*K`` units and ``Q = U*N`` passes.  The NPU software sets
-``C``: use one chunk up to 31 groups, and equal chunks of 16 to 31 groups
-above that (for example ``C = 16`` at ``G = 64``).  With chunks of 16 to 31
-groups the drain is hidden (see Drain).  Equal chunks matter because the
-index stream is balanced exactly: a segment with more index words than the
-segment before it has operations stalls the issue for the difference (see
-Buffers and segments).  The drain output keeps the order of the groups of a
+``C``: use one chunk up to 31 groups, and above that ``C = ceil(G/K)``
+with ``K = ceil(G/31)`` (for example chunks of 17 and 16 at ``G = 33``, and
+22, 22 and 20 at ``G = 64``).  For every ``G`` from 16 to 64 each chunk then
+holds 16 to 31 groups, so the table refresh and the drain are hidden.
+Chunks need not be equal, because the buffers are segmented by index words,
+not by passes (see Buffers and segments).  The drain output keeps the order of the groups of a
 block whatever the chunking.
 
 Throughput
@@ -76,24 +76,35 @@ Throughput
 A compute operation makes ``8 * 4 * LANES`` MACs (128).  One operation is
 issued per cycle unless the engine is stalled or a pass is padded.
 
-===================================  =====================================
-layer                                MACs per cycle
-===================================  =====================================
-``G >= 16`` per chunk, ``N >= 3``    128, refresh and drain hidden
-``G < 16``                           ``128 * G / 16``, refresh padding
-``N < 3``                            bounded by the drain link
-===================================  =====================================
+=====================================  =====================================
+layer                                  MACs per cycle
+=====================================  =====================================
+``G >= 16``, ``C`` by the rule above,  128, refresh, buffers and drain hidden
+``N >= 3``
+a chunk under 16 groups                that chunk's passes are padded to 16
+                                       operations
+``N < 3``                              bounded by the drain link
+=====================================  =====================================
 
-Where ``G`` has no split into equal chunks of 16 to 31 groups, the issue
-loses ``S * (Cm - G_last)`` cycles a block, ``G_last`` being the last chunk's
-size.  The loss is 0.3% at ``G = 47`` in chunks of 24 and 23 with ``N = 64``
-and 0.7% at ``G = 33`` in chunks of 17 and 16 with ``N = 64``, and it is
-largest at ``G = 33`` with ``N = 15``, where the layer runs at 124.2 MACs a
-cycle (2.9% less).  Such layers miss the requirement of 128 MACs a cycle,
-which is listed as open.  The bench measures the workload (``G = 16``,
-``N = 64``, ``B = 8``), a layer with ``G = 64`` in four chunks of 16 groups
-and the case ``G = 33``, ``N = 15``.  The figures are in the README and in
-``runs/``.
+In steady state a block of a layer whose chunks follow the rule takes
+exactly ``N * G`` cycles, one for each compute operation.  The buffers cost
+no cycle there (see Buffers and segments, Derivation), and neither does the
+drain (see Drain).  The drain link removes one beat a cycle and a unit of
+``N`` passes leaves ``3 * G_u`` beats, so ``N = 3`` is the depth at which
+the drain has no cycle to spare, and it is the worst case of a layer that
+reaches 128.  Other chunkings can lose cycles: a chunk of over 31 groups
+can make the drain take slots at ``N = 3`` (98.9 MACs a cycle at ``G = 33``
+in one chunk), and a chunk far shorter than the others can leave the
+activation writer behind at a segment cut (94.1 at ``G = 64``, ``C = 63``,
+``N = 15``).  These figures come from the cycle model of the design review
+(Bluefin-PCE design review, rows U4 and U5).
+
+The bench measures the workload (``G = 16``, ``N = 64``, ``B = 8``), a
+layer with ``G = 64`` in four chunks of 16 groups and the unequal case
+``G = 33`` in chunks of 17 and 16 with ``N = 15``, which lost 2.9% in
+release 1.0 (see Release 1.0 segments).  A sweep outside the bench runs
+every ``G`` from 16 to 64 with ``C`` by the rule above at ``N = 3``, 15
+and 64.  The figures are in the README and in ``runs/``.
 
 Pipeline
 --------
@@ -201,7 +212,8 @@ an edge that advances e5, so nothing is counted twice.
 
 ``stall_q`` is set for the next cycle when either holds:
 
-* the next operation's segment is not in its buffers (see Buffers), or
+* the next operation opens an index or activation segment that the loader
+  has not finished (see Buffers and segments), or
 * the next operation is the first of unit ``u`` and the drain has not
   finished unit ``u-2``, whose accumulator half the unit would overwrite.
 
@@ -218,41 +230,128 @@ index buffers               ``u_ibuf0``, ``u_ibuf1``  ``fakeram_256x64``
 activation and codebook     ``u_abuf0``, ``u_abuf1``  ``fakeram_256x64``
 ==========================  ========================  ====================
 
-Each pair is a two-bank ping-pong store, and both pairs change hands
-together.  A segment is a run of whole passes that fits one bank of each
-pair.  Segment 0 holds the two prefix passes.  Every later segment holds
-``S`` compute passes, the last one fewer::
+Each pair is a two-bank ping-pong store.  While the issue reads one bank
+of a pair, the loader writes the other, one word per cycle.  The two pairs
+are segmented by one rule and change hands separately.
 
-    Cm = min(C, G), or G when C = 0
-    S  = min(floor(256 / Cm), 21)
+Index segments
+~~~~~~~~~~~~~~
 
-An index bank then holds at most ``S*Cm <= 256`` words, and an activation
-bank ``12*S <= 252``.  Segment ``s`` lives in bank ``s mod 2`` of both
-pairs.
+The index words of a layer form one stream in pass order (``G_u`` words a
+compute pass, the padding words of the beats dropped).  Index segment 1
+starts with the first word.  A pass begins in the index segment that holds
+its first word.  An index segment ends at the first of these words:
 
-Each pass stores its ``G_u`` index words in order, and its 12 activation and
-codebook words (four activation words, then eight codebook words).  The
-loader writes one word per cycle into each pair and the issue reads in the
-same order, so both sides keep only counters.
+* its 256th word, or
+* the last word of the 16th pass that begins in it.
+
+The next segment starts with the following word, so a segment can end in
+the middle of a pass.  Index segment ``s`` lives in bank ``s mod 2`` of the
+index pair, at addresses 0 upwards.  Segment 0 holds no index words.
+
+Activation segments
+~~~~~~~~~~~~~~~~~~~
+
+Activation segment 0 holds the slots of the two prefix passes.  Activation
+segment ``s >= 1`` holds the slots of the passes that begin in index
+segment ``s``, at most 16 slots (192 words).  Each slot is the 12 words
+that its pass reads (four activation words, then eight codebook words).
+Activation segment ``s`` lives in bank ``s mod 2`` of the activation pair.
+A last index segment that holds only the tail of the layer's last pass has
+no activation segment.
+
+Both sides derive the cuts from counters alone.  The index side counts
+words and begun passes within the segment.  The activation side steps one
+recurrence a pass, with ``w`` the words and ``p`` the begun passes of the
+open index segment before pass ``q`` of ``g`` words:
+
+* pass ``q`` opens activation segment ``s+1`` when ``p = 0``;
+* after it, ``p`` and ``w`` grow by 1 and ``g``; then if ``w >= 256`` the
+  open segment is ``(w - 256, 0)``, else if ``p = 16`` it is ``(0, 0)``.
 
 Hand-over
 ~~~~~~~~~
 
-The issue moves to segment ``s`` at the edge on which the loader writes the
-last word of segment ``s``, or later.  It does not wait a cycle: the
-loader's last write is known one cycle ahead.  At the same edge the banks of
-segment ``s-1`` pass to the loader for segment ``s+1``.  The loader writes
-them only from the edge on which the broadcast register captures the last
-operation of segment ``s-1``.  Until then a stall also holds the loader's
-writes to those banks, because the word in flight sits on the output of the
-macro.  The reader is stalled too, so no throughput is lost.
+The index pair passes to segment ``s`` at the compute operation that reads
+the first word of index segment ``s``.  The activation pair passes to
+segment ``s`` at operation 0 of the first pass that begins in index segment
+``s``.  Where an index segment starts with a pass, both pairs change hands
+at that operation.  Where it starts in the middle of a pass, the
+activation pair follows at the start of the next pass, up to 63 operations
+later, because the remaining operations of the pass still read its slot.
 
-The index stream is balanced exactly whenever ``G_u >= 16`` (one word
-read and one written per cycle).  The DMA must then deliver one index beat
-every four cycles, and a segment can start only as early as its last word is
-written.  Consecutive segments of equal size therefore cost no cycle, and a
-segment that holds more words than the one before it has operations costs
-the difference.
+Each pair has its own owner bank and its own write hold.  The issue takes a
+segment only once the loader has written its last word.  It does not wait
+a cycle, because the loader's last write is known one cycle ahead.  At the
+hand-over the bank of segment ``s-1`` passes to the loader for segment
+``s+1``.  The loader writes it only from the edge on which the broadcast
+register captures the last operation that read it.  Until then a stall also
+holds the loader's writes to that pair, because the word in flight sits on
+the output of the macro.  A hold never stops the other pair's writer, which
+may be the one that the stall waits for.
+
+Link
+~~~~
+
+The loader knows the kind of the next beat of the stream from its counters
+(three slot beats, then the index beats of the pass).  ``dma_ready`` is 1
+while the holding buffer of that kind can take the beat at the next edge.
+The index holding buffer takes four beats and the activation holding buffer
+six.  A full buffer of one kind therefore never holds back a beat of the
+other kind, and an activation writer that waits for its bank at a cut still
+lets the index words behind one and a half slots through.
+
+Derivation
+~~~~~~~~~~
+
+Let ``W(s)`` be the words of index segment ``s`` and ``O(s)`` the
+operations issued from the hand-over into segment ``s`` to the hand-over
+into ``s+1``.  The loader writes one word a cycle, so the issue never waits
+for index words if ``W(s+1) <= O(s)`` for every ``s >= 1`` and the link
+keeps the index writer busy:
+
+* a segment that ends at its 256th word has ``O(s) >= 256 >= W(s+1)``,
+  because each of its words is read by an operation of its own;
+* a segment that ends with its 16th begun pass spans those 16 passes
+  whole, and every pass but the layer's last has at least 16 operations,
+  so ``O(s) >= 256 >= W(s+1)``.
+
+Activation segment ``s+1`` holds at most 192 words.  It is written between
+the activation hand-overs into ``s`` and ``s+1``, which are ``A(s) >= 193``
+operations apart, because the passes that begin in index segment ``s`` hold
+all of its words but at most 63 at its head.
+
+These bounds are necessary, not sufficient, because the two writers share
+one link.  With ``G_u >= 16`` the index stream is balanced exactly (one
+word read and one written per cycle), so the index writer has no cycle to
+spare.  It can run dry while the activation writer waits for its bank
+between an index hand-over and the activation hand-over that follows it,
+and the last slot of an activation segment can arrive behind index words.
+The six-beat activation buffer and the link rule above cover both.  A
+cycle model of the loader, the link, the issue and the drain (Bluefin-PCE
+design review, row U1) gives no lost cycle for every ``G`` from 16 to 64
+with ``C`` by the rule at ``N = 3``, 15 and 64, and the sweep measures the
+same layers on the RTL (see Throughput).  ``make segment-windows`` checks
+the two bounds above for every layer shape.
+
+No wait can close a cycle through the link.  When the issue waits for index
+segment ``s+1``, every slot ahead of its last word in the stream belongs to
+activation segment ``s+1`` or an earlier one, which the loader already
+writes.  When the issue waits for activation segment ``s+1``, index segment
+``s+1`` is complete, and every index word ahead of the last slot in the
+stream is in it.
+
+Release 1.0 segments
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 cut both pairs together after ``S = min(floor(256 / Cm), 21)``
+whole passes, and its link took a beat only while both holding buffers, of
+four beats each, had room.  With unequal chunks a segment of the longer chunk then
+followed one of the shorter chunk, and the issue waited ``S * (Cm -
+G_last)`` cycles a block for its extra index words (124.2 MACs a cycle at
+``G = 33``, ``C = 17``, ``N = 15``).  The rule above replaces it in
+release 1.1.  The ports and the load and drain streams are unchanged, and
+only the cycles in which beats are accepted differ.
 
 Accumulator
 -----------
@@ -398,7 +497,8 @@ level                  cells, counted   content
                                         trees
 ``pce_engine`` own     27,443           13,863 flops, of which 9,216 hold the
                                         12-word drain FIFO and 2,048 the
-                                        loader's holding buffers
+                                        loader's holding buffers (2,560 in
+                                        release 1.1)
 whole engine           about 95,000     eight tiles and the top
 =====================  ===============  ======================================
 
