@@ -13,6 +13,7 @@ include tools/ci.mk
 include tools/checks.mk
 include tools/handoff.mk
 
+.PHONY: eco-sources segment-windows
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
 
@@ -29,6 +30,7 @@ help:
 	@echo "make handoff          after make signoff: the hand-off views of both levels"
 	@echo "make netlist-throughput  after make signoff: MACs a cycle on the final netlists"
 	@echo "make integration-figures after make handoff: the integration guide's tables"
+	@echo "make engine-eco       functional ECO of the release's routed engine to build/pce_engine_eco/final"
 
 # Reference model
 model:
@@ -46,9 +48,13 @@ readme-picture: build/pictures/pce_engine_routed.png
 check-floorplan: $(CI_DIR)/pce_tile/pce_tile.def
 	python3 scripts/check_floorplan.py --def $(CI_DIR)/pce_tile/pce_tile.def --config flow/pce_tile/config.mk
 
+# Segment windows of the buffers for every layer shape
+segment-windows:
+	python3 scripts/segment_windows.py
+
 # Checks of every landing
 # The source checks of both levels and the tile's flow run side by side.
-ci: model
+ci: model segment-windows
 	$(MAKE) -j 3 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-layout
 	@echo "ci: every check passed"
 
@@ -112,6 +118,25 @@ own-checks:
 	  echo "own check: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
+
+# Release 1.1 sources
+# The patches in eco/ are applied in order to a copy of the locked RTL and
+# testbench, which stay as released so that the release rebuilds.
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_BASE = $(sort $(shell find rtl tb -type f))
+
+$(ECO_SRC)/applied: $(call stamp,$(ECO_PATCHES) $(ECO_BASE))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do \
+	  echo "eco: applying $$file"; \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	touch $@
+
+eco-sources: $(ECO_SRC)/applied
 
 # Build both levels from the checkout and sign them off
 signoff:
