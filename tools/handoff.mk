@@ -189,10 +189,15 @@ $(eval $(call handoff-sdc-compare,pce_engine))
 .PHONY: handoff-sdc-check handoff-liberty-check
 handoff-sdc-check: handoff-sdc-check-pce_tile handoff-sdc-check-pce_engine
 
+# The engine has one view a corner for both modes, written with test_mode and
+# scan_en free, so each arc carries the worse of the two modes' paths. Each
+# bus is judged in the mode whose flat path is worst for the view, and the
+# other mode is listed. In shift mode test_mode holds the core reset off, so
+# the reset synchronizer's path to drn_valid and dma_ready is not timed there.
 handoff-liberty-check: $(HANDOFF_LIBERTY_REPORTS)
 	python3 flow/scripts/handoff_compare.py $(HANDOFF_LIBERTY_PAIRS) --reference flat --candidate liberty --arcs \
 	  --tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(addprefix --unbound ,$(HANDOFF_LIBERTY_UNBOUND)) --allow-missing \
-	  --out $(HANDOFF_CHECK)/pce_engine/liberty.tsv
+	  --merge-modes --out $(HANDOFF_CHECK)/pce_engine/liberty.tsv
 
 # Check each level's folder
 # The SPEF counts only if its sign-off run read the final layouts as they
