@@ -4,7 +4,7 @@ Design review
 The plan was reviewed by working concrete cases through it, and the faults
 that could be shown with a failing case are listed here.  R1 to R7 came
 from the first review of the plan, S1 to S5 from a second one, T1 to T3
-from the closure of both levels, and U1 to U7 from the review of release
+from the closure of both levels, and U1 to U8 from the review of release
 1.1's buffer segmentation (Bluefin-PCE specification, Buffers and
 segments), which worked cases through a cycle model of the loader, the
 link, the issue and the drain.  Each row
@@ -207,7 +207,7 @@ layout or sign-off run.
      - ``dma_ready`` follows the kind of the next beat of the stream, and
        the activation holding buffer takes six beats.  The cycle model then
        loses no cycle at any rule layer at ``N = 3``, 15 and 64.
-     - ``eco_sweep`` (sweep), ``unequal``, ``eco_handover_stall``
+     - ``sweep``, ``unequal``, ``review``, ``handover_stall``
    * - U2
      - ``G = 17``, ``N = 64``: the last slot of activation segment 18
        follows index word 254 of the segment in the stream, behind a full
@@ -215,7 +215,7 @@ layout or sign-off run.
        due.
      - medium
      - The link rule of U1 takes the slot into its own buffer.
-     - ``eco_sweep`` (sweep, ``G = 17`` and 34)
+     - ``review`` (``G = 17``, ten blocks), ``sweep``
    * - U3
      - ``G = 21``, ``N = 64`` with slot 73 held back for 400 cycles: an
        activation hand-over falls on the operation after an index
@@ -225,7 +225,7 @@ layout or sign-off run.
      - medium
      - Each pair has its own owner bank and write hold, and the assertion
        that the issue takes a segment outside the hold is kept per pair.
-     - ``eco_handover_stall``, ``random``, ``stall_points``
+     - ``handover_stall``, ``handover_gaps``, ``random``, ``stall_points``
    * - U4
      - The throughput row "every chunk of 16 to 36 groups" is false:
        ``G = 33`` in one chunk at ``N = 3`` runs at 98.9 MACs a cycle,
@@ -233,7 +233,7 @@ layout or sign-off run.
      - medium
      - The claim is limited to the chunk rule (16 to 31 groups), whose
        layers are measured.  Other chunkings are stated as losing cycles.
-     - ``eco_sweep`` (sweep at ``N = 3``)
+     - ``sweep`` at ``N = 3``, ``shallow``
    * - U5
      - ``G = 64``, ``C = 63``, ``N = 15``: a one-group chunk puts 168
        activation words behind 177 index words in one segment, and the
@@ -241,7 +241,7 @@ layout or sign-off run.
      - low
      - The claim of the derivation is limited to the chunk rule.  Padded
        chunks lose cycles as stated in the specification (Throughput).
-     - ``eco_padded``
+     - ``padded`` (timed, not judged)
    * - U6
      - The index cut rule did not say that the layer's last word ends the
        last segment, nor what happens to a last segment that holds only the
@@ -249,11 +249,20 @@ layout or sign-off run.
      - low
      - The specification states both.  Such a segment has no activation
        segment and no activation hand-over.
-     - ``eco_short_segments``
+     - ``segment_ends``
    * - U7
      - "Chunks as equal as the division allows" does not describe the rule
        at ``G = 64``, which gives 22, 22 and 20.
      - low
      - The specification states the rule as ``C = ceil(G / ceil(G/31))``
        with that example.
-     - ``eco_sweep``
+     - ``sweep``
+   * - U8
+     - ``G = 47`` in 24 and 23, ``N = 5``, with drain holds near the unit
+       ends of the first blocks: the drain falls a unit behind, the first
+       passes give it no more read slots than it needs, and every later
+       block takes 252 cycles instead of 235.  Release 1.0 does the same.
+     - medium
+     - The drain asks for a stall while a word of an earlier unit waits for
+       read-back and e5 would take the read port (specification, Drain).
+     - ``handover_gaps +seed=1``

@@ -393,10 +393,16 @@ chunk of 36 groups or fewer, the drain costs no stall.  The overwrite stall
 (see Stall) keeps a slow drain link from losing results.  A layer ends when
 its last unit is drained.
 
-The plan's third fill source, a one-cycle stall when the FIFO is about to
-run empty, is not built.  With chunks of at most 31 groups it is never
-needed for ``N >= 3``, and for ``N < 3`` the overwrite stall gives the
-slots while the link bounds throughput anyway.
+A drain that has fallen a unit behind, after backpressure on the drain
+link, finds in the first passes no more free read slots than it needs, so
+in release 1.0 it stayed in read-back until the layer ended (252 cycles a
+block instead of 235 at ``G = 47`` in 24 and 23, ``N = 5``).  Release 1.1
+adds the plan's third fill source in this form: the drain asks for a stall
+while a word of an earlier unit than the operation in e5 waits for
+read-back, the FIFO has room and that operation would take the read port.
+Each such stall gives one read slot, and the drain catches up with direct
+entry within a unit.  With no backpressure the request never rises, because
+read-back of a unit's words starts only in the next unit's first pass.
 
 Clocks, resets and modes
 ------------------------
