@@ -33,6 +33,12 @@ endef
 $(eval $(call ci-source-checks,pce_tile))
 $(eval $(call ci-source-checks,pce_engine))
 
+# Source checks of release 1.1 on the patched copy
+.PHONY: ci-bench-eco
+ci-bench-eco: build/eco/src/applied
+	$(SIGNOFF_EXE) run signoff/pce_engine_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_bench_eco
+
 # Early constraint checks: the tile on its placement, the engine on its netlist
 .PHONY: ci-early-tile ci-early-engine
 ci-early-tile: $(CI_DIR)/pce_tile/pce_tile.def

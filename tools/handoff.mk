@@ -9,6 +9,12 @@ HANDOFF_CORNERS = $(foreach pair,$(TILE_CORNERS),$(word 1,$(subst :, ,$(pair))))
 SIGNOFF_RUNS = build/signoff
 HANDOFF_MODES = func shift
 
+# Release 1.1 hands off the ECO's engine with release 1.0's tile. The ECO's
+# sign-off run writes the engine's SPEF.
+HANDOFF_ENGINE_FINAL = build/pce_engine_eco/final
+HANDOFF_ENGINE_RESULTS = build/pce_engine_eco/results/asap7/pce_engine/base
+HANDOFF_ENGINE_SIGNOFF = $(SIGNOFF_RUNS)/pce_engine_eco
+
 # Finished files
 # The hand-off only collects. It starts no layout stage and no sign-off run,
 # so a missing file fails the target. A file is copied again only when its
@@ -27,12 +33,12 @@ endef
 
 # Collect the files of a level
 # $(1) level, $(2) final folder, $(3) layout target, $(4) folder of finished
-# views, empty where the views are written here
+# views, empty where the views are written here, $(5) sign-off run
 define handoff-level
 $(eval $(call handoff-copy,$(1),$(1).gds,$(2)/$(1).gds,run make $(3)))
 $(eval $(call handoff-copy,$(1),$(1).v,$(2)/$(1).v,run make $(3)))
 $(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff-copy,$(1),$(1)_$(corner).spef,$(SIGNOFF_RUNS)/$(1)/parasitics/$(corner).spef,run the sign-off of $(1))))
+  $(eval $(call handoff-copy,$(1),$(1)_$(corner).spef,$(5)/parasitics/$(corner).spef,run the sign-off of $(1))))
 $(if $(4),\
   $(eval $(call handoff-copy,$(1),$(1).lef,$(4)/$(1).lef,write the routed views))\
   $(foreach corner,$(HANDOFF_CORNERS),\
@@ -42,14 +48,14 @@ HANDOFF_FILES_$(1) = $(foreach name,$(1).gds $(1).v $(1).lef,$(HANDOFF)/$(1)/$(n
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
 endef
 
-$(eval $(call handoff-level,pce_tile,$(TILE_FINAL),tile-final,$(TILE_VIEWS_5_route)))
-$(eval $(call handoff-level,pce_engine,$(ENGINE_FINAL),engine-final,))
+$(eval $(call handoff-level,pce_tile,$(TILE_FINAL),tile-final,$(TILE_VIEWS_5_route),$(SIGNOFF_RUNS)/pce_tile))
+$(eval $(call handoff-level,pce_engine,$(HANDOFF_ENGINE_FINAL),engine-eco,,$(HANDOFF_ENGINE_SIGNOFF)))
 
 # Engine views
 # The LEF and each corner's Liberty are written from the final database
 # whenever the GDS of the hand-off changes, one corner a session. The tile
 # is timed by the Liberty of its own hand-off.
-ENGINE_VIEW_DATABASE ?= $(ENGINE_RESULTS)/6_final.odb
+ENGINE_VIEW_DATABASE ?= $(HANDOFF_ENGINE_RESULTS)/6_final.odb
 ENGINE_VIEW_SDC ?= flow/sdc/pce_engine_views.sdc
 ENGINE_VIEW_ORFS = $(ENGINE_ORFS) NUM_CORES=$(LAYOUT_THREADS) WORK_HOME=$(HANDOFF_WORK)/pce_engine \
   TILE_VIEWS=$(HANDOFF)/pce_tile
@@ -100,7 +106,7 @@ endef
 $(foreach pair,$(TILE_CORNERS),\
   $(eval $(call handoff-sdc,pce_tile,$(TILE_FINAL),$(TILE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 $(foreach pair,$(ENGINE_CORNERS),\
-  $(eval $(call handoff-sdc,pce_engine,$(ENGINE_FINAL),$(ENGINE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+  $(eval $(call handoff-sdc,pce_engine,$(HANDOFF_ENGINE_FINAL),$(ENGINE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 # Port slack checks
 # Each session times one design at one corner and mode and lists the worst
@@ -172,7 +178,7 @@ endef
 
 $(foreach pair,$(HANDOFF_CHECK_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
   $(eval $(call handoff-sdc-check,pce_tile,$(TILE_FINAL),$(TILE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))\
-  $(eval $(call handoff-sdc-check,pce_engine,$(ENGINE_FINAL),$(ENGINE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))\
+  $(eval $(call handoff-sdc-check,pce_engine,$(HANDOFF_ENGINE_FINAL),$(ENGINE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))\
   $(eval $(call handoff-liberty-check,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))))
 
 # $(1) level
@@ -204,7 +210,7 @@ handoff-liberty-check: $(HANDOFF_LIBERTY_REPORTS)
 # are now. No SDC of the folder may source a file or name an installed tool.
 HANDOFF_TOOL_NAMES = gatesyn laypnr poppy eqcheck signoff openroad yosys
 HANDOFF_CHECK_ARGS = --corners '$(HANDOFF_CORNERS)' --modes '$(HANDOFF_MODES)' \
-  --finals $(TILE_FINAL) $(ENGINE_FINAL) --tool-names '$(HANDOFF_TOOL_NAMES)'
+  --finals $(TILE_FINAL) $(HANDOFF_ENGINE_FINAL) --tool-names '$(HANDOFF_TOOL_NAMES)'
 
 .PHONY: handoff handoff-tile handoff-engine
 handoff: handoff-tile handoff-engine
@@ -220,6 +226,6 @@ handoff-tile: $(HANDOFF_FILES_pce_tile) handoff-sdc-check-pce_tile
 handoff-engine: $(HANDOFF_FILES_pce_engine) handoff-sdc-check-pce_engine
 	rm -f $(HANDOFF)/pce_engine/pce_engine.sdc
 	python3 flow/scripts/check_handoff.py --level pce_engine --folder $(HANDOFF)/pce_engine $(HANDOFF_CHECK_ARGS) \
-	  --signoff $(SIGNOFF_RUNS)/pce_engine/report.json
+	  --signoff $(HANDOFF_ENGINE_SIGNOFF)/report.json
 
 .DEFAULT_GOAL := $(HANDOFF_SAVED_GOAL)

@@ -26,13 +26,28 @@ endef
 $(eval $(call synth-level,pce_tile,$(TILE_RTL),))
 $(eval $(call synth-level,pce_engine,$(ENGINE_RTL) $(ENGINE_TILE_LIB),TILE_LIB=$(ENGINE_TILE_LIB)))
 
+# Synthesize release 1.1, the patched copy of the engine, against the same tile view
+ECO_SYNTH_RULE = 1
+ECO_DESIGN = designs/pce_engine_eco.json
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+$(ECO_RTL): build/eco/src/applied
+	@test -f $@
+
+$(SYNTH_DIR)/pce_engine_eco/pce_engine.v: $(call stamp,$(ECO_DESIGN) flow/sdc/pce_engine.sdc tools/synth.tcl $(ECO_RTL) $(ENGINE_TILE_LIB))
+	mkdir -p $(SYNTH_DIR)/pce_engine_eco
+	@echo "synth: pce_engine of release 1.1, log in $(SYNTH_DIR)/pce_engine_eco/synth.log"
+	TILE_LIB=$(ENGINE_TILE_LIB) $(SYNTH_EXE) tools/synth.tcl pce_engine $(ECO_DESIGN) $(SYNTH_DIR)/pce_engine_eco \
+	  > $(SYNTH_DIR)/pce_engine_eco/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/pce_engine_eco/synth.log; exit 1; }
+	grep "^synth:" $(SYNTH_DIR)/pce_engine_eco/synth.log | tail -3
+
 # Prove a netlist equal to the RTL
 $(SYNTH_DIR)/pce_tile/equivalence.pass: $(SYNTH_DIR)/pce_tile/pce_tile.v tools/eqcheck_job.py
 	rm -f $@
 	python3 tools/eqcheck_job.py pce_tile
 	touch $@
 
-.PHONY: synth-tile synth-engine eqcheck-tile
+.PHONY: synth-tile synth-engine synth-engine-eco eqcheck-tile
+synth-engine-eco: $(SYNTH_DIR)/pce_engine_eco/pce_engine.v
 synth-tile: $(SYNTH_DIR)/pce_tile/pce_tile.v
 synth-engine: $(SYNTH_DIR)/pce_engine/pce_engine.v
 eqcheck-tile: $(SYNTH_DIR)/pce_tile/equivalence.pass
