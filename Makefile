@@ -12,8 +12,9 @@ include tools/bench.mk
 include tools/ci.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco.mk
 
-.PHONY: eco-sources segment-windows
+.PHONY: eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
 
@@ -55,7 +56,7 @@ segment-windows:
 # Checks of every landing
 # The source checks of both levels and the tile's flow run side by side.
 ci: model segment-windows
-	$(MAKE) -j 3 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-layout
+	$(MAKE) -j 4 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-bench-eco ci-layout
 	@echo "ci: every check passed"
 
 .PHONY: ci-layout
@@ -98,6 +99,12 @@ netlist-throughput: $(NETLIST_THROUGHPUT_CELL_MODELS)
 	python3 scripts/netlist_throughput.py --engine-final $(ENGINE_FINAL) --tile-final $(TILE_FINAL) \
 	  --work $(NETLIST_THROUGHPUT_WORK) $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
 
+# The same on release 1.1's final netlist
+netlist-throughput-eco: $(NETLIST_THROUGHPUT_CELL_MODELS)
+	python3 scripts/netlist_throughput.py --engine-final build/pce_engine_eco/final --tile-final $(TILE_FINAL) \
+	  --design designs/pce_engine_eco.json \
+	  --work build/netlist_throughput_eco $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
+
 # Tables of doc/integration_figures.rst, after make handoff and make idle-power
 INTEGRATION_IDLE_POWER ?= build/idle_power/run
 integration-figures:
@@ -111,6 +118,40 @@ flat-timing:
 	python3 scripts/flat_timing.py
 
 OWN_CHECKS = reset-check check-slvt check-channels check-m1-access scan-shift-tile scan-shift-engine idle-power flat-timing
+
+# Own checks of release 1.1, on the ECO's final engine with release 1.0's tile
+ECO_FINAL_DIR = build/pce_engine_eco/final
+ECO_SIGNOFF = build/signoff/pce_engine_eco
+
+check-slvt-eco:
+	python3 scripts/check_slvt.py build/pce_tile/final/pce_tile.v $(ECO_FINAL_DIR)/pce_engine.v
+
+check-channels-eco:
+	python3 scripts/check_channels.py --def $(ECO_FINAL_DIR)/pce_engine.def \
+	  --lef build/pce_tile/views_routed/pce_tile.lef
+
+check-m1-access-eco:
+	$(PYTHON_EXE) scripts/check_m1_access.py $(ECO_FINAL_DIR)/pce_engine.gds --layouts pce_engine pce_tile
+
+scan-shift-eco: $(SCAN_CELL_MODELS)
+	python3 scripts/scan_shift.py --level pce_engine --netlist $(ECO_FINAL_DIR)/pce_engine.v \
+	  --tile-netlist $(TILE_FINAL)/pce_tile.v --work build/scan_sim/pce_engine_eco
+
+idle-power-eco: $(IDLE_POWER_CELL_MODELS)
+	python3 scripts/idle_power.py --design designs/pce_engine_eco.json --signoff $(ECO_SIGNOFF) \
+	  --work build/idle_power/eco
+
+flat-timing-eco:
+	python3 scripts/flat_timing.py --engine $(ECO_SIGNOFF) --out build/flat_timing/eco
+
+OWN_CHECKS_ECO = reset-check-eco check-slvt-eco check-channels-eco check-m1-access-eco scan-shift-eco \
+  idle-power-eco flat-timing-eco
+
+own-checks-eco:
+	@failed=""; for check in $(OWN_CHECKS_ECO); do \
+	  echo "own check: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of the ECO: FAIL:$$failed"; exit 1; fi; echo "own checks of the ECO: PASS"
 
 # Run every own check and fail at the end if any failed
 own-checks:
@@ -138,11 +179,21 @@ $(ECO_SRC)/applied: $(call stamp,$(ECO_PATCHES) $(ECO_BASE))
 
 eco-sources: $(ECO_SRC)/applied
 
-# Build both levels from the checkout and sign them off
+# The ECO's [frozen] table, with the cells that it changed, for its sign-off
+ECO_FROZEN_TABLE = signoff/pce_engine_eco.frozen.toml
+$(ECO_FROZEN_TABLE): build/pce_engine_eco/final/eco_frozen.toml
+	cp $< $@
+
+eco-frozen: $(ECO_FROZEN_TABLE)
+
+# Build both levels of release 1.0 and the ECO of release 1.1 from the
+# checkout, and sign all three off
 signoff:
 	$(MAKE) tile-final
 	$(SIGNOFF_EXE) run signoff/pce_tile.toml -j 8; tile=$$?; \
 	$(MAKE) engine-final engine-sources && $(SIGNOFF_EXE) run signoff/pce_engine.toml -j 8; engine=$$?; \
 	$(MAKE) own-checks; own=$$?; \
-	echo "signoff: tile $$tile, engine $$engine, own checks $$own (0 is a pass)"; \
-	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0
+	$(MAKE) eco-sources engine-eco eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_eco.toml -j 8; eco=$$?; \
+	$(MAKE) own-checks-eco; own_eco=$$?; \
+	echo "signoff: tile $$tile, engine $$engine, own checks $$own, eco $$eco, own checks of the eco $$own_eco (0 is a pass)"; \
+	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$own_eco -eq 0

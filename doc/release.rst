@@ -91,7 +91,7 @@ project key that the sign-off command does not judge.
   (interleaved 50 um grids of each rail, 16 um pads over the M9 straps), not
   on the NPU's drawing.
 * Placed cells. The two levels hold 131,836 placed cells against the
-  customer's figure of about 210,000, because the tile synthesized to a
+  specification's estimate of about 210,000, because the tile synthesized to a
   third of its estimate. Nothing is padded.
 * Liberty in shift mode. The engine's Liberty views are written from the
   layout-mode constraints, with ``test_mode`` and ``scan_en`` free. In shift

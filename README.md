@@ -77,7 +77,7 @@ sign-off command judges:
   cycle, worst at G = 33 with N = 15 (124.2); a fix needs the loader and
   the issue changed (design review T3),
 - the IR drop rests on an assumed bump pattern, not the NPU's drawing,
-- 131,836 placed cells against the customer's figure of about 210,000,
+- 131,836 placed cells against the specification's estimate of about 210,000,
 - in shift mode, with `test_mode` and `scan_en` held at 1, flat timing puts
   `drn_valid` 25.1 ps (SS) and 28.2 ps (FF) later than the engine's Liberty
   views, which are written from the layout-mode constraints, so `make
