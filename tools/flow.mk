@@ -264,6 +264,15 @@ $(eval $(call layout-picture,TILE,pce_tile_placed,$(TILE_WORK)/placed.def))
 $(eval $(call layout-picture,ENGINE,pce_engine_placed,$(ENGINE_WORK)/placed.def))
 $(eval $(call layout-picture,ENGINE,pce_engine_routed,$(ENGINE_FINAL)/pce_engine.def))
 
+# Picture of release 1.1's engine, with the cells that the ECO added lit
+ECO_PICTURE_DEF = build/pce_engine_eco/final/pce_engine.def
+ECO_PICTURE_CHANGES = build/pce_engine_eco/final/eco_changes.tsv
+$(PICTURES)/pce_engine_eco.png: $(call stamp,$(ECO_PICTURE_DEF) $(ECO_PICTURE_CHANGES) flow/scripts/save_eco_picture.tcl)
+	rm -f $@
+	$(PICTURE_MAKE) $(ENGINE_ARGS) run RUN_SCRIPT=flow/scripts/save_eco_picture.tcl RUN_LOG_NAME_STEM=picture_eco \
+	  PICTURE_DEF=$(ECO_PICTURE_DEF) PICTURE_CHANGES=$(ECO_PICTURE_CHANGES) PICTURE_STEM=$(PICTURES)/pce_engine_eco
+	test -s $@
+
 .PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-final tile-timing tile-lef tile-views
 tile-floorplan: $(TILE_RESULTS)/2_4_floorplan_pdn.odb
 tile-place-gp: $(TILE_RESULTS)/3_3_place_gp.odb
@@ -287,7 +296,8 @@ engine-final: $(ENGINE_FINAL)/pce_engine.def $(ENGINE_FINAL)/pce_engine.gds engi
 engine-timing: $(ENGINE_FINAL_TIMING)
 engine-sources: $(ENGINE_SOURCES)
 
-.PHONY: pictures engine-picture
+.PHONY: pictures engine-picture eco-picture
+eco-picture: $(PICTURES)/pce_engine_eco.png
 pictures: $(PICTURES)/pce_tile_placed.png $(PICTURES)/pce_engine_placed.png
 engine-picture: $(PICTURES)/pce_engine_routed.png
 
