@@ -14,7 +14,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
 
-.PHONY: eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
+.PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
 
@@ -44,6 +44,13 @@ cases:
 readme-picture: build/pictures/pce_engine_routed.png
 	mkdir -p doc/images
 	convert $< -resize 480x doc/images/pce_engine_routed.png
+
+# Picture of release 1.1, with the cells that the ECO added in yellow
+eco-readme-picture: build/pictures/pce_engine_eco.png
+	python3 scripts/eco_overlay.py --def build/pce_engine_eco/final/pce_engine.def \
+	  --changes build/pce_engine_eco/final/eco_changes.tsv --picture $< --out build/pictures/pce_engine_eco_marked.png
+	mkdir -p doc/images
+	convert build/pictures/pce_engine_eco_marked.png -resize 480x doc/images/pce_engine_eco_routed.png
 
 # Floorplan and scan targets of the tile after global placement
 check-floorplan: $(CI_DIR)/pce_tile/pce_tile.def
