@@ -259,7 +259,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  In the sweep of APB resets from the START write, the core always takes the
  START before the reset clears the request, because the core crosses the
-@@ -438,8 +601,16 @@
+@@ -398,6 +561,11 @@
+ before it uses it.  Every run passes with the change in all eight tiles,
+ including the core resets in mid-layer and on a stalled pipeline.
+ 
++Release 1.1's draw (``signoff/pce_engine_eco.toml``) catches 28 of 30 and
++19 of 20 with its directed runs, and its survivors are the same three
++mutants of the engine: 13, 28 and 99, which is mutant 95 below at
++``pce_issue.sv:349`` of the patched copy.
++
+ Mutant 95 (``rtl/pce_issue.sv:299``).  ``stall_q`` and ``issue_active`` are
+ reset on the free-running clock at the first reset edge, and every valid
+ flag behind the gate is part of ``front_busy``.  The gate therefore opens at
+@@ -438,8 +606,16 @@
  pending START sweep         ``reset_cross``  ``pce_apb.sv`` that clears the           the pending layer copies the cleared
                                               configuration with the request, the      configuration at offset -2 and
                                               failing case of S5                       hangs
