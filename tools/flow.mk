@@ -7,10 +7,12 @@ FLOW_SAVED_GOAL := $(.DEFAULT_GOAL)
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Place and route runs through OpenROAD-flow-scripts on laypnr. The thread
-# count is fixed so that a stage repeats exactly.
+# count is fixed so that a stage repeats exactly. The steps of a stage run one
+# at a time even under make -j, because the flow's targets copy the database
+# of the step before them.
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 LAYOUT_THREADS = 4
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(LAYOUT_THREADS)
+ORFS_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(LAYOUT_THREADS)
 FLOW_MAKE = $(ORFS_MAKE) OPENROAD_EXE=$(LAYOUT_EXE)
 
 # laypnr draws no pictures, so OpenROAD draws them offscreen from the DEF.
