@@ -156,8 +156,9 @@ def check_signoff(report_path, folder, finals=()):
     if not layouts:
         faults.append(f"{report_path} lists no final layout")
     for name, digest in sorted(layouts.items()):
-        # take the hand-off copy where the folder holds one, then the final folders given
-        places = [place / Path(name).name for place in (folder, *finals)]
+        # take the hand-off copy where the folder holds one, then the file that the run
+        # read, which may be a start layout that is not handed off, then the final folders
+        places = [folder / Path(name).name, Path(name)] + [place / Path(name).name for place in finals]
         path = next((place for place in places if place.is_file()), Path(name))
         if not path.is_file():
             faults.append(f"{name}, read by the sign-off run, is gone")
