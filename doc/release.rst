@@ -1,5 +1,85 @@
-Bluefin-PCE release 1.0
-=======================
+Bluefin-PCE releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of release 1.0's engine.  It segments the
+buffers by index words, so that every layer of 64 or more output channels
+whose chunks follow the chunk rule sustains 128 MACs a cycle, and it lets
+the drain ask for read slots when it has fallen a unit behind (Bluefin-PCE
+specification, Buffers and segments and Drain).  The RTL change is the
+patches in ``eco/`` over the locked release 1.0 RTL, and the layout is a
+scripted ECO on release 1.0's routed engine (run record Functional ECO of the
+routed engine).  The tile is release 1.0's.  Release 1.1 is the layout of
+commit ``cc22411``.
+
+Verdicts
+~~~~~~~~
+
+==================  ============================  ============================
+configuration       ``signoff run``               ``signoff run --release``
+==================  ============================  ============================
+``pce_tile``        SIGNOFF PASS, 27 checks       SIGNOFF PASS, 27 checks
+``pce_engine``      SIGNOFF PASS, 29 checks       (release 1.0's layout)
+``pce_engine_eco``  SIGNOFF PASS, 30 checks       SIGNOFF PASS, 30 checks
+==================  ============================  ============================
+
+Every own check of ``make signoff`` ran on the ECO's database and passed:
+the four-state reset check, the SLVT share, the channel widths, router M1
+beside the cells' V0 cuts, the scan shift through every chain, the idle
+power ratio and flat timing across the hierarchy.  The clock slew is the
+sign-off command's ``clocks`` check.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+==================================  ==================  =============  ===============
+target                              required            release 1.0    release 1.1
+==================================  ==================  =============  ===============
+engine setup at SS                  >= 0                +28.2 ps       +25.0 ps
+engine hold at FF                   >= 0                +6.0 ps        +4.2 ps
+flat timing, setup at SS            >= 0                +24.2 ps       +22.6 ps
+flat timing, hold at FF             >= 0                +5.97 ps       +1.37 ps
+clock slew at TT                    at most 60 ps       30.3 ps        35.1 ps
+static IR drop of the engine        at most 2.4%        1.86%          1.86%
+SLVT share of the engine            at most 32%         9.9%           9.6%
+MACs a cycle, G = 16, N = 64        128                 128.0          128.0
+MACs a cycle, G = 64, N = 64        128                 128.0          128.0
+MACs a cycle, G = 33, N = 15        128                 124.2          128.0
+sweep, G 16 to 64, N 3, 15, 64      128                 32 of 147      all 147 at
+                                                        under          128.000
+idle power ratio at TT              at most 15%         8.39%          8.38%
+power at TT on the workload         none                189.8 mW       190.3 mW
+synthesized cells of the engine     at most 36,000      27,458         28,469
+placed cells of the engine          none                48,876         50,731
+cells added, removed, resized       none                               2,467, 612, 11
+cells moved, nets rerouted          none                               11, 6,059
+==================================  ==================  =============  ===============
+
+The figures of release 1.1 come from the sign-off of the ECO and its own
+checks in the clean run of ``make signoff`` (run record Sign-off of
+release 1.1 from a clean checkout), and those of release 1.0 from its clean run
+below.  The sweep of release 1.0 ran its RTL in the simulator.
+
+Listed misses
+~~~~~~~~~~~~~
+
+* Bump pattern and placed cells, as for release 1.0 below.
+* Chunkings outside the rule.  A chunk of over 31 groups can make the drain
+  take slots at ``N = 3``, and a chunk far shorter than the others can leave
+  the activation writer behind at a cut (design review U4 and U5).  The
+  requirement of 128 MACs a cycle is met for the chunk rule that the NPU
+  software uses.
+
+Deliverables
+~~~~~~~~~~~~
+
+``make handoff`` writes the engine's files from the ECO's database and the
+tile's from release 1.0, in the same forms as release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 is the ``pce_engine`` hard macro with its eight ``pce_tile``
 blocks as built from commit ``3738125``. One ``make signoff`` on a clean
@@ -10,7 +90,7 @@ Later commits change documents and checks only, so every build of them
 gives the same layouts.
 
 Verdicts
---------
+~~~~~~~~
 
 ==============  ========================  ==========================
 level           ``signoff run``           ``signoff run --release``
@@ -25,7 +105,7 @@ scan shift through every chain of both levels, the idle power ratio and
 flat timing across the hierarchy.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` writes them into ``build/handoff/LEVEL/`` and checks each
 against the final netlist's ports.
@@ -50,7 +130,7 @@ Reference model). The integration guide gives what an NPU integrator needs,
 with the figures generated from this build.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ==================================  ==================  ===================================
 target                              required            release 1.0
@@ -77,7 +157,7 @@ checkout) and its follow-on targets (run record Measured deliverables on the
 final netlists).
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 The pending list of the sign-off configuration holds each of these under a
 project key that the sign-off command does not judge.
@@ -95,10 +175,13 @@ project key that the sign-off command does not judge.
   third of its estimate. Nothing is padded.
 * Liberty in shift mode. The engine's Liberty views are written from the
   layout-mode constraints, with ``test_mode`` and ``scan_en`` free. In shift
-  mode, where both are held at 1, flat timing puts ``drn_valid`` 25.1 ps
-  (SS) and 28.2 ps (FF) later than the view, and ``make
+  mode, where both are held at 1, the view puts ``drn_valid`` 25.1 ps
+  (SS) and 28.2 ps (FF) later than flat timing, and ``make
   handoff-liberty-check`` (limit 20 ps) fails there. In func mode the same
-  arc agrees within 3.8 ps and every port within 13.9 ps. The cause is not
-  traced.
+  arc agrees within 3.8 ps and every port within 13.9 ps. The cause was
+  traced later: the view carries the func-only path from the core reset
+  synchronizer and is pessimistic in shift mode, and the check now judges
+  each bus in its worst mode (run record Engine Liberty views in shift
+  mode).
 
 Weaknesses that do not fail a check are listed in the README.

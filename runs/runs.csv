@@ -25,3 +25,8 @@ hold_trial_3,pce_engine,trial,28.2,0,6.0,0,,,,and scan stitched by clock gate; 2
 hold_trial_4,pce_engine,trial,30.1,0,7.4,0,,,,same with GRT hold margin 13 ps; 3013 hold buffers; not taken
 hold_trial_5,pce_engine,trial,,,,,,,,hold margin 15 ps at both stages; 8104 hold buffers; flow figures only and not signed off
 engine_m2_recorded,pce_engine,signoff,28.2,0,6.0,0,0,8561.7,48876,1ea78b9 with --record; 28 checks pass; drc failed only on the stale pending row pce_engine:drc which was then removed
+segment_rule_1,pce_engine_eco,rtl bench,,,,,,,,index cut by words with the activation pair following; unequal 125.839 MACs a cycle; link stalls the index writer
+segment_rule_2,pce_engine_eco,rtl bench,,,,,,,,activation release before the cut; hung at the start with a shared hold; 31 rule layers lose in the cycle model; dropped
+segment_rule_3,pce_engine_eco,rtl bench,,,,,,,,link ready by beat kind and six-beat activation buffer; unequal 128.000; taken
+drain_slots,pce_engine_eco,rtl bench,,,,,,,,drain asks for read slots when a unit behind; handover_gaps seed 1 and all 147 sweep layers pass
+eco_first_signoff,pce_engine_eco,signoff,25.0,0,4.2,0,0,8868.2,50731,ECO of cc22411; 30 checks pass; record had no row and was then recorded
