@@ -72,3 +72,39 @@ passes unchanged on the patched copy, and ``unequal`` fails only on its
 expected cycles, which included release 1.0's loss.  The change costs two
 beats of holding buffer (512 flops and two clock gates), and the patched
 engine synthesizes to 28,230 cells against release 1.0's 27,458.
+
+The sweep and the new runs on release 1.0
+-----------------------------------------
+
+The sweep (``make eco-sweep``) and the directed runs were first run on
+release 1.0's RTL with the patched testbench.  Every result was right, and
+every timing check that a release 1.0 loss reaches failed, so the checks are
+seen to fail on a bad input::
+
+    ERROR: unequal_n15 (B=6 N=15 G=33 C=17): 2040 cycles for blocks 1 to 4, expected 1980
+    ERROR: sweep: 32 of 147 layers under 128 MACs a cycle: G=33/N=15 G=35/N=15 ...
+    FIGURE sweep_macs_g33_n15 124.235
+    FIGURE sweep_macs_g64_n15 125.132
+    FIGURE sweep_macs_g33_n64 127.097
+
+Every unequal split at ``N = 15`` and 64 missed, and every layer passed at
+``N = 3``.  The steady-block checks of ``handover_stall``, both
+``handover_gaps`` seeds, ``back_to_back``, ``padded``, ``shallow`` and
+``handover_reset`` failed too, and ``segment_ends`` passed.  On release
+1.1's patched RTL all 147 layers read 128.000 and every run passes, in
+Verilator and in the four-state simulator.
+
+Drain read slots
+----------------
+
+The run ``handover_gaps +seed=1`` failed on the third rule as well, and on
+release 1.0 alike: after drain holds in the first blocks, a layer of
+``G = 47`` in 24 and 23 at ``N = 5`` took 252 cycles a block instead of 235
+and stayed there.  The drain had fallen a unit behind, and the first passes
+gave it no more free read slots than it needed, so it never caught up with
+direct entry.  A first fix, a stall whenever a word waited for read-back,
+broke the sweep (93 of 147 layers under 128), because read-back of the
+longer chunks' words in the next first pass is the normal path.  The fix
+taken asks for a stall only while the waiting word belongs to an earlier
+unit than the operation in e5 (eco/0003).  Then ``handover_gaps +seed=1``
+passes and the sweep and every other run are unchanged.
