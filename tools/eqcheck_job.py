@@ -78,6 +78,8 @@ def main():
                         help="the netlist has its scan chains stitched")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--mode", default="replace", help="replace, or strict to pair registers by name")
+    parser.add_argument("--unset-registers", help="how registers that the reset leaves unset start, such as "
+                        "chosen_after_reset")
     args = parser.parse_args()
 
     level = args.level
@@ -163,6 +165,8 @@ def main():
         "log_file: 'eqcheck.log'",
     ]
     lines.append(f"mode: {args.mode}")
+    if args.unset_registers:
+        lines.append(f"unset_registers: {args.unset_registers}")
     if RESETS[level]:
         reset, cycles = RESETS[level]
         lines += [f"reset: {reset}", f"reset_cycles: {cycles}"]
