@@ -157,7 +157,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Running the bench
  -----------------
  
-@@ -166,42 +288,83 @@
+@@ -166,42 +288,82 @@
  ``+seed=N``         1                seed of the bench's own layers
  ``+period_ns=T``    0.889            ``clk`` period
  ``+cases=DIR``      ``tests/cases``  folder of the case files
@@ -170,11 +170,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Results
  -------
  
- With the current RTL every run passes in Verilator and in the four-state
+-With the current RTL every run passes in Verilator and in the four-state
 -simulator, and both print the same log.  The run times below are for
 -Verilator on one thread.
-+simulator, except ``test=handover_gaps,seed=1`` (see Limits), and both print
-+the same log.  The run times below are for Verilator on one thread.
++On release 1.1's patched RTL every run passes in Verilator and in the
++four-state simulator, and both print the same log.  The run times below are for Verilator on one thread.
  
  ======================  =========  =============================================
  run                     seconds    figures
@@ -219,7 +219,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``test=padded``                0.45
 +``test=shallow``               0.78
 +``test=handover_reset``        0.99
-+total                          4.94
++``test=review``                about 1
++total                          about 6
 +=============================  =========
 +
 +The sweep simulates 0.48 ms and takes 22 seconds, and every one of its 147
@@ -250,16 +251,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +bench, which is why the offsets are swept.
 +
 +After the drain holds of ``handover_gaps`` with seed 1, the layer of
-+``G = 47`` in 24 and 23 at ``N = 5`` settles at 252 cycles a block instead of
-+235 and stays there after the holds end, so the run fails.  The RTL of
-+release 1.0 behaves the same.  With the same draw and no drain holds the
-+layer takes 235 cycles, and with the DMA gaps removed instead it still takes
-+252.  In the slow blocks the bench offers a DMA beat in every cycle and the
-+engine takes one in about a third of them.  The cause has not been traced.
++``G = 47`` in 24 and 23 at ``N = 5`` settled at 252 cycles a block instead of
++235 on release 1.0's RTL and on the first patches of release 1.1, because the
++drain, once a unit behind, never caught up with direct entry.  The drain's
++read-slot request of release 1.1 (design review U8) mends it, and the run
++passes.
  
  In the sweep of APB resets from the START write, the core always takes the
  START before the reset clears the request, because the core crosses the
-@@ -398,6 +561,11 @@
+@@ -398,6 +560,11 @@
  before it uses it.  Every run passes with the change in all eight tiles,
  including the core resets in mid-layer and on a stalled pipeline.
  
@@ -271,7 +271,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Mutant 95 (``rtl/pce_issue.sv:299``).  ``stall_q`` and ``issue_active`` are
  reset on the free-running clock at the first reset edge, and every valid
  flag behind the gate is part of ``front_busy``.  The gate therefore opens at
-@@ -438,8 +606,16 @@
+@@ -438,8 +605,16 @@
  pending START sweep         ``reset_cross``  ``pce_apb.sv`` that clears the           the pending layer copies the cleared
                                               configuration with the request, the      configuration at offset -2 and
                                               failing case of S5                       hangs
