@@ -388,8 +388,11 @@ Direct entry is used only while no read-back is in flight, so words enter in
 order.  With ``Cm`` groups per chunk, the FIFO takes about ``12 + Cm/3``
 words during the last pass of a unit, and the rest are read back during the
 first pass of the next unit, which offers ``Cm`` free slots while the link
-removes ``Cm/3`` words.  Up to ``2*Cm/3 + 12 >= Cm``, which holds for every
-chunk of 36 groups or fewer, the drain costs no stall.  The overwrite stall
+removes ``Cm/3`` words.  The count ``2*Cm/3 + 12 >= Cm`` holds for every
+chunk of 36 groups or fewer, but it is not enough: at ``N = 3`` a single
+chunk of 33 to 36 groups still loses cycles (design review U4).  The chunks
+of the chunk rule, 16 to 31 groups, cost no stall at any ``N >= 3``, as the
+sweep measures.  The overwrite stall
 (see Stall) keeps a slow drain link from losing results.  A layer ends when
 its last unit is drained.
 
