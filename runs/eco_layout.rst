@@ -69,6 +69,16 @@ wire length                      545,775 um     576,114 um
 DRC markers                      none           none
 ===============================  =============  =============
 
+The worst setup paths at SS are port paths, as in release 1.0: ``drn_ready``
+into the drain FIFO's count (+25.0 ps, unchanged logic) and ``dma_valid``
+into the new count of the activation holding buffer (+28.5 ps) and into
+``dma_ready`` (+28.9 ps), whose rule now looks at the kind of the next beat.
+The worst hold path at FF runs from ``dma_data[112]`` into a flop of the activation
+holding buffer entry (``u_abuf_hold.g_entry[1].beat[112]``, +4.2 ps).  The
+picture of release 1.1 in the README marks the added cells: they sit at the
+left end of the upper spine, beside the loader and the DMA pins, and near
+the buffer memories.
+
 The 556 new flops are the two new entries of the activation holding buffer
 (512 flops) and the segment counters.  They took 721 hold buffers, most on
 the DMA input paths into the new entries, the same cause as the release's
