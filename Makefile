@@ -31,6 +31,9 @@ help:
 	@echo "make handoff          after make signoff: the hand-off views of both levels"
 	@echo "make netlist-throughput  after make signoff: MACs a cycle on the final netlists"
 	@echo "make integration-figures after make handoff: the integration guide's tables"
+	@echo "make eco-sources      release 1.1's RTL and testbench, the patches of eco/ on a copy"
+	@echo "make eco-sweep        every G from 16 to 64 by the chunk rule on release 1.1"
+	@echo "make own-checks-eco   every own check on the ECO's database"
 	@echo "make engine-eco       functional ECO of the release's routed engine to build/pce_engine_eco/final"
 
 # Reference model
