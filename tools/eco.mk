@@ -30,7 +30,8 @@ ECO_REPORTS = $(ECO_WORK)/reports/asap7/pce_engine/$(ECO_VARIANT)
 ECO_FINAL = $(ECO_WORK)/final
 ECO_NETLIST ?= $(SYNTH_DIR)/pce_engine_eco/pce_engine.v
 ECO_SDC = $(ENGINE_SDC)
-ECO_CONFIG_FILES = $(ENGINE_CONFIG_FILES)
+ECO_SETTINGS = flow/pce_engine/eco.mk
+ECO_CONFIG_FILES = $(ENGINE_CONFIG_FILES) $(ECO_SETTINGS)
 ECO_CORNERS = $(ENGINE_CORNERS)
 ECO_HOOKS = tools/eco_hooks.tcl
 ECO_SCRIPTS = flow/scripts/engine_eco_chains.tcl
@@ -44,15 +45,9 @@ ECO_ARGS = DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(E
   TILE_VIEWS=$(ENGINE_TILE_VIEWS)
 ECO_ORFS = $(FLOW_MAKE) $(ECO_ARGS) NUM_CORES=$(ENGINE_THREADS)
 
-# The tree of a clock gate that the ECO adds: the engine's clock buffers,
-# and leaves of about the size of those of the start's gates
-ECO_CTS_ROOT = BUFx24_ASAP7_75t_L
-ECO_CTS_BUFFERS = $(ENGINE_CTS_BUFFERS)
-ECO_CTS_CLUSTER = 32
-
-# Repair of the changed nets: rounds at most, and the setup slack aimed at
-ECO_REPAIR_ROUNDS = 3
-ECO_SETUP_MARGIN = 20
+# Read the ECO's tree and repair settings, which its stages depend on as on
+# the engine's own
+include $(ECO_SETTINGS)
 
 # Stand-in for the patched netlist's rule
 # The lead's synthesis rule replaces this one; define ECO_SYNTH_RULE where it
