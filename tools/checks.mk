@@ -64,8 +64,8 @@ netlist-throughput-models: $(NETLIST_THROUGHPUT_CELL_MODELS)
 # Flat timing of the engine runs in laypnr, which links a netlist from
 # Liberty alone and joins each tile's parasitics to the top's at the tile's
 # pins. sta runs the same script 25 times slower and drops part of the wire
-# capacitance of nets that cross a tile's edge.
+# capacitance of nets that cross a tile's edge. Both link through LINK_HOOKS.
 FLAT_TIMING_EXE = laypnr
-export FLAT_TIMING_EXE
+export FLAT_TIMING_EXE LINK_HOOKS
 
 .DEFAULT_GOAL := $(CHECKS_SAVED_GOAL)

@@ -72,6 +72,10 @@ ENGINE_CTS_ARGS = -max_skew 30 -root_buf BUFx24_ASAP7_75t_L -buf_list {$(ENGINE_
 # Repair options that are laypnr's own, read by the engine's clock tree and
 # global route hooks
 LAYOUT_HOOKS = tools/layout_hooks.tcl
+
+# Linking from Liberty alone with laypnr's link_design -no_black_boxes, read
+# by the hand-off's port checks and the flat timing
+LINK_HOOKS = tools/link_hooks.tcl
 ENGINE_ORFS = $(FLOW_MAKE) $(ENGINE_ARGS) NUM_CORES=$(ENGINE_THREADS) CTS_ARGS='$(ENGINE_CTS_ARGS)'
 ENGINE_CORNERS = $(TILE_CORNERS)
 

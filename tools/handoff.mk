@@ -115,7 +115,7 @@ $(foreach pair,$(ENGINE_CORNERS),\
 # one cell of a wrapper, against the flat engine under the generated SDC.
 HANDOFF_CHECK = $(HANDOFF_WORK)/check
 HANDOFF_CHECK_CORNERS = SS:slow FF:fast
-HANDOFF_PORTS = $(call stamp,flow/scripts/handoff_ports.tcl)
+HANDOFF_PORTS = $(call stamp,flow/scripts/handoff_ports.tcl $(LINK_HOOKS))
 HANDOFF_FLAT_VIEWS = $(HANDOFF_WORK)/flat_views
 
 # The sign-off SDC counts each budget from one register's derated arrival,
@@ -136,12 +136,12 @@ HANDOFF_LIBERTY_UNBOUND = rst_n presetn
 define handoff-sdc-check
 $$(HANDOFF_CHECK)/$(1)/layout_signoff_$(6)_$(4).tsv: $$(HANDOFF)/$(1)/$(1)_$(6)_$(4).sdc $$(HANDOFF_PORTS)
 	$$(HANDOFF_SDC_ORFS_$(1)) run RUN_SCRIPT=flow/scripts/handoff_ports.tcl RUN_LOG_NAME_STEM=ports_signoff_$(6)_$(4) \
-	  CORNERS=$(5) PORTS_DESIGN=layout PORTS_MODE=$(6) PORTS_DEF=$(2)/$(1).def \
+	  LINK_HOOKS=$$(LINK_HOOKS) CORNERS=$(5) PORTS_DESIGN=layout PORTS_MODE=$(6) PORTS_DEF=$(2)/$(1).def \
 	  PORTS_SPEF=$$(HANDOFF)/$(1)/$(1)_$(4).spef PORTS_SDC=$(3) PORTS_REPORT=$$@
 
 $$(HANDOFF_CHECK)/$(1)/layout_handoff_$(6)_$(4).tsv: $$(HANDOFF)/$(1)/$(1)_$(6)_$(4).sdc $$(HANDOFF_PORTS)
 	$$(HANDOFF_SDC_ORFS_$(1)) run RUN_SCRIPT=flow/scripts/handoff_ports.tcl RUN_LOG_NAME_STEM=ports_handoff_$(6)_$(4) \
-	  CORNERS=$(5) PORTS_DESIGN=layout PORTS_MODE=$(6) PORTS_DEF=$(2)/$(1).def \
+	  LINK_HOOKS=$$(LINK_HOOKS) CORNERS=$(5) PORTS_DESIGN=layout PORTS_MODE=$(6) PORTS_DEF=$(2)/$(1).def \
 	  PORTS_SPEF=$$(HANDOFF)/$(1)/$(1)_$(4).spef PORTS_SDC=$$< PORTS_REPORT=$$@
 
 HANDOFF_SDC_PAIRS_$(1) += --pair $(1)/$(6)/$(4) $$(HANDOFF_CHECK)/$(1)/layout_signoff_$(6)_$(4).tsv \
@@ -159,7 +159,7 @@ $$(HANDOFF_CHECK)/pce_engine/flat_$(3)_$(1).tsv: $$(HANDOFF)/pce_engine/pce_engi
 	mkdir -p $$(HANDOFF_FLAT_VIEWS)
 	cp $$(HANDOFF)/pce_tile/pce_tile.lef $$(HANDOFF_FLAT_VIEWS)/pce_tile.lef
 	$$(HANDOFF_SDC_ORFS_pce_engine) TILE_VIEWS=$$(HANDOFF_FLAT_VIEWS) run RUN_SCRIPT=flow/scripts/handoff_ports.tcl \
-	  RUN_LOG_NAME_STEM=ports_flat_$(3)_$(1) CORNERS=$(2) PORTS_DESIGN=flat PORTS_MODE=$(3) \
+	  RUN_LOG_NAME_STEM=ports_flat_$(3)_$(1) LINK_HOOKS=$$(LINK_HOOKS) CORNERS=$(2) PORTS_DESIGN=flat PORTS_MODE=$(3) \
 	  PORTS_NETLIST=$$(HANDOFF)/pce_engine/pce_engine.v PORTS_TILE_NETLIST=$$(HANDOFF)/pce_tile/pce_tile.v \
 	  PORTS_SPEF=$$(HANDOFF)/pce_engine/pce_engine_$(1).spef PORTS_TILE_SPEF=$$(HANDOFF)/pce_tile/pce_tile_$(1).spef \
 	  PORTS_SDC=$$< PORTS_REPORT=$$@
@@ -167,8 +167,8 @@ $$(HANDOFF_CHECK)/pce_engine/flat_$(3)_$(1).tsv: $$(HANDOFF)/pce_engine/pce_engi
 $$(HANDOFF_CHECK)/pce_engine/liberty_$(3)_$(1).tsv: $$(HANDOFF)/pce_engine/pce_engine_$(3)_$(1).sdc \
   $$(HANDOFF)/pce_engine/pce_engine_$(1).lib $$(HANDOFF_PORTS)
 	$$(HANDOFF_SDC_ORFS_pce_engine) run RUN_SCRIPT=flow/scripts/handoff_ports.tcl RUN_LOG_NAME_STEM=ports_liberty_$(3)_$(1) \
-	  CORNERS=$(2) PORTS_DESIGN=liberty PORTS_MODE=$(3) PORTS_LIBERTY=$$(HANDOFF)/pce_engine/pce_engine_$(1).lib \
-	  PORTS_SDC=$$< PORTS_REPORT=$$@
+	  LINK_HOOKS=$$(LINK_HOOKS) CORNERS=$(2) PORTS_DESIGN=liberty PORTS_MODE=$(3) \
+	  PORTS_LIBERTY=$$(HANDOFF)/pce_engine/pce_engine_$(1).lib PORTS_SDC=$$< PORTS_REPORT=$$@
 
 HANDOFF_LIBERTY_PAIRS += --pair pce_engine/$(3)/$(1) $$(HANDOFF_CHECK)/pce_engine/flat_$(3)_$(1).tsv \
   $$(HANDOFF_CHECK)/pce_engine/liberty_$(3)_$(1).tsv
