@@ -14,13 +14,16 @@ Running the check
 
 You run the check from the project root::
 
-    python3 scripts/flat_timing.py
+    make flat-timing
 
-The timer is taken from ``FLAT_TIMING_EXE``, which ``tools/checks.mk``
-exports (``tools/README.rst`` lists the tools).  Without it the script runs
-``sta``, which gives the same verdict in about 25 times the run time.  The
-script copies its inputs into the output folder before the first session, so
-that a level rebuilt meanwhile cannot mix into the run.
+which runs ``python3 scripts/flat_timing.py`` with two settings that
+``tools/checks.mk`` exports (tools guide, Linking from Liberty alone).  The
+timer is taken from ``FLAT_TIMING_EXE``; without it the script runs
+``sta``, which gives the same verdict in about 25 times the run time.
+``LINK_HOOKS`` names the file of ``link_level``, with which a session links
+the engine from Liberty alone; without it the script stops before the first
+session.  The script copies its inputs into the output folder before the
+first session, so that a level rebuilt meanwhile cannot mix into the run.
 
 ================  =========================================================
 option            meaning
@@ -56,9 +59,10 @@ Each session writes ``figures.tsv``, the three worst paths of every search
 ===============================  ===============================================
 fault                            rule
 ===============================  ===============================================
-input                            each netlist, SPEF and the SDC must exist and
-                                 not be empty, and exactly one Liberty file of
-                                 each cell group and flavour must match
+input                            each netlist, SPEF, the SDC and the file of
+                                 ``link_level`` must exist and not be empty,
+                                 and exactly one Liberty file of each cell
+                                 group and flavour must match
 reading                          no warning or error while Liberty, netlists,
                                  SPEF and SDC are read
 link                             every cell in a library, and 8 tile instances

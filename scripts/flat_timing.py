@@ -152,8 +152,12 @@ def main():
     started = time.time()
 
     # The timer must link a netlist from Liberty alone and take OpenSTA's commands.
+    # It links through link_level, from the file that the tool settings name.
     timer = shlex.split(os.environ.get("FLAT_TIMING_EXE", "sta"))
     say(f"timer {' '.join(timer)}, {args.threads} threads")
+    link_hooks = os.environ.get("LINK_HOOKS", "")
+    if not link_hooks or not os.path.isfile(link_hooks):
+        fail(f"no file with link_level ({link_hooks or 'LINK_HOOKS unset'}), see tools/checks.mk")
 
     # Copy the inputs, so that a level rebuilt meanwhile cannot mix into the run
     copies = os.path.join(args.out, "inputs")
@@ -194,6 +198,7 @@ def main():
                 "FLAT_ENGINE_SPEF": inputs[f"engine_{corner}.spef"],
                 "FLAT_TILE_SPEF": inputs[f"tile_{corner}.spef"],
                 "FLAT_SDC": inputs["sdc"],
+                "FLAT_LINK_HOOKS": os.path.abspath(link_hooks),
             })
             say(f"session {name}")
             session_start = time.time()

@@ -73,7 +73,8 @@ if {[catch {
   set engine_spef [setting ENGINE_SPEF]
   set tile_spef [setting TILE_SPEF]
   set sdc [setting SDC]
-  foreach file [concat $libraries $engine_netlist $tile_netlist $engine_spef $tile_spef $sdc] {
+  set link_hooks [setting LINK_HOOKS]
+  foreach file [concat $libraries $engine_netlist $tile_netlist $engine_spef $tile_spef $sdc $link_hooks] {
     if {![file readable $file] || [file size $file] == 0} {
       error "input $file is missing or empty"
     }
@@ -91,7 +92,8 @@ if {[catch {
   # Link the engine with the tile's netlist
   read_clean "read_verilog" [list read_verilog $engine_netlist]
   read_clean "read_verilog" [list read_verilog $tile_netlist]
-  if {![link_design -no_black_boxes pce_engine]} {
+  source $link_hooks
+  if {![link_level pce_engine]} {
     error "pce_engine does not link: a cell is in no library"
   }
   set tiles [lmap cell [get_cells -filter "ref_name == pce_tile" *] { get_full_name $cell }]

@@ -2,6 +2,12 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# Read link_level, which links a netlist from Liberty alone
+if { ![info exists ::env(LINK_HOOKS)] || $::env(LINK_HOOKS) == "" } {
+  utl::error FLW 957 "handoff ports: LINK_HOOKS names no file with link_level"
+}
+source $::env(LINK_HOOKS)
+
 proc say {message} {
   puts "handoff ports: $message"
   flush stdout
@@ -41,7 +47,7 @@ switch $design {
   flat {
     log_cmd read_verilog $::env(PORTS_NETLIST)
     log_cmd read_verilog $::env(PORTS_TILE_NETLIST)
-    if {![link_design $level -no_black_boxes]} {
+    if {![link_level $level]} {
       utl::error FLW 949 "handoff ports: $level does not link from Liberty"
     }
     say "linked $level with [llength [get_cells -filter {ref_name == pce_tile} *]] tiles as netlists"
@@ -74,7 +80,7 @@ switch $design {
     puts $out "endmodule"
     close $out
     log_cmd read_verilog $wrapper
-    if {![link_design ${level}_view -no_black_boxes]} {
+    if {![link_level ${level}_view]} {
       utl::error FLW 949 "handoff ports: ${level}_view does not link from Liberty"
     }
   }
