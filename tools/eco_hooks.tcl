@@ -24,6 +24,12 @@ proc eco_take_netlist { netlist } {
   return $changed
 }
 
+# Extract the routed wires for the timer: laypnr's -for_timing hands them over
+# without a list of couplings, where OpenROAD would write and read a SPEF
+proc eco_extract { } {
+  log_cmd extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+
 # The repair options of the layout hooks (repair_timing -hold_missed_only)
 if { [info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) != "" } {
   source $::env(LAYOUT_HOOKS)
