@@ -16,8 +16,9 @@
 # moved in ECO_CHANGES, and a draft of sign-off's [frozen] table in
 # ECO_FROZEN.
 #
-# The netlist step is the layout tool's own: ECO_HOOKS names the file with
-# eco_take_netlist (tools/eco_hooks.tcl). Everything else is OpenROAD.
+# The netlist step and the extraction for the timer are the layout tool's
+# own: ECO_HOOKS names the file with eco_take_netlist and eco_extract
+# (tools/eco_hooks.tcl). Everything else is OpenROAD.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] engine_eco_chains.tcl]
@@ -96,7 +97,7 @@ set start_cells [eco_cell_record]
 set start_wires [eco_wire_record]
 set start_pins [eco_pin_record]
 set start_chains [eco_scan_chain_count]
-log_cmd extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+eco_extract
 set start_setup [worst_slack -max -corner slow]
 set start_hold [worst_slack -min -corner fast]
 puts "engine eco: start setup at SS [format %.1f $start_setup] ps, hold at FF [format %.1f $start_hold] ps"
@@ -521,7 +522,7 @@ proc eco_detailed_route { round } {
 
 log_cmd global_route -end_incremental
 lassign [eco_detailed_route 1] violations route_seconds
-log_cmd extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+eco_extract
 puts "engine eco: before repair, setup at SS [format %.1f [worst_slack -max -corner slow]] ps,\
   hold at FF [format %.1f [worst_slack -min -corner fast]] ps"
 
@@ -760,7 +761,7 @@ for { set round 1 } { $round <= $repair_rounds } { incr round } {
   # Route the repair in detail and time it on extracted wires
   lassign [eco_detailed_route [expr { $round + 1 }]] violations seconds
   incr route_seconds $seconds
-  log_cmd extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  eco_extract
 }
 
 # Check the whole routed layout as the router does
@@ -875,7 +876,7 @@ proc eco_split { names } {
 }
 
 # Time the result on extracted wires
-log_cmd extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+eco_extract
 set setup_ss [worst_slack -max -corner slow]
 set hold_ff [worst_slack -min -corner fast]
 set hold_ss [worst_slack -min -corner slow]
