@@ -1,29 +1,10 @@
-# Engine functional ECO on the routed database
-#
-# Reads the start layout (ECO_START_ODB, a copy of the release's final
-# engine, with its constraints ECO_START_SDC) and has it take on the scan
-# netlist ECO_TARGET (engine_eco_target.tcl), keeping every cell that still
-# serves where it stands. Cells of the changed logic go, new ones are placed
-# in the free sites nearest their drivers and loads, new flops join the clock
-# tree at a leaf of their gate and the scan chains at the link nearest them,
-# a new clock gate hangs where its kin among the start's gates does and gets
-# a tree of its own, limits, setup and hold are repaired on the changed nets
-# only, in rounds, and the changed nets are routed again incrementally after
-# each. Only new cells and the start cells that the netlist step rewrote are
-# placed; the fillers are laid again at the end. Writes 5_route.odb and
-# 5_route.sdc into RESULTS_DIR, for the flow's final stage, a report of the
-# changes in ECO_REPORT, the start cells that the ECO removed, resized or
-# moved in ECO_CHANGES, and a draft of sign-off's [frozen] table in
-# ECO_FROZEN.
-#
-# The netlist step and the extraction for the timer are the layout tool's
-# own: ECO_HOOKS names the file with eco_take_netlist and eco_extract
-# (tools/eco_hooks.tcl). Everything else is OpenROAD.
+# Engine functional ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] engine_eco_chains.tcl]
 set eco_began [clock seconds]
 
+# Read the layout tool's own netlist step and extraction
 if { ![info exists ::env(ECO_HOOKS)] || $::env(ECO_HOOKS) == "" } {
   utl::error FLW 990 "engine eco: ECO_HOOKS names no file with eco_take_netlist; OpenROAD itself\
     has no command that makes a routed design take on a new netlist"
@@ -42,16 +23,18 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Give the centre of a cell
 proc eco_centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Give the distance of two points along the axes
 proc eco_distance { a b } {
   return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
 }
 
-# Record the start: cells, placement, pins and wiring
+# Record each cell's master, place, orientation and status
 proc eco_cell_record { } {
   set record [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -61,6 +44,7 @@ proc eco_cell_record { } {
   return $record
 }
 
+# Record each signal net's wire length and box
 proc eco_wire_record { } {
   set record [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -78,6 +62,7 @@ proc eco_wire_record { } {
   return $record
 }
 
+# Record each cell's signal pins and their nets
 proc eco_pin_record { } {
   set record [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -93,6 +78,7 @@ proc eco_pin_record { } {
   return $record
 }
 
+# Record the start and time it
 set start_cells [eco_cell_record]
 set start_wires [eco_wire_record]
 set start_pins [eco_pin_record]
@@ -105,10 +91,7 @@ puts "engine eco: start has [dict size $start_cells] cells, [dict size $start_wi
   $start_chains scan chains"
 
 # Take the fillers out and fix the start cells
-# The fillers are put back at the end: the filler placer fills a gap the same
-# way each time, so that only the fillers of the gaps that new cells take
-# change. FIRM keeps every start cell where it stands through each
-# legalization, so that only new cells move.
+# FIRM keeps each start cell where it stands through every legalization.
 remove_fillers
 set fixed 0
 foreach inst [$block getInsts] {
@@ -142,7 +125,7 @@ foreach inst [$block getInsts] {
 }
 puts "engine eco: [llength $new_insts] new cells, [llength $new_flops] of them flops"
 
-# Nets whose wires the ECO's own edits make stale
+# Mark a net whose wire the ECO's own edits make stale, and remove the wire
 set eco_stale_nets [dict create]
 proc eco_touch_net { net } {
   if { $net != "NULL" } {
@@ -154,6 +137,7 @@ proc eco_touch_net { net } {
   }
 }
 
+# Move a pin to another net
 proc eco_move_pin { iterm net } {
   eco_touch_net [$iterm getNet]
   $iterm disconnect
@@ -161,7 +145,7 @@ proc eco_move_pin { iterm net } {
   eco_touch_net $net
 }
 
-# Clock: the clock gate or port behind a clock net, through buffers
+# Find the clock gate or port behind a clock net, through buffers
 proc eco_clock_source { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {
     set bterms [$net getBTerms]
@@ -185,11 +169,7 @@ proc eco_clock_source { net } {
   return [list none [$net getName] $net]
 }
 
-# Leaf nets below a clock root net: nets of the tree that reach a start
-# sink (not a tree buffer or clock gate), or that drive sinks and no buffer.
-# New sinks alone do not make a net with buffers a leaf, so that a new flop
-# hung on a branch or a gate's root net is not taken for one on a leaf. Each
-# comes with the centre of its driver.
+# List the leaf nets below a clock root net, each with its driver's centre
 proc eco_clock_leaves { root } {
   set leaves {}
   set queue [list $root]
@@ -270,10 +250,7 @@ foreach inst $new_flops {
   }
 }
 
-# A new clock gate takes its clock where its nearest kin among the start's
-# gates takes it (the gate whose name shares the longest start with its own,
-# such as another entry of the same array), so that it sits at the same
-# depth of the tree. Its own tree is built once its flops are placed.
+# Count the characters that two names share at their start
 proc eco_common_prefix { a b } {
   set length [expr { min([string length $a], [string length $b]) }]
   for { set i 0 } { $i < $length } { incr i } {
@@ -283,6 +260,8 @@ proc eco_common_prefix { a b } {
   }
   return $i
 }
+
+# Clock each new gate where its kin among the start's gates is clocked
 set start_gates {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] && [dict exists $start_cells [$inst getName]] } {
@@ -317,8 +296,7 @@ foreach inst $new_gates {
   }
 }
 
-# Scan enable: a new flop's enable must share a net with start flops, a leaf
-# of the scan enable tree, and not hang on a branch or the port
+# Move each new flop's scan enable to the nearest leaf of the enable tree
 set enable_leaves {}
 foreach net [$block getNets] {
   set pins 0
@@ -362,9 +340,7 @@ log_cmd detailed_placement
 check_placement
 
 # Build the trees of new clock gates
-# Each net behind a new gate gets a tree of the engine's clock buffers, as
-# its kin have (a root buffer and leaves of about ECO_CTS_CLUSTER flops);
-# the start's trees stay as they are. The new buffers are placed anew.
+# The start's trees stay as they are; the new buffers are placed anew.
 set gate_tree_cells {}
 set tree_nets {}
 foreach net $gate_nets {
@@ -403,13 +379,7 @@ foreach inst $new_gates {
     ([llength $gate_tree_cells] buffers for all new gates), balanced within but not against the start's trees"
 }
 
-# Splice the new flops into the chains
-# Each new flop goes into the link of its clock's chains whose two ends lie
-# nearest it, by the sum of both distances: between two flops, never ahead of
-# the first or behind the last, so that no chain starts or ends anew. The
-# sum, not the detour, decides, because a serpentine chain has long links
-# between its bands, inside whose box a flop lengthens the chain by nothing
-# but would drive a long wire to the next flop.
+# Give the clock behind a flop, through every clock gate
 proc eco_flop_domain { inst } {
   lassign [eco_clock_source [[$inst findITerm CLK] getNet]] kind source root
   while { $kind == "gate" } {
@@ -419,6 +389,8 @@ proc eco_flop_domain { inst } {
   return $source
 }
 
+# Splice each new flop into the link of its clock's chains nearest it
+# Nearest by the sum of the distances to both ends, between two flops.
 set chain_flops [dict create]
 set chain_domain [dict create]
 for { set chain 0 } { $chain < $start_chains } { incr chain } {
@@ -428,8 +400,7 @@ for { set chain 0 } { $chain < $start_chains } { incr chain } {
     dict set chain_domain $chain [eco_flop_domain [lindex $flops 0]]
   }
 }
-# A flop that synthesis only renamed (another enable gives another suffix)
-# keeps its link, which the target netlist gave it.
+# Keep the link that the target netlist gave a flop that synthesis renamed
 set spliced 0
 set kept_links 0
 foreach inst $new_flops {
@@ -501,10 +472,7 @@ if { $chained != $scan_flops } {
 }
 puts "engine eco: $start_chains chains hold all $scan_flops scan flops"
 
-# Route the changed nets, globally and in detail
-# Estimates from global routes read the start layout's setup some 45 ps worse
-# than extraction does, so the repair below works on extracted wires: the
-# changed nets are routed once before it and once more after it.
+# Route in detail and count the violations that it reports
 proc eco_detailed_route { round } {
   set began [clock seconds]
   set report $::env(REPORTS_DIR)/5_eco_route_$round.rpt
@@ -520,18 +488,14 @@ proc eco_detailed_route { round } {
   return [list $violations $seconds]
 }
 
+# Route the changed nets, globally and in detail, and extract them
 log_cmd global_route -end_incremental
 lassign [eco_detailed_route 1] violations route_seconds
 eco_extract
 puts "engine eco: before repair, setup at SS [format %.1f [worst_slack -max -corner slow]] ps,\
   hold at FF [format %.1f [worst_slack -min -corner fast]] ps"
 
-# Match the clock of each new gate to its kin's
-# The sinks of a new gate must arrive with those of its kin, or the port
-# registers among them leave the bound of sign-off's port skew. Where the
-# new tree is slower than the kin's, the gate moves up the kin's branch, to
-# the net whose driver's arrival best makes up the difference. Arrivals are
-# compared within this session, so their common part (edge, source) drops.
+# List the clock pins of the sinks below a gate, through buffers
 proc eco_gate_sinks { gate } {
   set sinks {}
   set queue [list [[$gate findITerm GCLK] getNet]]
@@ -556,6 +520,7 @@ proc eco_gate_sinks { gate } {
   return $sinks
 }
 
+# Give the mean late arrival of pins, empty where none has one
 proc eco_mean_arrival { iterms } {
   set sum 0.0
   set count 0
@@ -569,10 +534,13 @@ proc eco_mean_arrival { iterms } {
   return [expr { $count ? $sum / $count : "" }]
 }
 
+# Give the late arrival of a pin
 proc eco_pin_arrival { iterm } {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max]
 }
 
+# Match the clock of each new gate to its kin's
+# Where the new tree is slower, the gate moves up the kin's branch.
 set gate_taps 0
 foreach inst $new_gates {
   if { ![dict exists $gate_kin [$inst getName]] } {
@@ -615,17 +583,8 @@ foreach inst $new_gates {
   }
 }
 
-# Repair setup and hold on the changed nets only
-# Every start cell, and every net that the ECO did not touch, is marked
-# dont_touch for the repair, so that it sizes only new cells and buffers only
-# the changed nets. Start cells that drive a changed net may be resized too
-# where ECO_RESIZE_START is 1 (the default): the new logic loads them; the
-# resizer may then move them where the new size needs room. A round repairs
-# limits, setup and hold, places the new cells and routes the changed nets
-# again; further rounds, up to ECO_REPAIR_ROUNDS, follow while the ends on
-# changed nets miss setup, or hold by more than the start does. Setup repair
-# aims ECO_SETUP_MARGIN above 0 on the changed nets, because the session reads
-# setup some 5 ps worse than sign-off, and hold repair the flow's margin.
+# List the nets of the cells whose pins changed since the start, and the
+# stale nets
 proc eco_changed_nets { } {
   set touched [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -649,8 +608,8 @@ proc eco_changed_nets { } {
   return $touched
 }
 
-# Worst slack of the data inputs of registers, clock gates and blocks on the
-# changed nets: returns {endpoints setup hold}
+# Time the data inputs of registers, clock gates and blocks on the changed
+# nets: returns {endpoints setup hold}, the worst slacks
 proc eco_endpoint_slack { changed } {
   set block [ord::get_db_block]
   set count 0
@@ -686,10 +645,13 @@ proc eco_endpoint_slack { changed } {
   return [list $count $setup $hold]
 }
 
+# Write a slack in ps, or none
 proc eco_ps { value } {
   return [expr { $value == "" ? "none" : [format %.1f $value] }]
 }
 
+# Repair limits, setup and hold on the changed nets alone, in rounds
+# Each round holds every other cell and net, and routes and extracts again.
 set resize_start [expr { ![info exists ::env(ECO_RESIZE_START)] || $::env(ECO_RESIZE_START) != 0 }]
 set repair_rounds [expr { [info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 2 }]
 if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) != "" } {
@@ -705,6 +667,7 @@ for { set round 1 } { $round <= $repair_rounds } { incr round } {
   if { $round > 1 && ($setup == "" || $setup >= 0) && ($hold == "" || $hold >= min($start_hold, $hold_margin)) } {
     break
   }
+  # Hold the start cells, but for the drivers of changed nets if allowed
   set fence_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -723,6 +686,7 @@ for { set round 1 } { $round <= $repair_rounds } { incr round } {
       }
     }
   }
+  # Hold the nets that the ECO did not touch
   set fence_nets {}
   foreach net [$block getNets] {
     if { ![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial] } {
@@ -739,6 +703,7 @@ for { set round 1 } { $round <= $repair_rounds } { incr round } {
   puts "engine eco: round $round repairs [dict size $touched_nets] nets; [llength $fence_insts] cells\
     and [llength $fence_nets] nets held"
 
+  # Repair, place the new cells and route them globally
   log_cmd global_route -start_incremental
   log_cmd repair_design
   repair_timing_helper -setup
@@ -747,6 +712,7 @@ for { set round 1 } { $round <= $repair_rounds } { incr round } {
   check_placement
   log_cmd global_route -end_incremental
 
+  # Release the held cells and nets that remain
   foreach inst $fence_insts {
     if { ![catch { $inst getName }] } {
       $inst setDoNotTouch 0
@@ -817,9 +783,8 @@ dict for {name end} $end_cells {
     lappend added $name
   }
 }
-# Registers that only took another name: those whose base name stays (a new
-# enable gives another suffix), and those that the netlist step paired with
-# a new register of another name, which keep their master and place
+# Pair the registers that only took another name, by base name or by master
+# and place
 set added_bases [dict create]
 set added_places [dict create]
 foreach name $added {
@@ -844,6 +809,7 @@ foreach name $removed {
     incr renamed_moved
   }
 }
+# Count the rerouted, new and gone nets
 set end_wires [eco_wire_record]
 set rerouted 0
 set new_nets 0
@@ -861,6 +827,7 @@ dict for {name wire} $start_wires {
   }
 }
 
+# Split cell names into the logic cells and a count of fillers
 proc eco_split { names } {
   set fillers 0
   set logic {}
@@ -882,8 +849,7 @@ set hold_ff [worst_slack -min -corner fast]
 set hold_ss [worst_slack -min -corner slow]
 set setup_ff [worst_slack -max -corner fast]
 
-# The ECO's own endpoints, and how the sinks of new gates arrive against
-# their kin's
+# Time the ECO's own endpoints, and the sinks of new gates against their kin's
 lassign [eco_endpoint_slack [eco_changed_nets]] eco_endpoints eco_setup eco_hold
 set gate_offsets {}
 foreach inst $new_gates {
@@ -901,6 +867,7 @@ puts "engine eco: $eco_endpoints endpoints on changed nets, worst setup [eco_ps 
 log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
 log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
+# Write the report of the changes
 set report [open $::env(ECO_REPORT) w]
 foreach {label names} [list added $added removed $removed resized $resized moved $moved] {
   lassign [eco_split $names] logic fillers
@@ -941,6 +908,7 @@ puts $report "route_seconds $route_seconds"
 puts $report "seconds [expr { [clock seconds] - $eco_began }]"
 close $report
 
+# List the start cells that the ECO changed
 set changes [open $::env(ECO_CHANGES) w]
 foreach {label names} [list removed $removed resized $resized moved $moved added $added] {
   foreach name [lsort $names] {
@@ -952,11 +920,8 @@ foreach pair $renamed {
 }
 close $changes
 
-# Draft the sign-off's [frozen] table: the start cells that the ECO removed,
-# resized or moved, the new flops, which are new sinks of the clock tree, and
-# new clock gates with their buffers, which are new cells of it.
-# Names are written as sign-off prints them, without the escapes of the
-# database. Fillers are not judged by placement.
+# Draft the sign-off's [frozen] table of the changed cells and the new tree
+# Names are written as sign-off prints them; fillers are not judged.
 if { [info exists ::env(ECO_FROZEN)] && $::env(ECO_FROZEN) != "" } {
   set except {}
   foreach names [list $removed $resized $moved] {

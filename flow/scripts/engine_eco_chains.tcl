@@ -1,20 +1,16 @@
-# Engine ECO: scan chains and flops of the start database
-#
-# Procedures shared by the ECO scripts. The start layout's chains are traced
-# from each scan_out port back to the tile pin or scan_in port that enters
-# them, through the scan-out buffer and any repair or hold buffers on the
-# links. A register pairs between netlists by its name up to the '$' that
-# synthesis appends, because a register whose enable changes gets another
-# suffix ($_DFF_P_ against $_DFFE_PP_).
+# Engine ECO scan chains
 
+# Give a register's name up to the '$' that synthesis appends
 proc eco_base_name { name } {
   return [lindex [split $name {$}] 0]
 }
 
+# Tell whether a cell is a scan flop
 proc eco_is_scan_flop { inst } {
   return [regexp {^SDF[HL]x[0-9]+_} [[$inst getMaster] getName]]
 }
 
+# Give the output pin that drives a net, or NULL
 proc eco_net_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -24,9 +20,9 @@ proc eco_net_driver { net } {
   return "NULL"
 }
 
-# Trace one chain: returns {entry flops links}, where entry is
-# {tile INSTANCE PIN} or {port NAME}, flops runs from the chain's head to its
-# tail, and links lists the buffers met on the way.
+# Trace one chain from its scan_out port back to the pin that enters it
+# Returns {entry flops links}: entry is {tile INSTANCE PIN} or {port NAME},
+# flops runs from the chain's head to its tail, links holds the buffers met.
 proc eco_trace_chain { chain } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -73,6 +69,7 @@ proc eco_trace_chain { chain } {
   return [list $entry [lreverse $flops] $links]
 }
 
+# Count the scan_out ports
 proc eco_scan_chain_count { } {
   set count 0
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -1,13 +1,4 @@
-# Engine ECO: the scan netlist that the layout is to take on
-#
-# Reads the synthesized netlist of the patched RTL (ECO_NETLIST) and the
-# chains of the start layout (ECO_SCAN_INFO, from engine_eco_chains.tcl),
-# and writes ECO_TARGET: the new netlist with every flop on its scan twin and
-# the start layout's chains stitched again in their order. A flop that is
-# gone is left out of its chain, so that its neighbours join. New flops get
-# their twin and scan enable here, and their chain link in the layout, once
-# they are placed (engine_eco.tcl). A flop keeps the master (size and
-# flavour) that it has in the start layout, so that no kept flop is resized.
+# Engine ECO target netlist
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] engine_eco_chains.tcl]
@@ -79,6 +70,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Give the net of a cell's output pin, made anew where the pin has none
 proc output_net { inst pin } {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -163,4 +155,5 @@ foreach name $gone {
 }
 puts "engine eco target: $stitched flops stitched, [llength $gone] gone, [llength $fresh] new to splice"
 
+# Write the target netlist
 log_cmd write_verilog $::env(ECO_TARGET)
