@@ -1,28 +1,9 @@
 # Engine functional ECO
-#
-# Has a copy of the release's final engine take on the synthesized netlist
-# of the patched RTL, keeping every cell that still serves where it stands,
-# and finishes it with the flow's own final stage (fill, final report, GDS
-# merged with the tile) under a work folder of its own:
-#
-#   eco_start.odb/.sdc  copy of the release's 6_final.odb and .sdc
-#   eco_scan.tcl        the start layout's scan chains
-#                       (flow/scripts/engine_eco_scan.tcl)
-#   eco_target.v        the new netlist on scan flops, stitched in the
-#                       start's chain order (flow/scripts/engine_eco_target.tcl)
-#   5_route.odb/.sdc    the ECO itself (flow/scripts/engine_eco.tcl, with
-#                       laypnr's update_netlist from tools/eco_hooks.tcl)
-#   6_final.*           the flow's final stage, as the release's engine
-#   final/              pce_engine.def, .v and .gds, the ECO's report, the
-#                       start cells it changed and a draft [frozen] table
-#
-# make engine-eco ECO_NETLIST=FILE ECO_WORK=FOLDER takes another netlist,
-# such as a stand-in, into another work folder; by default the netlist is
-# build/synth/pce_engine_eco/pce_engine.v, the synthesized patched RTL.
 
 # Keep the including makefile's default goal
 ECO_SAVED_GOAL := $(.DEFAULT_GOAL)
 
+# Name the ECO's work folder, inputs, hooks and scripts
 ECO_WORK ?= build/pce_engine_eco
 ECO_VARIANT = base
 ECO_RESULTS = $(ECO_WORK)/results/asap7/pce_engine/$(ECO_VARIANT)
@@ -36,8 +17,8 @@ ECO_CORNERS = $(ENGINE_CORNERS)
 ECO_HOOKS = tools/eco_hooks.tcl
 ECO_SCRIPTS = flow/scripts/engine_eco_chains.tcl
 
-# The ECO runs on the engine's settings and eight threads, in its own work
-# folder. The sign-off's [frozen] check compares with the release's final DEF.
+# Run on the engine's settings and eight threads, in a work folder of its own
+# The sign-off's [frozen] check compares with the release's final DEF.
 ECO_START = $(ENGINE_RESULTS)/6_final
 ECO_FROZEN_START = $(ENGINE_FINAL)/pce_engine.def
 ECO_ARGS = DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -49,21 +30,20 @@ ECO_ORFS = $(FLOW_MAKE) $(ECO_ARGS) NUM_CORES=$(ENGINE_THREADS)
 # the engine's own
 include $(ECO_SETTINGS)
 
-# Stand-in for the patched netlist's rule
-# The lead's synthesis rule replaces this one; define ECO_SYNTH_RULE where it
-# stands if that file is included ahead of this one.
+# Stop where the patched netlist is missing
+# The synthesis rule of synth.mk replaces this one; define ECO_SYNTH_RULE
+# where it stands if that file is included ahead of this one.
 ifndef ECO_SYNTH_RULE
 $(SYNTH_DIR)/pce_engine_eco/pce_engine.v:
 	@echo "engine eco: $@ is missing: synthesize the patched RTL there, or give ECO_NETLIST=FILE"
 	@exit 1
 endif
 
-# Copy the start
-# The release's databases are built by their own rules and only read here.
-# Its .sdc comes with the .odb, as in the release's own final rules. A file
-# that only a stamp names is an intermediate file to make, which deletes it
-# after a run that was given -o for it: the new netlist may not go so.
+# Keep the new netlist, which only a stamp names, after a run given -o for it
 .NOTINTERMEDIATE: $(ECO_NETLIST)
+
+# Copy the start, its .sdc with its .odb, as the release's own final rules do
+# The release's databases are built by their own rules and only read here.
 $(ECO_RESULTS)/eco_start.odb: $(call stamp,$(ECO_START).odb)
 	mkdir -p $(@D)
 	cp $(ECO_START).sdc $(ECO_RESULTS)/eco_start.sdc
@@ -85,7 +65,7 @@ $(ECO_RESULTS)/eco_target.v: $(call stamp,$(ECO_NETLIST) $(ECO_RESULTS)/eco_scan
 	  ECO_NETLIST=$(ECO_NETLIST) ECO_SCAN_INFO=$(ECO_RESULTS)/eco_scan.tcl ECO_TARGET=$@
 	test -s $@
 
-# The ECO on the routed start
+# Run the ECO on the routed start
 $(ECO_RESULTS)/5_route.odb: $(call stamp,$(ECO_RESULTS)/eco_start.odb $(ECO_RESULTS)/eco_target.v \
   flow/scripts/engine_eco.tcl $(ECO_SCRIPTS) $(ECO_HOOKS) $(LAYOUT_HOOKS) $(ECO_CONFIG_FILES))
 	rm -f $@ $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/eco_report.txt
@@ -100,15 +80,15 @@ $(ECO_RESULTS)/5_route.odb: $(call stamp,$(ECO_RESULTS)/eco_start.odb $(ECO_RESU
 	test -s $@ && test -s $(ECO_RESULTS)/5_route.sdc && test -s $(ECO_RESULTS)/eco_report.txt
 	cat $(ECO_RESULTS)/eco_report.txt
 
-# The flow's final stage, as the release's engine runs it
+# Run the flow's final stage, as the release's engine does
 $(eval $(call layout-stage,ECO,6_final,5_route,$(TILE_FINAL)/pce_tile.gds flow/scripts/engine_final_rc.tcl,\
   do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
-# Final DEF, netlist and GDS, and each corner's timing in both modes
+# Write the final DEF, netlist and GDS, and time each corner in both modes
 $(eval $(call layout-final,ECO,pce_engine))
 $(eval $(call layout-final-timings,ECO))
 
-# The ECO's report and its draft of the [frozen] table
+# Copy the ECO's report, its changes and its draft of the [frozen] table
 ECO_NOTES = $(ECO_FINAL)/eco_report.txt $(ECO_FINAL)/eco_changes.tsv $(ECO_FINAL)/eco_frozen.toml
 $(ECO_NOTES): $(ECO_FINAL)/%: $(ECO_RESULTS)/5_route.odb
 	mkdir -p $(@D)
