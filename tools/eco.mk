@@ -15,7 +15,7 @@ ECO_SETTINGS = flow/pce_engine/eco.mk
 ECO_CONFIG_FILES = $(ENGINE_CONFIG_FILES) $(ECO_SETTINGS)
 ECO_CORNERS = $(ENGINE_CORNERS)
 ECO_HOOKS = tools/eco_hooks.tcl
-ECO_SCRIPTS = flow/scripts/engine_eco_chains.tcl
+ECO_SCRIPTS = flow/scripts/engine_eco_chains.tcl flow/scripts/engine_eco_procs.tcl
 
 # Run on the engine's settings and eight threads, in a work folder of its own
 # The sign-off's [frozen] check compares with the release's final DEF.
