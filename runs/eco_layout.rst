@@ -176,6 +176,25 @@ to the nearest links, so chain 1 now holds 2,407 flops and chain 0 2,347,
 against about 2,150 before, and a full shift takes 2,707 cycles instead of
 2,458.
 
+Rebuild after the clean-up
+--------------------------
+
+The ECO's settings then moved into a file of their own, its scripts lost
+their long headers, its general procedures moved into a file of their own,
+and the router's own extraction and Liberty-only link went into the tool
+files.  The stage was rebuilt from commit ``d88c31c`` on a copy of the
+release's build.  Only the ECO's own steps ran again (scan chains, target
+netlist, the ECO and the final stage), in about a minute, and their
+databases came out byte-equal to the release's, so no final file was due
+again; with the final files and timing reports taken away, a second run
+wrote them from the rebuilt database in 23 s.  The final DEF (md5
+``ef946a82``) and netlist (``b075fcb0``) are byte-equal to the release's,
+as are the changes, the draft ``[frozen]`` table and the six timing
+reports; the GDS differs only in the dates of its library and structure
+headers, and the ECO's report in its run times.  The hand-off's port checks
+and the flat timing of release 1.1, which now link through the tool files,
+gave the same reports as before.
+
 Open
 ----
 
