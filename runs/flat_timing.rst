@@ -37,6 +37,8 @@ option            meaning
 ``--modes``       ``func shift`` by default
 ``--out``         ``build/flat_timing/run`` by default
 ``--threads``     threads of each session, 4 by default
+``--paths``       paths of each search in ``paths.rpt``, 3 by default, one
+                  for each end and clock group
 ================  =========================================================
 
 Each corner and mode is timed in a session of its own by
@@ -51,7 +53,7 @@ read from copies in which each clock gate's open-gate clock arc has lost its
 rising edge through a gate whose test input is held at 1 and leaves every
 register behind a gate untimed in shift.
 
-Each session writes ``figures.tsv``, the three worst paths of every search
+Each session writes ``figures.tsv``, the worst paths of every search
 (``paths.rpt``) and the untimed endpoints (``unconstrained.txt``) into
 ``CORNER_MODE/``, and the script writes ``summary.json``.  The run ends with
 ``flat timing: PASS``, or with a ``FAIL`` line and exit 1 in these cases:

@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--paths", type=int, default=3, help="paths reported in paths.rpt for each search")
     args = parser.parse_args()
 
     started = time.time()
@@ -199,6 +200,7 @@ def main():
                 "FLAT_TILE_SPEF": inputs[f"tile_{corner}.spef"],
                 "FLAT_SDC": inputs["sdc"],
                 "FLAT_LINK_HOOKS": os.path.abspath(link_hooks),
+                "FLAT_PATHS": str(args.paths),
             })
             say(f"session {name}")
             session_start = time.time()

@@ -45,7 +45,7 @@ proc worst_path {name side args} {
   set finish [get_full_name [get_property $end endpoint]]
   puts $::figures [join [list path $name $side [format %.2f $slack] $start $finish] \t]
   say [format "%-10s %-5s %8.2f ps  %s -> %s" $name [expr {$side eq "max" ? "setup" : "hold"}] $slack $start $finish]
-  report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
+  report_checks -path_delay $side -group_path_count $::path_count -endpoint_path_count 1 -sort_by_slack \
     -fields {capacitance slew} -digits 2 {*}$args >> $::paths
 }
 
@@ -63,6 +63,7 @@ if {[catch {
   file mkdir $out
   set ::figures [open $out/figures.tsv w]
   set ::paths $out/paths.rpt
+  set ::path_count [setting PATHS]
   close [open $::paths w]
   say "corner $corner, mode $mode"
 
