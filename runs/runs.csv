@@ -30,3 +30,4 @@ segment_rule_2,pce_engine_eco,rtl bench,,,,,,,,activation release before the cut
 segment_rule_3,pce_engine_eco,rtl bench,,,,,,,,link ready by beat kind and six-beat activation buffer; unequal 128.000; taken
 drain_slots,pce_engine_eco,rtl bench,,,,,,,,drain asks for read slots when a unit behind; handover_gaps seed 1 and all 147 sweep layers pass
 eco_first_signoff,pce_engine_eco,signoff,25.0,0,4.2,0,0,8868.2,50731,ECO of cc22411; 30 checks pass; record had no row and was then recorded
+hold_cells_1_1,pce_engine_eco,final,,,,,,,,3063 hold buffers against 2263 in release 1.0; 805 new (558 scan links; 216 dma_data; 31 scan_en); DMA class 1365; flat hold at FF +1.37 ps; 20 worst flat hold ends 18 DMA ports 1 register-file write 1 drn_ready
