@@ -13,7 +13,9 @@ include tools/ci.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/physical_eco.mk
 
+.PHONY: physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
@@ -35,6 +37,9 @@ help:
 	@echo "make eco-sweep        every G from 16 to 64 by the chunk rule on release 1.1"
 	@echo "make own-checks-eco   every own check on the ECO's database"
 	@echo "make engine-eco       functional ECO of the release's routed engine to build/pce_engine_eco/final"
+	@echo "make engine-physical-eco  physical ECO of release 1.1's engine to build/pce_engine_1_2/final"
+	@echo "make own-checks-1-2   every own check on release 1.2's database"
+	@echo "make hold-cells       after make signoff: hold buffers by class in releases 1.0, 1.1 and 1.2"
 
 # Reference model
 model:
@@ -163,6 +168,63 @@ own-checks-eco:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of the ECO: FAIL:$$failed"; exit 1; fi; echo "own checks of the ECO: PASS"
 
+# Own checks of release 1.2, on the physical ECO's final engine with release 1.0's tile
+# The four-state reset check runs on the RTL, which release 1.2 shares with 1.1.
+PHYSICAL_FINAL_DIR = build/pce_engine_1_2/final
+PHYSICAL_SIGNOFF = build/signoff/pce_engine_1_2
+
+check-slvt-1-2:
+	python3 scripts/check_slvt.py build/pce_tile/final/pce_tile.v $(PHYSICAL_FINAL_DIR)/pce_engine.v
+
+check-channels-1-2:
+	python3 scripts/check_channels.py --def $(PHYSICAL_FINAL_DIR)/pce_engine.def \
+	  --lef build/pce_tile/views_routed/pce_tile.lef
+
+check-m1-access-1-2:
+	$(PYTHON_EXE) scripts/check_m1_access.py $(PHYSICAL_FINAL_DIR)/pce_engine.gds --layouts pce_engine pce_tile
+
+scan-shift-1-2: $(SCAN_CELL_MODELS)
+	python3 scripts/scan_shift.py --level pce_engine --netlist $(PHYSICAL_FINAL_DIR)/pce_engine.v \
+	  --tile-netlist $(TILE_FINAL)/pce_tile.v --work build/scan_sim/pce_engine_1_2
+
+idle-power-1-2: $(IDLE_POWER_CELL_MODELS)
+	python3 scripts/idle_power.py --design designs/pce_engine_eco.json --signoff $(PHYSICAL_SIGNOFF) \
+	  --work build/idle_power/1_2
+
+flat-timing-1-2:
+	python3 scripts/flat_timing.py --engine $(PHYSICAL_SIGNOFF) --out build/flat_timing/1_2 --paths 20
+
+netlist-throughput-1-2: $(NETLIST_THROUGHPUT_CELL_MODELS)
+	python3 scripts/netlist_throughput.py --engine-final $(PHYSICAL_FINAL_DIR) --tile-final $(TILE_FINAL) \
+	  --design designs/pce_engine_eco.json \
+	  --work build/netlist_throughput_1_2 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
+
+OWN_CHECKS_1_2 = reset-check-eco check-slvt-1-2 check-channels-1-2 check-m1-access-1-2 scan-shift-1-2 \
+  idle-power-1-2 flat-timing-1-2
+
+own-checks-1-2:
+	@failed=""; for check in $(OWN_CHECKS_1_2); do \
+	  echo "own check: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of release 1.2: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks of release 1.2: PASS"
+
+# Hold buffers by class, area and power at TT, from the sign-off runs
+HOLD_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HOLD_LIBERTY = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT,\
+  $(HOLD_LIBRARY)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))) \
+  $(HOLD_LIBRARY)/fakeram_256x64.lib $(HOLD_LIBRARY)/fakeregfile_128x64.lib $(TILE_VIEWS_5_route)/pce_tile_TT.lib
+hold-cells:
+	mkdir -p build/hold_cells
+	python3 scripts/hold_cells.py --netlist build/pce_engine/final/pce_engine.v --liberty $(HOLD_LIBERTY) \
+	  --power $(SIGNOFF_RUNS)/pce_engine/power/instances.tsv --out build/hold_cells/release_1_0.json
+	python3 scripts/hold_cells.py --netlist $(ECO_FINAL_DIR)/pce_engine.v --liberty $(HOLD_LIBERTY) \
+	  --power $(ECO_SIGNOFF)/power/instances.tsv --baseline build/pce_engine/final/pce_engine.v \
+	  --out build/hold_cells/release_1_1.json
+	python3 scripts/hold_cells.py --netlist $(PHYSICAL_FINAL_DIR)/pce_engine.v --liberty $(HOLD_LIBERTY) \
+	  --power $(PHYSICAL_SIGNOFF)/power/instances.tsv --baseline $(ECO_FINAL_DIR)/pce_engine.v \
+	  --out build/hold_cells/release_1_2.json
+
 # Run every own check and fail at the end if any failed
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -196,8 +258,15 @@ $(ECO_FROZEN_TABLE): build/pce_engine_eco/final/eco_frozen.toml
 
 eco-frozen: $(ECO_FROZEN_TABLE)
 
-# Build both levels of release 1.0 and the ECO of release 1.1 from the
-# checkout, and sign all three off
+# The physical ECO's [frozen] table, for the sign-off of release 1.2
+PHYSICAL_FROZEN_TABLE = signoff/pce_engine_1_2.frozen.toml
+$(PHYSICAL_FROZEN_TABLE): build/pce_engine_1_2/final/eco_frozen.toml
+	cp $< $@
+
+physical-eco-frozen: $(PHYSICAL_FROZEN_TABLE)
+
+# Build both levels of release 1.0, the ECO of release 1.1 and the physical
+# ECO of release 1.2 from the checkout, and sign all four off
 signoff:
 	$(MAKE) tile-final
 	$(SIGNOFF_EXE) run signoff/pce_tile.toml -j 8; tile=$$?; \
@@ -205,5 +274,9 @@ signoff:
 	$(MAKE) own-checks; own=$$?; \
 	$(MAKE) eco-sources engine-eco eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_eco.toml -j 8; eco=$$?; \
 	$(MAKE) own-checks-eco; own_eco=$$?; \
-	echo "signoff: tile $$tile, engine $$engine, own checks $$own, eco $$eco, own checks of the eco $$own_eco (0 is a pass)"; \
-	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$own_eco -eq 0
+	$(MAKE) engine-physical-eco physical-eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_1_2.toml -j 8; physical=$$?; \
+	$(MAKE) own-checks-1-2; own_physical=$$?; \
+	echo "signoff: tile $$tile, engine $$engine, own checks $$own, eco $$eco, own checks of the eco $$own_eco,\
+	  release 1.2 $$physical, own checks of release 1.2 $$own_physical (0 is a pass)"; \
+	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$own_eco -eq 0 \
+	  -a $$physical -eq 0 -a $$own_physical -eq 0
