@@ -1,19 +1,22 @@
 # Engine physical ECO settings
 
 # Trees of the functional ECO's clock gates, built as their kin's: a root
-# beside the gate and leaves of about 32 flops. The gates take their clock
+# beside the gate and leaves of about 32 flops. Each buffer starts at the
+# widest of its sizes, which come first. The gates take their clock
 # through a buffer of their own on a net above the kin's branch, and the
 # buffer, root and leaf sizes are then chosen among these on the routed wires.
 PHYSICAL_ECO_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-PHYSICAL_ECO_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+PHYSICAL_ECO_LEAF_BUFFER = BUFx16f_ASAP7_75t_L
 PHYSICAL_ECO_LEAF_SINKS = 32
-PHYSICAL_ECO_TAP_NET = clknet_5_0_0_clk
-PHYSICAL_ECO_TAP_SIZES = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+PHYSICAL_ECO_TAP_NET = clknet_6_4_0_clk
+PHYSICAL_ECO_REROUTE_NETS = clknet_0__15473_ clknet_0__15476_
+PHYSICAL_ECO_TAP_SIZES = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 PHYSICAL_ECO_ROOT_SIZES = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 PHYSICAL_ECO_LEAF_SIZES = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
-# After repair only the roots are sized again, in up to three routed passes,
-# until the sinks' mean lies within the tolerance in ps of the kin's.
+# After repair the roots and the leaves whose sinks stray by more than the
+# tolerance in ps from the kin's mean are sized again, in up to three
+# routed passes.
 PHYSICAL_ECO_TREE_PASSES = 3
 PHYSICAL_ECO_TREE_TOLERANCE = 1
 

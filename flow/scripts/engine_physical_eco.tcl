@@ -250,13 +250,21 @@ foreach gate $new_gates {
   }
   eco_touch_net $gated
 
-  # Put the gate beside its kin, on the kin's clock net, with a root buffer
+  # Place a root buffer amid the sinks, and the gate beside it
+  # Free sites are few in the loader, and a gate and root placed apart cost a
+  # long, slow wire on the gated clock.
   eco_move_pin [$gate findITerm CLK] [[$kin findITerm CLK] getNet]
-  lassign [$kin getLocation] x y
-  $gate setPlacementStatus PLACED
-  $gate setLocation $x $y
+  lassign [centre_of $sinks] x y
   set index [lsearch -exact $new_gates $gate]
   set root [new_inst $::env(ECO_ROOT_BUFFER) "balance_root_$index" $x $y]
+  $gate setPlacementStatus FIRM
+  log_cmd detailed_placement
+  $root setPlacementStatus FIRM
+  $gate setPlacementStatus PLACED
+  $gate setLocation {*}[$root getLocation]
+  log_cmd detailed_placement
+  $gate setPlacementStatus FIRM
+  puts "engine physical eco: [$gate getName] at [$gate getLocation], root at [$root getLocation]"
   lappend tree_added [$root getName]
   [$root findITerm A] connect $gated
   set root_net [new_net "balance_root_${index}_clk"]
@@ -276,37 +284,41 @@ foreach gate $new_gates {
     }
     incr leaf
   }
-  puts "engine physical eco: [$gate getName] moved beside [$kin getName] with a root and $leaf leaves"
+  puts "engine physical eco: [$gate getName] rebuilt with a root and $leaf leaves"
 }
 
 # Clock the rebuilt gates from a tap buffer of their own
 # Their trees are slower than the kin's, because their flops lie farther
 # apart, so they take the clock higher up the start's tree. A buffer of their
 # own there keeps their load off the kin's branch, which the functional ECO's
-# taps had made late.
+# taps had made late, and it stands beside the tap net's driver, so that the
+# tap net gains almost no wire and the rest of its branch keeps its arrival.
 set tap_net [$block findNet $::env(ECO_TAP_NET)]
 if { $tap_net == "NULL" } {
   utl::error FLW 966 "engine physical eco: no clock net $::env(ECO_TAP_NET) to tap"
 }
-set tap_x 0
-set tap_y 0
-foreach gate $new_gates {
-  lassign [$gate getLocation] x y
-  incr tap_x $x
-  incr tap_y $y
-}
-set tap [new_inst [lindex $::env(ECO_TAP_SIZES) 0] balance_tap [expr { $tap_x / [llength $new_gates] }] \
-  [expr { $tap_y / [llength $new_gates] }]]
+lassign [[[eco_net_driver $tap_net] getInst] getLocation] x y
+set tap [new_inst [lindex $::env(ECO_TAP_SIZES) 0] balance_tap $x $y]
 lappend tree_added [$tap getName]
 set tap_out [new_net balance_tap_clk]
 $tap_out setSigType CLOCK
 [$tap findITerm A] connect $tap_net
 [$tap findITerm Y] connect $tap_out
-eco_touch_net $tap_net
 foreach gate $new_gates {
   eco_move_pin [$gate findITerm CLK] $tap_out
 }
 puts "engine physical eco: [llength $new_gates] rebuilt gates clocked from $::env(ECO_TAP_NET) through [$tap getName]"
+
+# Route the loader's late start trees again
+# The functional ECO's reroutes left detours on these root nets, which made
+# their entries late against the mean.
+foreach name $::env(ECO_REROUTE_NETS) {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 967 "engine physical eco: no net $name to route again"
+  }
+  eco_touch_net $net
+}
 
 # DMA input delays
 # The release padded each DMA input pin with a chain of small buffers, since
@@ -609,7 +621,9 @@ puts "engine physical eco: after the edits, setup at SS [format %.1f [worst_slac
   hold at FF [format %.1f [worst_slack -min -corner fast]] ps"
 
 # Size the tap, and each rebuilt tree's root and leaves, to the kin's arrival
-# Sizes are tried in place on the routed wires.
+# Sizes are tried in place on the routed wires. Each buffer was placed at the
+# widest of its sizes, so that every size fits where it stands and no buffer
+# moves.
 proc gate_offset { gate } {
   set kin [[ord::get_db_block] findInst [dict get $::gate_kin [$gate getName]]]
   lassign [gate_tree $gate] buffers sinks
@@ -643,10 +657,25 @@ proc size_trees { } {
       $leaf swapMaster [master $leaf_size]
     }
 
+
+    # Size each leaf to the kin's mean, which narrows the spread of the sinks
+    lassign [gate_tree [[ord::get_db_block] findInst [dict get $::gate_kin [$gate getName]]]] kin_buffers kin_sinks
+    set target [mean_late_arrival $kin_sinks]
     foreach leaf $leaves {
-      $leaf setPlacementStatus PLACED
+      set leaf_sinks [net_loads [[$leaf findITerm Y] getNet]]
+      set best_leaf ""
+      foreach size $::env(ECO_LEAF_SIZES) {
+        $leaf swapMaster [master $size]
+        set error [expr { abs([mean_late_arrival $leaf_sinks] - $target) }]
+        if { $best_leaf == "" || $error < $best_error } {
+          set best_leaf $size
+          set best_error $error
+        }
+      }
+      $leaf swapMaster [master $best_leaf]
       eco_touch_net [[$leaf findITerm Y] getNet]
     }
+    set best_offset [gate_offset $gate]
     eco_touch_net [[$root findITerm A] getNet]
     eco_touch_net [[$root findITerm Y] getNet]
     dict set sizes [$root getName] "$root_size/$leaf_size"
@@ -671,7 +700,6 @@ foreach size $::env(ECO_TAP_SIZES) {
   }
 }
 $tap swapMaster [master $best]
-$tap setPlacementStatus PLACED
 eco_touch_net [[$tap findITerm A] getNet]
 eco_touch_net [[$tap findITerm Y] getNet]
 set tree_sizes [size_trees]
@@ -832,15 +860,12 @@ for { set round 1 } { $round <= $repair_rounds } { incr round } {
   eco_extract
 }
 
-# Size the rebuilt trees' roots again on the repaired wires
-# A swap moves the root a little when the cells are placed again, so each
-# pass is routed and timed before the next.
+# Size the rebuilt trees' roots and leaves again on the repaired wires
+# A swap changes the wires at the buffer's pins, so each pass is routed and
+# timed before the next.
 proc size_roots { } {
   set changed 0
   foreach gate $::new_gates {
-    if { abs([gate_offset $gate]) <= $::env(ECO_TREE_TOLERANCE) } {
-      continue
-    }
     set root [[ord::get_db_block] findInst "balance_root_[lsearch -exact $::new_gates $gate]"]
     set start_size [[$root getMaster] getName]
     set best ""
@@ -858,8 +883,33 @@ proc size_roots { } {
       eco_touch_net [[$root findITerm Y] getNet]
       incr changed
     }
-    dict set ::tree_sizes [$root getName] "$best/[lindex [split [dict get $::tree_sizes [$root getName]] /] 1]"
-    puts "engine physical eco: [$root getName] as $best, sinks [format %.1f $best_offset] ps after the kin's"
+
+    # Size each leaf whose sinks stray from the kin's mean
+    lassign [gate_tree [[ord::get_db_block] findInst [dict get $::gate_kin [$gate getName]]]] kin_buffers kin_sinks
+    set target [mean_late_arrival $kin_sinks]
+    foreach iterm [net_loads [[$root findITerm Y] getNet]] {
+      set leaf [$iterm getInst]
+      set leaf_sinks [net_loads [[$leaf findITerm Y] getNet]]
+      if { abs([mean_late_arrival $leaf_sinks] - $target) <= $::env(ECO_TREE_TOLERANCE) } {
+        continue
+      }
+      set leaf_start [[$leaf getMaster] getName]
+      set best_leaf ""
+      foreach size $::env(ECO_LEAF_SIZES) {
+        $leaf swapMaster [master $size]
+        set error [expr { abs([mean_late_arrival $leaf_sinks] - $target) }]
+        if { $best_leaf == "" || $error < $best_error } {
+          set best_leaf $size
+          set best_error $error
+        }
+      }
+      $leaf swapMaster [master $best_leaf]
+      if { $best_leaf != $leaf_start } {
+        eco_touch_net [[$leaf findITerm Y] getNet]
+        incr changed
+      }
+    }
+    puts "engine physical eco: [$root getName] as $best, sinks [format %.1f [gate_offset $gate]] ps after the kin's"
   }
   return $changed
 }
