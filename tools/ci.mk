@@ -33,11 +33,14 @@ endef
 $(eval $(call ci-source-checks,pce_tile))
 $(eval $(call ci-source-checks,pce_engine))
 
-# Source checks of release 1.1 on the patched copy
+# Source checks of release 1.1 on the patched copy, and the configuration of
+# release 1.2, which shares its sources
 .PHONY: ci-bench-eco
 ci-bench-eco: build/eco/src/applied
 	$(SIGNOFF_EXE) run signoff/pce_engine_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_bench_eco
+	$(SIGNOFF_EXE) run signoff/pce_engine_1_2.toml --only lock,design -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_design_1_2
 
 # Early constraint checks: the tile on its placement, the engine on its netlist
 .PHONY: ci-early-tile ci-early-engine
