@@ -9,11 +9,11 @@ HANDOFF_CORNERS = $(foreach pair,$(TILE_CORNERS),$(word 1,$(subst :, ,$(pair))))
 SIGNOFF_RUNS = build/signoff
 HANDOFF_MODES = func shift
 
-# Release 1.1 hands off the ECO's engine with release 1.0's tile. The ECO's
-# sign-off run writes the engine's SPEF.
-HANDOFF_ENGINE_FINAL = build/pce_engine_eco/final
-HANDOFF_ENGINE_RESULTS = build/pce_engine_eco/results/asap7/pce_engine/base
-HANDOFF_ENGINE_SIGNOFF = $(SIGNOFF_RUNS)/pce_engine_eco
+# Release 1.2 hands off the physical ECO's engine with release 1.0's tile.
+# Its sign-off run writes the engine's SPEF.
+HANDOFF_ENGINE_FINAL = build/pce_engine_1_2/final
+HANDOFF_ENGINE_RESULTS = build/pce_engine_1_2/results/asap7/pce_engine/base
+HANDOFF_ENGINE_SIGNOFF = $(SIGNOFF_RUNS)/pce_engine_1_2
 
 # Finished files
 # The hand-off only collects. It starts no layout stage and no sign-off run,
@@ -49,7 +49,7 @@ HANDOFF_FILES_$(1) = $(foreach name,$(1).gds $(1).v $(1).lef,$(HANDOFF)/$(1)/$(n
 endef
 
 $(eval $(call handoff-level,pce_tile,$(TILE_FINAL),tile-final,$(TILE_VIEWS_5_route),$(SIGNOFF_RUNS)/pce_tile))
-$(eval $(call handoff-level,pce_engine,$(HANDOFF_ENGINE_FINAL),engine-eco,,$(HANDOFF_ENGINE_SIGNOFF)))
+$(eval $(call handoff-level,pce_engine,$(HANDOFF_ENGINE_FINAL),engine-physical-eco,,$(HANDOFF_ENGINE_SIGNOFF)))
 
 # Engine views
 # The LEF and each corner's Liberty are written from the final database
