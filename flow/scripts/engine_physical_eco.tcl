@@ -1003,6 +1003,8 @@ foreach gate $new_gates {
   lappend gate_offsets [format %.1f $offset]
   puts "engine physical eco: sinks of [$gate getName] arrive [format %.1f $offset] ps after those of [$kin getName]"
 }
+set dma_setup [get_property [lindex [find_timing_paths -from [get_ports dma_*] -path_delay max -corner slow] 0] slack]
+set dma_hold [get_property [lindex [find_timing_paths -from [get_ports dma_*] -path_delay min -corner fast] 0] slack]
 set hold_cells 0
 foreach inst [$block getInsts] {
   if { [string match hold* [$inst getName]] } {
@@ -1042,6 +1044,8 @@ puts $report "setup_ss_ps [format %.1f $setup_ss]"
 puts $report "hold_ff_ps [format %.1f $hold_ff]"
 puts $report "hold_ss_ps [format %.1f $hold_ss]"
 puts $report "setup_ff_ps [format %.1f $setup_ff]"
+puts $report "dma_setup_ss_ps [format %.1f $dma_setup]"
+puts $report "dma_hold_ff_ps [format %.1f $dma_hold]"
 puts $report "repair_rounds $repair_rounds_run"
 puts $report "route_violations $violations"
 puts $report "drc_markers $drc_markers"
