@@ -62,6 +62,36 @@ proc mean_late_arrival { iterms } {
   return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
 }
 
+# Mean arrival of the rising clock at pins in one corner, midway between
+# early and late as the port budgets count it
+proc mean_arrival { iterms corner } {
+  set sum 0.0
+  foreach iterm $iterms {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins [pin_name $iterm]]]
+    if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+      utl::error FLW 968 "engine physical eco: no rising clock arrival at [pin_name $iterm]"
+    }
+    set sum [expr { $sum + ($early + $late) / 2.0 }]
+  }
+  return [expr { $sum / [llength $iterms] }]
+}
+
+# Largest offset of pins' mean arrival from a target in any corner
+proc corner_offset { iterms targets } {
+  set worst 0.0
+  foreach {corner target} $targets {
+    set offset [expr { [mean_arrival $iterms $corner] - $target }]
+    if { abs($offset) > abs($worst) } {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+proc corner_targets { iterms } {
+  return [list slow [mean_arrival $iterms slow] fast [mean_arrival $iterms fast]]
+}
+
 # Remove buffers left driving nothing
 proc remove_dead_buffers { } {
   set removed {}
@@ -628,7 +658,7 @@ proc gate_offset { gate } {
   set kin [[ord::get_db_block] findInst [dict get $::gate_kin [$gate getName]]]
   lassign [gate_tree $gate] buffers sinks
   lassign [gate_tree $kin] kin_buffers kin_sinks
-  return [expr { [mean_late_arrival $sinks] - [mean_late_arrival $kin_sinks] }]
+  return [corner_offset $sinks [corner_targets $kin_sinks]]
 }
 
 proc size_trees { } {
@@ -660,13 +690,13 @@ proc size_trees { } {
 
     # Size each leaf to the kin's mean, which narrows the spread of the sinks
     lassign [gate_tree [[ord::get_db_block] findInst [dict get $::gate_kin [$gate getName]]]] kin_buffers kin_sinks
-    set target [mean_late_arrival $kin_sinks]
+    set targets [corner_targets $kin_sinks]
     foreach leaf $leaves {
       set leaf_sinks [net_loads [[$leaf findITerm Y] getNet]]
       set best_leaf ""
       foreach size $::env(ECO_LEAF_SIZES) {
         $leaf swapMaster [master $size]
-        set error [expr { abs([mean_late_arrival $leaf_sinks] - $target) }]
+        set error [expr { abs([corner_offset $leaf_sinks $targets]) }]
         if { $best_leaf == "" || $error < $best_error } {
           set best_leaf $size
           set best_error $error
@@ -886,18 +916,18 @@ proc size_roots { } {
 
     # Size each leaf whose sinks stray from the kin's mean
     lassign [gate_tree [[ord::get_db_block] findInst [dict get $::gate_kin [$gate getName]]]] kin_buffers kin_sinks
-    set target [mean_late_arrival $kin_sinks]
+    set targets [corner_targets $kin_sinks]
     foreach iterm [net_loads [[$root findITerm Y] getNet]] {
       set leaf [$iterm getInst]
       set leaf_sinks [net_loads [[$leaf findITerm Y] getNet]]
-      if { abs([mean_late_arrival $leaf_sinks] - $target) <= $::env(ECO_TREE_TOLERANCE) } {
+      if { abs([corner_offset $leaf_sinks $targets]) <= $::env(ECO_TREE_TOLERANCE) } {
         continue
       }
       set leaf_start [[$leaf getMaster] getName]
       set best_leaf ""
       foreach size $::env(ECO_LEAF_SIZES) {
         $leaf swapMaster [master $size]
-        set error [expr { abs([mean_late_arrival $leaf_sinks] - $target) }]
+        set error [expr { abs([corner_offset $leaf_sinks $targets]) }]
         if { $best_leaf == "" || $error < $best_error } {
           set best_leaf $size
           set best_error $error
@@ -999,9 +1029,12 @@ foreach gate $new_gates {
   set kin [$block findInst [dict get $gate_kin [$gate getName]]]
   lassign [gate_tree $gate] buffers sinks
   lassign [gate_tree $kin] kin_buffers kin_sinks
-  set offset [expr { [mean_late_arrival $sinks] - [mean_late_arrival $kin_sinks] }]
-  lappend gate_offsets [format %.1f $offset]
-  puts "engine physical eco: sinks of [$gate getName] arrive [format %.1f $offset] ps after those of [$kin getName]"
+  foreach corner {slow fast} {
+    set offset [expr { [mean_arrival $sinks $corner] - [mean_arrival $kin_sinks $corner] }]
+    lappend gate_offsets [format %.1f $offset]
+    puts "engine physical eco: sinks of [$gate getName] arrive [format %.1f $offset] ps after those of\
+      [$kin getName] at the $corner corner"
+  }
 }
 set dma_setup [get_property [lindex [find_timing_paths -from [get_ports dma_*] -path_delay max -corner slow] 0] slack]
 set dma_hold [get_property [lindex [find_timing_paths -from [get_ports dma_*] -path_delay min -corner fast] 0] slack]
@@ -1028,7 +1061,7 @@ puts $report "nets_new $new_nets"
 puts $report "clock_tree_buffers_removed [llength $tree_removed]"
 puts $report "clock_tree_buffers_added [llength $tree_added]"
 puts $report "clock_tree_sizes [join [dict values $tree_sizes] ,]"
-puts $report "new_gate_offsets_ps [join $gate_offsets ,]"
+puts $report "new_gate_offsets_slow_fast_ps [join $gate_offsets ,]"
 puts $report "dma_hold_buffers_removed [llength $dma_removed]"
 puts $report "dma_delay_cells [llength $dma_cells]"
 puts $report "flops_restitched [llength $taken]"
