@@ -279,6 +279,17 @@ $(PICTURES)/pce_engine_eco.png: $(call stamp,$(ECO_PICTURE_DEF) $(ECO_PICTURE_CH
 	  PICTURE_DEF=$(ECO_PICTURE_DEF) PICTURE_CHANGES=$(ECO_PICTURE_CHANGES) PICTURE_STEM=$(PICTURES)/pce_engine_eco
 	test -s $@
 
+# Picture of release 1.2's engine, with the cells that the physical ECO added lit
+PHYSICAL_PICTURE_DEF = build/pce_engine_1_2/final/pce_engine.def
+PHYSICAL_PICTURE_CHANGES = build/pce_engine_1_2/final/eco_changes.tsv
+$(PICTURES)/pce_engine_1_2.png: $(call stamp,$(PHYSICAL_PICTURE_DEF) $(PHYSICAL_PICTURE_CHANGES) \
+  flow/scripts/save_eco_picture.tcl)
+	rm -f $@
+	$(PICTURE_MAKE) $(ENGINE_ARGS) run RUN_SCRIPT=flow/scripts/save_eco_picture.tcl RUN_LOG_NAME_STEM=picture_1_2 \
+	  PICTURE_DEF=$(PHYSICAL_PICTURE_DEF) PICTURE_CHANGES=$(PHYSICAL_PICTURE_CHANGES) \
+	  PICTURE_STEM=$(PICTURES)/pce_engine_1_2
+	test -s $@
+
 .PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-final tile-timing tile-lef tile-views
 tile-floorplan: $(TILE_RESULTS)/2_4_floorplan_pdn.odb
 tile-place-gp: $(TILE_RESULTS)/3_3_place_gp.odb
@@ -302,8 +313,9 @@ engine-final: $(ENGINE_FINAL)/pce_engine.def $(ENGINE_FINAL)/pce_engine.gds engi
 engine-timing: $(ENGINE_FINAL_TIMING)
 engine-sources: $(ENGINE_SOURCES)
 
-.PHONY: pictures engine-picture eco-picture
+.PHONY: pictures engine-picture eco-picture physical-eco-picture
 eco-picture: $(PICTURES)/pce_engine_eco.png
+physical-eco-picture: $(PICTURES)/pce_engine_1_2.png
 pictures: $(PICTURES)/pce_tile_placed.png $(PICTURES)/pce_engine_placed.png
 engine-picture: $(PICTURES)/pce_engine_routed.png
 
