@@ -744,6 +744,11 @@ foreach name $tree_added {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# Take the port budgets again from the mean arrival of the edited tree
+# The budgets were read against release 1.1's tree, whose mean has since
+# moved, and the DMA delays sized to them fell 4 ps short at sign-off.
+read_sdc $::env(BUDGET_SDC_FILE)
+
 # Size the delay of each DMA input
 # Delay cells are chained at the pin until the bit's worst hold end meets the
 # margin, each cell's delay read from the timer as it is added.
