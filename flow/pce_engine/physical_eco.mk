@@ -24,6 +24,9 @@ PHYSICAL_ECO_TREE_TOLERANCE = 1
 # FF in ps, for a single load
 PHYSICAL_ECO_DELAY_STEPS = HB1xp67_ASAP7_75t_L 9 HB2xp67_ASAP7_75t_L 14 HB3xp67_ASAP7_75t_L 20 HB4xp67_ASAP7_75t_L 27
 
+# Hold slack in ps that the DMA pins' delay cells aim for in the session
+PHYSICAL_ECO_DMA_HOLD_MARGIN = 16
+
 # Scan chains
 # The tile's chains 0 and 1 hold 1,289 and 1,290 flops. No core chain may
 # end more than 2% above the mean, and each stops 3 flops short of that.

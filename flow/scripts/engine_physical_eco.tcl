@@ -751,7 +751,10 @@ read_sdc $::env(BUDGET_SDC_FILE)
 
 # Size the delay of each DMA input
 # Delay cells are chained at the pin until the bit's worst hold end meets the
-# margin, each cell's delay read from the timer as it is added.
+# DMA margin, each cell's delay read from the timer as it is added. The
+# margin is above the flow's, because the engine's hold on these ports reads
+# 5 ps lower at sign-off and a further 3 ps lower in flat timing, whose mean
+# arrival counts the tiles' earlier registers.
 proc delay_needed { bterm } {
   set worst ""
   foreach iterm [net_loads [$bterm getNet]] {
@@ -769,13 +772,13 @@ foreach bterm $dma_ports {
     continue
   }
   set slack [delay_needed $bterm]
-  if { $slack == "" || $slack >= $hold_margin } {
+  if { $slack == "" || $slack >= $::env(ECO_DMA_HOLD_MARGIN) } {
     continue
   }
   regsub -all {[^0-9a-z_]} [string map {[ _ ] {}} [$bterm getName]] {} stem
   set cells {}
-  while { $slack < $hold_margin && [llength $cells] < 4 } {
-    set need [expr { $hold_margin - $slack }]
+  while { $slack < $::env(ECO_DMA_HOLD_MARGIN) && [llength $cells] < 4 } {
+    set need [expr { $::env(ECO_DMA_HOLD_MARGIN) - $slack }]
     set size [lindex $::env(ECO_DELAY_STEPS) end-1]
     foreach {cell delay} $::env(ECO_DELAY_STEPS) {
       if { $delay >= $need } {
