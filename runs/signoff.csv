@@ -29,20 +29,20 @@ pce_engine_1_2,bench_macs_per_cycle_g64,128
 pce_engine_1_2,bench_macs_per_cycle_unequal,128
 pce_engine_1_2,bench_workload_end_ns,7684.96
 pce_engine_1_2,bench_workload_start_ns,2222.95
-pce_engine_1_2,cell_area_um2,8790.92
+pce_engine_1_2,cell_area_um2,8794.17
 pce_engine_1_2,core_area_um2,21681.9
 pce_engine_1_2,die_area_um2,55809.8
 pce_engine_1_2,excepted_endpoints,194
 pce_engine_1_2,exceptions,10
-pce_engine_1_2,hold_slack_ns,0.005105
+pce_engine_1_2,hold_slack_ns,0.006837
 pce_engine_1_2,macs_per_cycle_per_lane,32
 pce_engine_1_2,max_delays_ns,15.889
 pce_engine_1_2,period_ns,0.889
-pce_engine_1_2,power_mw,190.11
-pce_engine_1_2,setup_slack_ns,0.029031
+pce_engine_1_2,power_mw,190.112
+pce_engine_1_2,setup_slack_ns,0.029702
 pce_engine_1_2,synth_cells,28469
 pce_engine_1_2,timed_endpoints,62660
-pce_engine_1_2,wire_length_um,576472
+pce_engine_1_2,wire_length_um,576490
 pce_engine_eco,bench_idle_end_ns,1932.24
 pce_engine_eco,bench_idle_start_ns,154.242
 pce_engine_eco,bench_lanes,4
