@@ -389,8 +389,13 @@ def check_item(report, check, item, folder):
 
 def same_input(report, folder, path):
     """The sign-off run must have judged exactly this file."""
+    # an ECO's run also reads its start layout under the same name, so the
+    # path that the run recorded decides before the name does
+    inputs = report.get("inputs", {})
     name = os.path.basename(path)
-    recorded = [value for key, value in report.get("inputs", {}).items() if os.path.basename(key) == name]
+    recorded = [value for key, value in inputs.items() if os.path.normpath(key) == os.path.normpath(path)]
+    if not recorded:
+        recorded = [value for key, value in inputs.items() if os.path.basename(key) == name]
     if len(recorded) != 1:
         fail(f"{folder}/report.json records no single input named {name}")
     if recorded[0] != sha256(path):
