@@ -31,3 +31,9 @@ segment_rule_3,pce_engine_eco,rtl bench,,,,,,,,link ready by beat kind and six-b
 drain_slots,pce_engine_eco,rtl bench,,,,,,,,drain asks for read slots when a unit behind; handover_gaps seed 1 and all 147 sweep layers pass
 eco_first_signoff,pce_engine_eco,signoff,25.0,0,4.2,0,0,8868.2,50731,ECO of cc22411; 30 checks pass; record had no row and was then recorded
 hold_cells_1_1,pce_engine_eco,final,,,,,,,,3063 hold buffers against 2263 in release 1.0; 805 new (558 scan links; 216 dma_data; 31 scan_en); DMA class 1365; flat hold at FF +1.37 ps; 20 worst flat hold ends 18 DMA ports 1 register-file write 1 drn_ready
+physical_trial_1,pce_engine_1_2,eco,,,,,,,,trees rebuilt as the kin's on clknet_leaf_18; new gates 39 and 45 ps after the kin in the session; worst entry +50.5 ps
+physical_trial_2,pce_engine_1_2,signoff,26.2,0,6.35,0,,,,tap on clknet_6_2_0 with sizing; port skew 15.3 ps at SS; slack and clocks only
+physical_trial_7,pce_engine_1_2,signoff,28.8,0,4.7,0,0,8789.1,49618,own tap on clknet_6_4_0; root amid sinks; port skew 9.74 ps at SS and 13.1 ps at FF; record had no row
+physical_trial_8,pce_engine_1_2,signoff,28.9,0,3.9,0,0,8788.5,49612,sized at both corners; port skew 11.9 ps; hold on dma_data[114] against a stale port budget; recorded
+physical_trial_9,pce_engine_1_2,signoff,29.0,0,5.1,0,0,8790.9,49636,port budgets read again after the clock edits; port skew 11.9 ps; 31 checks in the clean make signoff; flat hold +2.39 ps
+physical_trial_10,pce_engine_1_2,signoff,29.7,0,6.8,0,0,8794.2,49646,DMA delays aimed at 16 ps in the session; flat hold +5.85 ps; port skew 11.9 ps; clean build; recorded; released
