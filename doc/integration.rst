@@ -163,10 +163,10 @@ writes the feed points of the sign-off's IR drop check (``make
 engine-sources``).  The NPU's package drawing was not available.  If your
 bumps differ, the drop must be checked again with feed points at your bumps.
 
-The engine's sign-off run of release 1.0 (``make signoff`` from a clean
-checkout of commit ``3738125``) measured 189.8 mW at TT on the workload
-(``test=workload``, mode ``func``), of which 163.8 mW are in macros, the
-eight tiles and the sixteen memories.  The Power at TT table
+The engine's sign-off run of release 1.2 (the clean build of commit
+``bf2bfec``) measured 190.1 mW at TT on the workload (``test=workload``,
+mode ``func``), of which 163.8 mW are in macros, the eight tiles and the
+sixteen memories.  The Power at TT table
 splits these figures, and they replace the older estimate of about 140 mW.
 The static drop at that power is in the IR drop table, within the engine's
 share of 2.4% and the tile's of 0.5%.
