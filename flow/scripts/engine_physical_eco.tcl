@@ -661,6 +661,22 @@ proc gate_offset { gate } {
   return [corner_offset $sinks [corner_targets $kin_sinks]]
 }
 
+# Give a leaf the size whose sinks' mean lies nearest the targets
+proc size_leaf { leaf targets } {
+  set leaf_sinks [net_loads [[$leaf findITerm Y] getNet]]
+  set best_leaf ""
+  foreach size $::env(ECO_LEAF_SIZES) {
+    $leaf swapMaster [master $size]
+    set error [expr { abs([corner_offset $leaf_sinks $targets]) }]
+    if { $best_leaf == "" || $error < $best_error } {
+      set best_leaf $size
+      set best_error $error
+    }
+  }
+  $leaf swapMaster [master $best_leaf]
+  return $best_leaf
+}
+
 proc size_trees { } {
   set sizes [dict create]
   foreach gate $::new_gates {
@@ -687,22 +703,11 @@ proc size_trees { } {
       $leaf swapMaster [master $leaf_size]
     }
 
-
     # Size each leaf to the kin's mean, which narrows the spread of the sinks
     lassign [gate_tree [[ord::get_db_block] findInst [dict get $::gate_kin [$gate getName]]]] kin_buffers kin_sinks
     set targets [corner_targets $kin_sinks]
     foreach leaf $leaves {
-      set leaf_sinks [net_loads [[$leaf findITerm Y] getNet]]
-      set best_leaf ""
-      foreach size $::env(ECO_LEAF_SIZES) {
-        $leaf swapMaster [master $size]
-        set error [expr { abs([corner_offset $leaf_sinks $targets]) }]
-        if { $best_leaf == "" || $error < $best_error } {
-          set best_leaf $size
-          set best_error $error
-        }
-      }
-      $leaf swapMaster [master $best_leaf]
+      size_leaf $leaf $targets
       eco_touch_net [[$leaf findITerm Y] getNet]
     }
     set best_offset [gate_offset $gate]
@@ -932,17 +937,7 @@ proc size_roots { } {
         continue
       }
       set leaf_start [[$leaf getMaster] getName]
-      set best_leaf ""
-      foreach size $::env(ECO_LEAF_SIZES) {
-        $leaf swapMaster [master $size]
-        set error [expr { abs([corner_offset $leaf_sinks $targets]) }]
-        if { $best_leaf == "" || $error < $best_error } {
-          set best_leaf $size
-          set best_error $error
-        }
-      }
-      $leaf swapMaster [master $best_leaf]
-      if { $best_leaf != $leaf_start } {
+      if { [size_leaf $leaf $targets] != $leaf_start } {
         eco_touch_net [[$leaf findITerm Y] getNet]
         incr changed
       }
