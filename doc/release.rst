@@ -1,6 +1,91 @@
 Bluefin-PCE releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is a physical ECO of release 1.1's engine, and it changes no
+function.  It rebuilds the clock trees of the two gates that release 1.1
+added, beside their kin and from a tap of their own, replaces the chains of
+hold buffers at the DMA input pins by delay cells that every load of a bit
+shares, and stitches release 1.1's flops into the scan chains as whole runs
+of their gated net (run record Physical ECO of release 1.2).  The RTL and
+testbench are release 1.1's, and the tile is release 1.0's.  Release 1.2 is
+the layout of commit ``bf2bfec``.
+
+Verdicts
+~~~~~~~~
+
+==================  ============================  ============================
+configuration       ``signoff run``               ``signoff run --release``
+==================  ============================  ============================
+``pce_tile``        SIGNOFF PASS, 28 checks       SIGNOFF PASS, 28 checks
+``pce_engine``      SIGNOFF PASS, 30 checks       (release 1.0's layout)
+``pce_engine_eco``  SIGNOFF PASS, 31 checks       (release 1.1's layout)
+``pce_engine_1_2``  SIGNOFF PASS, 31 checks       SIGNOFF PASS, 31 checks
+==================  ============================  ============================
+
+Every own check ran on release 1.2's database and passed: the four-state
+reset check, the SLVT share, the channel widths, router M1 beside the cells'
+V0 cuts, the scan shift through every chain, the idle power ratio and flat
+timing across the hierarchy.  The clock slew is the sign-off command's
+``clocks`` check.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+==================================  ==================  ===============  ===============
+target                              required            release 1.1      release 1.2
+==================================  ==================  ===============  ===============
+engine setup at SS                  >= +25.0 ps         +25.0 ps         +29.7 ps
+engine hold at FF                   >= +4.2 ps          +4.2 ps          +6.8 ps
+flat timing, setup at SS            >= +22.6 ps         +22.6 ps         +24.3 ps
+flat timing, hold at FF             >= +5.0 ps          +1.37 ps         +5.85 ps
+port skew at the registers          at most 10 ps       32.5 ps          11.9 ps, missed
+new gates' sinks against kin, SS    within 5 ps         +7.0, +18.4 ps   +0.4, -3.6 ps
+longest core scan chain             at most 2,226       2,406            2,223
+full shift                          none                2,706 cycles     2,523 cycles
+hold buffers, DMA class             at most 682         1,365            443
+hold buffers, scan links            at most 1,162       1,162            961
+hold buffers in all                 none                3,063            1,948
+clock slew at TT                    at most 60 ps       35.1 ps          45.4 ps
+static IR drop of the engine        at most 2.4%        1.86%            1.86%
+SLVT share of the engine            at most 32%         9.6%             9.8%
+MACs a cycle, G = 16, 64 and 33     128                 128.0            128.0
+idle power ratio at TT              at most 15%         8.38%            8.42%
+power at TT on the workload         none                190.3 mW         190.1 mW
+placed cells of the engine          none                50,731           49,646
+cells added, removed, moved         none                2,467, 612, 11   478, 1,563, 2
+nets rerouted                       none                6,059            4,180
+==================================  ==================  ===============  ===============
+
+The figures come from the clean run of ``make signoff`` and the run of
+release 1.2's stage that followed it in the same build (run record Sign-off
+of release 1.2 from a clean checkout).  The new gates' offsets of release 1.2
+are read in the layout session with the constraints' mean-arrival helper,
+those of release 1.1 by its run record; the sign-off command reports only
+the port skew.  The bounds of the scan chain and the hold buffers are those
+set for release 1.2 against release 1.1.
+
+Listed misses
+~~~~~~~~~~~~~
+
+* Port skew.  Sign-off reports 11.9 ps at FF (11.0 ps at SS) against the
+  10 ps asked of release 1.2.  The flops of the two rebuilt clock trees lie
+  farther apart than their kin's, so their arrivals spread over 13 ps
+  against 4, and ten trials of taps, placement and sizing (run record
+  Physical ECO of release 1.2) left entry 5's earliest flop 11.9 ps before
+  the mean.  The bound of the sign-off command is 44.5 ps.
+* Bump pattern, placed cells and chunkings outside the rule, as for
+  release 1.1 below.
+
+Deliverables
+~~~~~~~~~~~~
+
+``make handoff`` writes the engine's files from release 1.2's database and
+the tile's from release 1.0, in the same forms as release 1.0, and ``make
+integration-figures`` writes the integration guide's tables from them.
+
 Release 1.1
 -----------
 
@@ -75,7 +160,7 @@ Listed misses
 Deliverables
 ~~~~~~~~~~~~
 
-``make handoff`` writes the engine's files from the ECO's database and the
+``make handoff`` wrote the engine's files from the ECO's database and the
 tile's from release 1.0, in the same forms as release 1.0.
 
 Release 1.0
