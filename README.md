@@ -9,105 +9,114 @@ by the 16 codebook entries of every lane into a product table, and the
 broadcast 4-bit indices select products into partial sums: 128 MACs a cycle
 in all.
 
-![Routed engine of release 1.1](doc/images/pce_engine_eco_routed.png)
+![Routed engine of release 1.2](doc/images/pce_engine_1_2_routed.png)
 
-The picture is the routed engine of release 1.1 (tiles pink, macros green,
-the spine's wiring over the macro row), with the 2,467 cells that the ECO
-added in yellow at the left end of the upper spine, drawn by `make
-eco-picture` and marked and scaled by `make eco-readme-picture`.
+The picture is the routed engine of release 1.2 (tiles pink, macros green,
+the spine's wiring over the macro row), with the 478 cells that the physical
+ECO added in yellow, most of them the delay cells at the DMA pins at the
+left edge, drawn by `make physical-eco-picture` and marked and scaled by
+`make physical-eco-readme-picture`.
 
 ## Status
 
-Release 1.1 is the layout of commit `cc22411`: release 1.0's tile and a
-functional ECO of its engine, which segments the buffers by index words so
-that every layer of 64 or more output channels sustains 128 MACs a cycle
-(specification, Buffers and segments). The RTL and testbench of release 1.0
-stay locked, and the change is the patches in `eco/`, applied by
-`make eco-sources` to a copy in `build/eco/src`. `make signoff` from a clean checkout
-with an empty build folder rebuilt release 1.0's tile and engine and release
-1.1's ECO, and gave **SIGNOFF PASS** for the tile (27 checks), release 1.0's
-engine (29 checks) and the ECO (30 checks), with every own check passing on
-both engines (run record Sign-off of release 1.1 from a clean checkout,
-which also says why its ECO sign-off ran twice). The release runs
-(`--release`) gave SIGNOFF PASS for the tile and the ECO. Release 1.0
-remains the layout of commit `3738125`, which `make` still rebuilds exactly
-(release note Bluefin-PCE releases, in `doc/`). Every figure below comes
-from that clean run and its follow-on targets unless its row names another
-run.
+Release 1.2 is the layout of commit `bf2bfec`: release 1.0's tile and a
+physical ECO of release 1.1's engine, which changes no function. It rebuilds
+the clock trees of the two gates that release 1.1 added, replaces the hold
+buffers of the DMA input pins by delay cells that every load of a bit shares,
+and stitches release 1.1's flops into the scan chains as whole runs of their
+gated net (run record Physical ECO of release 1.2). The RTL and testbench of
+release 1.1, with the patches in `eco/`, are locked. `make signoff` from a
+clean checkout with an empty build folder rebuilt and signed off the tile,
+release 1.0's engine, release 1.1 and release 1.2, and every own check passed
+on both ECO databases; release 1.2's stage then ran again in the same build
+with its DMA delays aimed higher, and passed sign-off and its own checks
+again (run record Sign-off of release 1.2 from a clean checkout). The release
+runs (`--release`) gave SIGNOFF PASS for the tile (28 checks) and release 1.2 (31 checks). Releases 1.0 (commit `3738125`) and
+1.1 (commit `cc22411`) still rebuild: the tile's and both engines' final
+DEFs of this build are byte-equal to those of release 1.1's clean build
+(release note Bluefin-PCE releases, in `doc/`). Every figure below comes from that clean build unless
+its row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **PASS**, 27 checks | clean `make signoff` |
-| release 1.0 engine sign-off | SIGNOFF PASS | **PASS**, 29 checks | clean `make signoff` |
-| release 1.1 engine (ECO) sign-off | SIGNOFF PASS | **PASS**, 30 checks | clean `make signoff` |
-| release runs (`--release`) | SIGNOFF PASS | **PASS** for the tile (27) and the ECO (30) | release note |
+| tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | clean `make signoff` |
+| release 1.0 engine sign-off | SIGNOFF PASS | **PASS**, 30 checks | clean `make signoff` |
+| release 1.1 engine sign-off | SIGNOFF PASS | **PASS**, 31 checks | clean `make signoff` |
+| release 1.2 engine sign-off | SIGNOFF PASS | **PASS**, 31 checks, and 30 with `--record` after the DMA margin | clean build |
+| release runs (`--release`) | SIGNOFF PASS | **PASS** for the tile (28) and release 1.2 (31) | clean build |
 | tile setup at SS, hold at FF | >= 0 | +67.0 ps, +9.8 ps | tile sign-off |
-| engine setup at SS, hold at FF | >= 0 | +25.0 ps, +4.2 ps (tiles by their views) | ECO sign-off |
-| flat timing across the hierarchy | >= 0 at SS and FF | setup +22.6 ps at SS, hold +1.37 ps at FF | `make flat-timing-eco` |
-| clock slew at TT | <= 60 ps | tile 24.5 ps, engine 35.1 ps | sign-off runs |
+| engine setup at SS, hold at FF | release 1.1's +25.0 and +4.2 ps or more | +29.7 ps, +6.8 ps (tiles by their views) | release 1.2 sign-off |
+| flat timing across the hierarchy | setup at least +22.6 ps, hold at least +5.0 ps | setup +24.3 ps at SS, hold +5.85 ps at FF | `make flat-timing-1-2` |
+| port skew at the registers | at most 10 ps | **11.9 ps** at FF, 11.0 ps at SS (release 1.1: 32.5 ps), a miss | release 1.2 sign-off |
+| new gates' sinks against their kin's at SS | within 5 ps | +0.4 and -3.6 ps | the ECO's layout session |
+| clock slew at TT | <= 60 ps | tile 24.5 ps, engine 45.4 ps | sign-off runs |
 | static IR drop | tile 0.5%, engine 2.4% | tile 0.24%, engine 1.86% (at the assumed bumps) | sign-off runs |
-| DRC | no judged marker | none at either level; no router M1 beside a V0 | sign-off `drc`, `make check-m1-access-eco` |
-| sustained MACs a cycle (G = 16, N = 64) | 128 (32 a lane) | 128.0, also on the final netlists | bench `workload`, `make netlist-throughput-eco` |
-| MACs a cycle at G = 64 (four chunks of 16) | 128 | 128.0 | bench `g64` |
-| MACs a cycle at G = 33 (chunks of 17 and 16, N = 15) | 128 | 128.0 (release 1.0: 124.2) | bench `unequal` |
-| MACs a cycle, every G from 16 to 64 by the chunk rule at N = 3, 15 and 64 | 128 | 128.000 in all 147 layers (release 1.0: 32 under) | `make eco-sweep` |
-| idle power ratio at TT | at most 15% | 8.38% | `make idle-power-eco` |
-| power at TT on the workload | none | 190.3 mW, 163.8 of it tiles and memories | ECO sign-off |
+| DRC | no judged marker | none at either level; no router M1 beside a V0 | sign-off `drc`, `make check-m1-access-1-2` |
+| longest core scan chain | at most 2% above the mean (2,182.8) | 2,223 (+1.8%), full shift 2,523 cycles (release 1.1: 2,406 and 2,706) | `make scan-shift-1-2` |
+| hold buffers | DMA class at most half of release 1.1's 1,365; scan links at most 1,162 | DMA 443, scan links 961, all 1,948 (release 1.1: 3,063) | `make hold-cells` |
+| sustained MACs a cycle (G = 16, N = 64) | 128 (32 a lane) | 128.0, also on the final netlists | bench `workload`, `make netlist-throughput-1-2` |
+| MACs a cycle at G = 64 and at G = 33 (chunks of 17 and 16, N = 15) | 128 | 128.0 and 128.0, also on the final netlists | bench `g64`, `unequal` |
+| idle power ratio at TT | at most 15% | 8.42% | `make idle-power-1-2` |
+| power at TT on the workload | none | 190.1 mW, 163.8 of it tiles and memories | release 1.2 sign-off |
 | LANES | 3 to 4 | 4 | run record First synthesis and the lane count |
 | cells, synthesis | tile 24,000 planned; engine 18,000 | 8,443; 28,469 | sign-off `size` |
-| placed cells | about 210,000 (the specification's estimate) | **133,691**: engine 50,731, tile 10,370 | sign-off runs |
-| ECO: cells added, removed, resized, moved; nets rerouted | recorded | 2,467, 612, 11, 11; 6,059 | ECO sign-off `frozen` |
-| tile outline | 2:3 at 58%, routing on M1 to M5 | 45.95 x 68.85 um core, 60.0% placed, signals on M2 to M5 | tile sign-off |
-| engine outline | at most 56,900 um2 | 226.15 x 246.78 um, 55,810 um2, as release 1.0 | ECO sign-off |
-| channels between tiles | at most 10 um | 9.724 um | `make check-channels-eco` |
-| SLVT share of the final netlists | at most 32% | tile 2.2%, engine 9.6% | `make check-slvt-eco` |
-| scan chains | full scan | 2 a tile, 17 in the engine, all shifted | `make scan-shift-tile`, `scan-shift-eco` |
+| placed cells | about 210,000 (the specification's estimate) | **132,596**: engine 49,646, tile 10,370 | sign-off runs |
+| ECO: cells added, removed, resized, moved; nets rerouted | recorded | 478, 1,563, 0, 2; 4,180 | release 1.2 sign-off `frozen` |
+| engine outline | at most 56,900 um2 | 226.15 x 246.78 um, 55,810 um2, as release 1.0 | sign-off runs |
+| channels between tiles | at most 10 um | 9.724 um | `make check-channels-1-2` |
+| SLVT share of the final netlists | at most 32% | tile 2.2%, engine 9.8% | `make check-slvt-1-2` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off runs |
 | mutants caught | 85% and 70% | tile 29/30, 19/20; engine 28/30, 19/20 | sign-off runs |
-| rebuild repeatability | equal results | the ECO's DEF and netlist byte-equal in two builds | run record Sign-off of release 1.1 from a clean checkout |
+| rebuild repeatability | equal results | release 1.1's DEF and release 1.2's DEF byte-equal between the working and the clean build | run record Sign-off of release 1.2 from a clean checkout |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface, the integration guide, the design
 review with the review of release 1.1's change (rows U1 to U8), the C model
-and its cases, the RTL of release 1.0 (locked) and the patches of release
-1.1, the engine testbench (twelve runs, nine directed runs of release 1.1
-and the sweep) and the tile testbench (three runs), constraints by mode,
+and its cases, the RTL of release 1.0 and the patches of release 1.1 (both
+locked), the engine testbench (twelve runs, nine directed runs of release
+1.1 and the sweep) and the tile testbench (three runs), constraints by mode,
 synthesis, both levels from RTL to GDS with scan, clock gating and clock
-trees, the functional ECO of the engine on its routed database, the
-sign-off of the tile, release 1.0's engine and the ECO, the hand-off views
-of release 1.1 with stand-alone SDCs (`make handoff`), and the own checks on
-the ECO's database: the four-state reset check, the scan shift simulation,
-the SLVT share, the channel widths, router M1 beside the cells' V0 cuts, the
-idle power ratio and flat timing across the hierarchy. The unequal-chunk
-loss of release 1.0 (review T3) is closed by release 1.1 (run record Buffer
-segmentation of release 1.1), and the shift-mode difference of the engine's
-Liberty views is traced to the func-only reset path that they carry (run
-record Engine Liberty views in shift mode).
+trees, the functional ECO of release 1.1 and the physical ECO of release 1.2
+on the routed engine, the sign-off of the tile, release 1.0's engine,
+release 1.1 and release 1.2, the hand-off views of release 1.2 with
+stand-alone SDCs (`make handoff`) and the integration figures generated
+from them, and the own checks on both ECO databases: the four-state reset
+check, the scan shift simulation, the SLVT share, the channel widths, router
+M1 beside the cells' V0 cuts, the idle power ratio and flat timing across
+the hierarchy. Release 1.2 closes release 1.1's long scan chains, the late
+clocks of its new gates, its DMA hold buffers and its thin flat hold (run
+record Physical ECO of release 1.2).
 
 Open, each in `signoff/pending` under a project key, none of which the
 sign-off command judges:
 
+- release 1.2's port skew is 11.9 ps at FF against the 10 ps asked of it,
+  because the flops of the two rebuilt trees lie farther apart than their
+  kin's and their arrivals spread over 13 ps,
 - the IR drop rests on an assumed bump pattern, not the NPU's drawing,
-- 133,691 placed cells against the specification's estimate of about
+- 132,596 placed cells against the specification's estimate of about
   210,000, because the tile synthesized to a third of its estimate.
 
 Also listed as weaknesses: five mutants survive (engine 13, 28 and 95,
 which release 1.1's draw numbers 13, 28 and 99, and tile 10 and 91) and are
-argued unobservable at the ports in the testbench guide; chunkings outside the chunk rule can
-lose cycles (review U4 and U5); the loader's hold on a released bank is not
-reached by any run (review S2); the memory views are typical only, so
-memory power, IR drop and memory paths are estimates; the DMA input ports
-take hold buffers, because their minimum delay is 0 at the mean clock
-arrival, and the ECO added 721 more on the paths into the new holding
-buffer entries; hold at FF is thin in flat timing (+1.37 ps); the ECO's new
-flops went to the nearest scan links, so chain 1 holds 2,407 flops against
-about 2,150 for the others; the two new clock gates' trees are balanced
-within themselves only; the equivalence checker of the tools guide did not
-decide the whole engine within 30 minutes, so the proof of the ECO's
-netlist against the patched RTL is the sign-off command's `rtl` and `equiv`
-checks; the integration guide's generated figures are those of release
-1.0.
+argued unobservable at the ports in the testbench guide; chunkings outside
+the chunk rule can lose cycles (review U4 and U5); the loader's hold on a
+released bank is not reached by any run (review S2); the memory views are
+typical only, so memory power, IR drop and memory paths are estimates; the
+DMA input ports still take a delay at each pin, because their minimum delay
+is 0 at the mean clock arrival; the new gates' offsets against their kin are
+read in the layout session with the constraints' mean-arrival helper, not by
+the sign-off command, which reports port skew only; release 1.1's flops went as
+runs to the nearest chains with room, between the runs whose mean row band
+brackets theirs, but the chains were not restitched as a whole and the
+lengths of the new links were not measured; release 1.2's stage ran again
+after the clean `make signoff`, in the same build, rather than in a second
+clean run; the integration figures accept release 1.1's DEF with release
+1.2's sign-off run, because that run reads it as its start; the equivalence
+checker of the tools guide did not decide the whole engine within 30
+minutes, so the proof of the ECO netlists against the patched RTL is the
+sign-off command's `rtl` and `equiv` checks.
 
 ## Use
 
@@ -120,9 +129,10 @@ names the flow scripts (`/opt/orfs/flow` where it is unset), and
 unset). `.ci/run` installs what is missing and runs the test command with
 an empty home folder.
 
-The test command is `make ci` (about 20 minutes). It runs the C model's check, the segment
+The test command is `make ci` (about 10 minutes). It runs the C model's check, the segment
 window check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks
-at both levels and its `lock`, `design` and `bench` checks on release 1.1's patched copy, the
+at both levels, its `lock`, `design` and `bench` checks on release 1.1's patched copy and its
+`lock` and `design` checks on release 1.2's configuration, the
 tile's flow through global placement with its own checks (unconstrained
 endpoints, constraints that match nothing, macros, supplies), the floorplan
 and scan check of the placed tile, the equivalence proof of the placed
@@ -135,14 +145,16 @@ tile's netlist against the RTL, and `signoff run --early` at both levels.
 | `make bench`, `make bench-four-state` | every testbench run in the two-state or four-state simulator |
 | `make synth-tile`, `make synth-engine` | synthesis of a level |
 | `make tile-final`, `make engine-final` | layout of a level to GDS |
-| `make signoff` | both levels of release 1.0 and the ECO of release 1.1 to GDS, their sign-off runs and every own check (about 80 minutes) |
+| `make signoff` | both levels of release 1.0, the ECO of release 1.1 and the physical ECO of release 1.2 to GDS, their sign-off runs and every own check (about 100 minutes) |
 | `make eco-sources` | release 1.1's RTL and testbench: the patches of `eco/` on a copy in `build/eco/src` |
 | `make synth-engine-eco`, `make engine-eco` | synthesis of release 1.1's engine and its ECO on release 1.0's routed engine |
 | `make eco-sweep` | every G from 16 to 64 by the chunk rule at N = 3, 15 and 64 on release 1.1 |
 | `make segment-windows` | the segment windows of every layer shape |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF and SDC of release 1.1's engine and the tile |
-| `make netlist-throughput`, `make netlist-throughput-eco` | after `make signoff`: MACs a cycle on the final netlists of release 1.0 and 1.1 |
-| `make integration-figures` | after `make handoff`: the generated tables of the integration guide |
+| `make engine-physical-eco` | release 1.2's physical ECO on release 1.1's routed engine |
+| `make own-checks-1-2`, `make hold-cells` | every own check on release 1.2's database; hold buffers by class in releases 1.0 to 1.2 |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF and SDC of release 1.2's engine and the tile |
+| `make netlist-throughput`, `make netlist-throughput-eco`, `make netlist-throughput-1-2` | after `make signoff`: MACs a cycle on the final netlists of releases 1.0, 1.1 and 1.2 |
+| `make integration-figures` | after `make handoff`: the generated tables of the integration guide, from release 1.2 |
 | `make handoff-liberty-check` | after `make handoff`: the engine's Liberty against flat timing |
 | `make pictures` | pictures of the placed and routed levels |
 
@@ -157,7 +169,7 @@ results to outlive it.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | the testbenches, the macro models and the clock-gate model |
-| `eco/` | the patches of release 1.1 over the locked RTL and testbench |
+| `eco/` | the patches of release 1.1 over the locked RTL and testbench (locked too) |
 | `model/` | the C reference model |
 | `tests/cases/` | generated test cases (`gen_cases.py`) and one bad DEF |
 | `flow/` | constraints, layout settings and scripts |
