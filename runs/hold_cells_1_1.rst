@@ -209,11 +209,9 @@ Commands
 --------
 
 The class tables and the DMA figures were made in the checkout with
-these commands (``B`` is the clean build of ``96b179c``, ``OUT`` a folder
-outside it)::
+these commands (``B`` is the build folder of the clean run of ``96b179c``,
+``C`` its checkout and ``OUT`` a folder outside both)::
 
-    B=/var/cache/bluefin/clean11/build
-    OUT=/var/cache/bluefin/h3/out
     K=$FLOW_HOME/platforms/asap7/lib/NLDM
     LIBS="$(ls $K/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_TT_nldm_2*.lib*) \
       $K/fakeram_256x64.lib $K/fakeregfile_128x64.lib $B/pce_tile/views_routed/pce_tile_TT.lib"
@@ -233,7 +231,7 @@ build, with ``FLAT_TIMING_EXE`` set as the project's checks include sets it
 and the SDC of the build's checkout::
 
     python3 scripts/flat_timing.py --engine $B/signoff/pce_engine_eco --tile $B/signoff/pce_tile \
-      --sdc /var/cache/bluefin/clean11/checkout/flow/sdc/pce_engine.sdc \
+      --sdc $C/flow/sdc/pce_engine.sdc \
       --out $OUT/flat_timing_eco --corners FF --paths 20 --threads 4
 
 The table of ends is the first block of hold paths in
@@ -267,3 +265,6 @@ missing power row  release 1.0's power table without the row of ``hold14763``:
   The reason given for their own branches rests on the ECO's record.
 * The saving from a single tapped chain a bit is a buffer count, not a
   delay, and no layout was run with it.
+
+``make hold-cells`` now runs the same measurement on releases 1.0, 1.1 and
+1.2 of one build.
