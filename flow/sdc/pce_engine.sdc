@@ -11,11 +11,25 @@ if {$mode ni {layout func shift}} {
   error "unknown SIGNOFF_MODE '$mode', expected func or shift"
 }
 
+# Speed grade
+# The 1.125 GHz grade is the default. PCE_GRADE selects the 1.25 GHz grade,
+# from a variable of the reading session or from the environment.
+set grade 1125
+if {[info exists ::PCE_GRADE]} {
+  set grade $::PCE_GRADE
+} elseif {[info exists ::env(PCE_GRADE)] && $::env(PCE_GRADE) ne ""} {
+  set grade $::env(PCE_GRADE)
+}
+if {$grade ni {1125 1250}} {
+  error "unknown PCE_GRADE '$grade', expected 1125 or 1250"
+}
+
 # Core clock
+set grade_period [dict create 1125 889 1250 800]
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 889
+  set clk_period [dict get $grade_period $grade]
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]

@@ -11,11 +11,25 @@ if {$mode ni {layout func shift}} {
   error "unknown SIGNOFF_MODE '$mode', expected func or shift"
 }
 
+# Speed grade
+# The 1.125 GHz grade is the default. PCE_GRADE selects the 1.25 GHz grade,
+# from a variable of the reading session or from the environment.
+set grade 1125
+if {[info exists ::PCE_GRADE]} {
+  set grade $::PCE_GRADE
+} elseif {[info exists ::env(PCE_GRADE)] && $::env(PCE_GRADE) ne ""} {
+  set grade $::env(PCE_GRADE)
+}
+if {$grade ni {1125 1250}} {
+  error "unknown PCE_GRADE '$grade', expected 1125 or 1250"
+}
+
 # Core clock
+set grade_period [dict create 1125 889 1250 800]
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 889
+  set clk_period [dict get $grade_period $grade]
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -48,17 +62,25 @@ if {$mode eq "func"} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Budgets by grade
+# The 1.25 GHz grade splits each crossing at the engine's side of release
+# 1.2's flat timing plus half of what is left at 800 ps.
+set budgets [dict create \
+  1125 {broadcast 450 stall 400 return 450} \
+  1250 {broadcast 430 stall 450 return 450}]
+set budget [dict get $budgets $grade]
+
 # Index, refresh and activation broadcast
 set broadcast [get_ports {idx_* ref_* act_*}]
-set_input_delay {*}$outside -max 450 $broadcast
+set_input_delay {*}$outside -max [dict get $budget broadcast] $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
 
 # Stall and synchronized reset
-set_input_delay {*}$outside -max 400 [get_ports {stall rst_n}]
+set_input_delay {*}$outside -max [dict get $budget stall] [get_ports {stall rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {stall rst_n}]
 
 # Partial-sum return
-set_output_delay {*}$outside -max 450 [get_ports psum_data*]
+set_output_delay {*}$outside -max [dict get $budget return] [get_ports psum_data*]
 set_output_delay {*}$outside -min 0 [get_ports psum_data*]
 
 # Scan and test mode
