@@ -7,7 +7,7 @@ BENCH_SAVED_GOAL := $(.DEFAULT_GOAL)
 FOUR_STATE_SIM = poppy sim --timescale 1ns/1ps --threads 1 --cache build/tb/four-state
 export BENCH_FOUR_STATE_SIM = $(FOUR_STATE_SIM)
 
-.PHONY: bench bench-four-state print-four-state-sim reset-check reset-check-eco eco-sweep
+.PHONY: bench bench-four-state print-four-state-sim reset-check reset-check-eco reset-check-1250 eco-sweep
 
 bench:
 	tb/run_bench.sh
@@ -32,6 +32,15 @@ reset-check-eco: build/eco/src/applied
 	poppy sim --timescale 1ns/1ps --threads 1 --cache build/reset_check/eco/cache --top pce_reset_x_tb \
 	  $(RESET_CHECK_ECO_FILES) > build/reset_check/eco/run.log 2>&1; status=$$?; cat build/reset_check/eco/run.log; \
 	  test $$status -eq 0 && tail -1 build/reset_check/eco/run.log | grep -qx "BENCH PASS"
+
+# The same check on the 1.25 GHz grade's patched copy
+RESET_CHECK_GRADE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pce_engine_1250.json"))["files"]))') \
+  tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv build/grade/src/tb/pce_reset_x_tb.sv
+reset-check-1250: build/grade/src/applied
+	mkdir -p build/reset_check/1250
+	poppy sim --timescale 1ns/1ps --threads 1 --cache build/reset_check/1250/cache --top pce_reset_x_tb \
+	  $(RESET_CHECK_GRADE_FILES) > build/reset_check/1250/run.log 2>&1; status=$$?; cat build/reset_check/1250/run.log; \
+	  test $$status -eq 0 && tail -1 build/reset_check/1250/run.log | grep -qx "BENCH PASS"
 
 # Sweep every G from 16 to 64 by the chunk rule on release 1.1, outside the bench
 ECO_BENCH_FILES = $(RESET_CHECK_ECO_FILES:build/eco/src/tb/pce_reset_x_tb.sv=) build/eco/src/tb/pce_tb_pkg.sv \

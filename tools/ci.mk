@@ -42,6 +42,30 @@ ci-bench-eco: build/eco/src/applied
 	$(SIGNOFF_EXE) run signoff/pce_engine_1_2.toml --only lock,design -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_design_1_2
 
+# Source checks of the 1.25 GHz grade on its patched copy
+.PHONY: ci-bench-1250
+ci-bench-1250: build/grade/src/applied
+	$(SIGNOFF_EXE) run signoff/pce_engine_1250.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_bench_1250
+	$(SIGNOFF_EXE) run signoff/pce_tile_1250.toml --only lock,design -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_design_tile_1250
+
+# Export the grade's tile after global placement
+$(CI_DIR)/pce_tile_1250/pce_tile.def: $(call stamp,$(TILE1250_RESULTS)/3_3_place_gp.odb flow/scripts/gp_checks.tcl $(TILE_SDC))
+	rm -f $@
+	mkdir -p $(CI_DIR)/pce_tile_1250
+	$(TILE1250_ORFS) run RUN_SCRIPT=flow/scripts/gp_checks.tcl RUN_LOG_NAME_STEM=3_3_gp_checks \
+	  CHECK_DIR=$(abspath $(CI_DIR)/pce_tile_1250) CHECK_SDC=$(abspath $(TILE_SDC))
+	test -s $@
+
+# Early constraint checks of the grade
+.PHONY: ci-early-1250
+ci-early-1250: $(CI_DIR)/pce_tile_1250/pce_tile.def $(SYNTH_DIR)/pce_engine_1250/pce_engine.v
+	$(SIGNOFF_EXE) run signoff/pce_tile_1250.toml --early $(CI_DIR)/pce_tile_1250/pce_tile.def -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_early_pce_tile_1250
+	$(SIGNOFF_EXE) run signoff/pce_engine_1250.toml --early $(SYNTH_DIR)/pce_engine_1250/pce_engine.v \
+	  -j $(SIGNOFF_CORES) --out build/signoff/ci_early_pce_engine_1250
+
 # Early constraint checks: the tile on its placement, the engine on its netlist
 .PHONY: ci-early-tile ci-early-engine
 ci-early-tile: $(CI_DIR)/pce_tile/pce_tile.def

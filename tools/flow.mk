@@ -79,6 +79,41 @@ LINK_HOOKS = tools/link_hooks.tcl
 ENGINE_ORFS = $(FLOW_MAKE) $(ENGINE_ARGS) NUM_CORES=$(ENGINE_THREADS) CTS_ARGS='$(ENGINE_CTS_ARGS)'
 ENGINE_CORNERS = $(TILE_CORNERS)
 
+# Levels of the 1.25 GHz grade
+# The grade's tile and engine run on their own settings, which read the
+# 1.125 GHz grade's, in work folders of their own. The constraint files are
+# the same, with the grade selected by PCE_GRADE in the settings.
+TILE1250_WORK = build/pce_tile_1250
+TILE1250_RESULTS = $(TILE1250_WORK)/results/asap7/pce_tile/base
+TILE1250_REPORTS = $(TILE1250_WORK)/reports/asap7/pce_tile/base
+TILE1250_FINAL = $(TILE1250_WORK)/final
+TILE1250_CONFIG = flow/pce_tile_1250/config.mk
+TILE1250_CONFIG_FILES = $(TILE1250_CONFIG) $(TILE_CONFIG_FILES)
+TILE1250_NETLIST ?= build/synth/pce_tile_1250/pce_tile.v
+TILE1250_SDC = $(TILE_SDC)
+TILE1250_ARGS = DESIGN_CONFIG=$(TILE1250_CONFIG) WORK_HOME=$(TILE1250_WORK) \
+  SYNTH_NETLIST_FILES=$(TILE1250_NETLIST) SDC_FILE=$(TILE1250_SDC)
+TILE1250_ORFS = $(FLOW_MAKE) $(TILE1250_ARGS) CTS_ARGS='$(TILE_CTS_ARGS)'
+TILE1250_CORNERS = $(TILE_CORNERS)
+TILE1250_VIEWS_3_place = $(TILE1250_WORK)/views
+TILE1250_VIEWS_4_cts = $(TILE1250_WORK)/views_cts
+TILE1250_VIEWS_5_route = $(TILE1250_WORK)/views_routed
+
+ENGINE1250_WORK = build/pce_engine_1250
+ENGINE1250_RESULTS = $(ENGINE1250_WORK)/results/asap7/pce_engine/base
+ENGINE1250_REPORTS = $(ENGINE1250_WORK)/reports/asap7/pce_engine/base
+ENGINE1250_FINAL = $(ENGINE1250_WORK)/final
+ENGINE1250_CONFIG = flow/pce_engine_1250/config.mk
+ENGINE1250_CONFIG_FILES = $(ENGINE1250_CONFIG) $(ENGINE_CONFIG_FILES)
+ENGINE1250_NETLIST ?= build/synth/pce_engine_1250/pce_engine.v
+ENGINE1250_SDC = $(ENGINE_SDC)
+ENGINE1250_TILE_VIEWS = $(TILE1250_VIEWS_5_route)
+ENGINE1250_TILE_GDS = $(TILE1250_FINAL)/pce_tile.gds
+ENGINE1250_ARGS = DESIGN_CONFIG=$(ENGINE1250_CONFIG) WORK_HOME=$(ENGINE1250_WORK) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  SYNTH_NETLIST_FILES=$(ENGINE1250_NETLIST) SDC_FILE=$(ENGINE1250_SDC) TILE_VIEWS=$(ENGINE1250_TILE_VIEWS)
+ENGINE1250_ORFS = $(FLOW_MAKE) $(ENGINE1250_ARGS) NUM_CORES=$(ENGINE_THREADS) CTS_ARGS='$(ENGINE_CTS_ARGS)'
+ENGINE1250_CORNERS = $(TILE_CORNERS)
+
 # Content stamps
 # Stages depend on the stamps of their inputs, not on the inputs themselves.
 # A stamp is rewritten only when the checksum of its file changes, so files
@@ -126,21 +161,26 @@ $$(PICTURES)/$(2).png: $$(call stamp,$(3) flow/scripts/save_picture.tcl)
 endef
 
 # Tile stages
-$(eval $(call layout-import,TILE,))
-$(eval $(call layout-stage,TILE,2_1_floorplan,1_synth,flow/scripts/scan_swap.tcl,do-2_1_floorplan))
-$(eval $(call layout-stage,TILE,2_2_floorplan_macro,2_1_floorplan,,do-2_2_floorplan_macro))
-$(eval $(call layout-stage,TILE,2_3_floorplan_tapcell,2_2_floorplan_macro,,do-2_3_floorplan_tapcell))
-$(eval $(call layout-stage,TILE,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/tile_pdn.tcl flow/scripts/tile_pins.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call layout-stage,TILE,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/pce_tile/place.mk,do-3_1_place_gp_skip_io))
-$(eval $(call layout-stage,TILE,3_2_place_iop,3_1_place_gp_skip_io,,do-3_2_place_iop))
-$(eval $(call layout-stage,TILE,3_3_place_gp,3_2_place_iop,flow/scripts/scan_stitch.tcl,do-3_3_place_gp))
-$(eval $(call layout-stage,TILE,3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
-$(eval $(call layout-stage,TILE,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call layout-stage,TILE,4_1_cts,3_5_place_dp,flow/pce_tile/cts.mk flow/scripts/cts_budgets.tcl flow/scripts/cts_wire_rc.tcl $(call value-stamp,TILE_CTS_ARGS),do-4_1_cts do-4_cts))
-$(eval $(call layout-stage,TILE,5_1_grt,4_1_cts,,do-5_1_grt))
-$(eval $(call layout-stage,TILE,5_2_route,5_1_grt,,do-5_2_route))
-$(eval $(call layout-stage,TILE,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call layout-stage,TILE,6_final,5_3_fillcell,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+# $(1) level
+define tile-stages
+$$(eval $$(call layout-import,$(1),))
+$$(eval $$(call layout-stage,$(1),2_1_floorplan,1_synth,flow/scripts/scan_swap.tcl,do-2_1_floorplan))
+$$(eval $$(call layout-stage,$(1),2_2_floorplan_macro,2_1_floorplan,,do-2_2_floorplan_macro))
+$$(eval $$(call layout-stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro,,do-2_3_floorplan_tapcell))
+$$(eval $$(call layout-stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/tile_pdn.tcl flow/scripts/tile_pins.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$$(eval $$(call layout-stage,$(1),3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/pce_tile/place.mk,do-3_1_place_gp_skip_io))
+$$(eval $$(call layout-stage,$(1),3_2_place_iop,3_1_place_gp_skip_io,,do-3_2_place_iop))
+$$(eval $$(call layout-stage,$(1),3_3_place_gp,3_2_place_iop,flow/scripts/scan_stitch.tcl,do-3_3_place_gp))
+$$(eval $$(call layout-stage,$(1),3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
+$$(eval $$(call layout-stage,$(1),3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
+$$(eval $$(call layout-stage,$(1),4_1_cts,3_5_place_dp,flow/pce_tile/cts.mk flow/scripts/cts_budgets.tcl flow/scripts/cts_wire_rc.tcl $(call value-stamp,TILE_CTS_ARGS),do-4_1_cts do-4_cts))
+$$(eval $$(call layout-stage,$(1),5_1_grt,4_1_cts,,do-5_1_grt))
+$$(eval $$(call layout-stage,$(1),5_2_route,5_1_grt,,do-5_2_route))
+$$(eval $$(call layout-stage,$(1),5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$$(eval $$(call layout-stage,$(1),6_final,5_3_fillcell,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+endef
+
+$(foreach level,TILE TILE1250,$(eval $(call tile-stages,$(level))))
 
 # Write the hand-off files of a final level
 # The GDS is streamed by the final stage from the same database.
@@ -176,14 +216,18 @@ $$(foreach mode,$$(FINAL_MODES),$$(foreach pair,$$($(1)_CORNERS),\
 endef
 FINAL_MODES = func shift
 
-$(eval $(call layout-final,TILE,pce_tile))
-$(eval $(call layout-final-timings,TILE))
+$(foreach level,TILE TILE1250,$(eval $(call layout-final,$(level),pce_tile))$(eval $(call layout-final-timings,$(level))))
 
 # Write the placed DEF and the timing at placement
-$(TILE_WORK)/placed.def: $(call stamp,$(TILE_RESULTS)/3_5_place_dp.odb flow/scripts/place_report.tcl)
-	rm -f $@
-	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
-	test -s $@
+# $(1) level
+define layout-placed
+$$($(1)_WORK)/placed.def: $$(call stamp,$$($(1)_RESULTS)/3_5_place_dp.odb flow/scripts/place_report.tcl)
+	rm -f $$@
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+	test -s $$@
+endef
+
+$(foreach level,TILE TILE1250,$(eval $(call layout-placed,$(level))))
 
 # Tile views
 # Each tile stage writes its views into a folder of its own, so the routed
@@ -205,64 +249,73 @@ TILE_LEF_SOURCE_4_cts = 4_cts
 TILE_LEF_SOURCE_5_route = 6_final
 TILE_STAGE_6_final = 6_final
 
-# $(1) view source
+# $(1) level, $(2) view source
 define tile-lef
-$$(TILE_VIEWS_$(1))/pce_tile.lef: $$(call stamp,$$(TILE_RESULTS)/$$(TILE_STAGE_$$(TILE_LEF_SOURCE_$(1))).odb flow/scripts/tile_lef.tcl)
+$$($(1)_VIEWS_$(2))/pce_tile.lef: $$(call stamp,$$($(1)_RESULTS)/$$(TILE_STAGE_$$(TILE_LEF_SOURCE_$(2))).odb flow/scripts/tile_lef.tcl)
 	rm -f $$@
-	$$(TILE_ORFS) run ABSTRACT_SOURCE=$$(TILE_LEF_SOURCE_$(1)) RUN_SCRIPT=flow/scripts/tile_lef.tcl \
+	$$($(1)_ORFS) run ABSTRACT_SOURCE=$$(TILE_LEF_SOURCE_$(2)) RUN_SCRIPT=flow/scripts/tile_lef.tcl \
 	  RUN_LOG_NAME_STEM=view_lef VIEW_FILE=$$@
 	test -s $$@
 endef
 
-# $(1) view source, $(2) view name, $(3) flow corner
+# $(1) level, $(2) view source, $(3) view name, $(4) flow corner
 define tile-view
-$$(TILE_VIEWS_$(1))/pce_tile_$(2).lib: $$(call stamp,$$(TILE_RESULTS)/$$(TILE_STAGE_$(1)).odb) \
-  $$(call stamp,flow/scripts/tile_views.tcl $$(TILE_VIEW_SDC) $$(TILE_SDC))
+$$($(1)_VIEWS_$(2))/pce_tile_$(3).lib: $$(call stamp,$$($(1)_RESULTS)/$$(TILE_STAGE_$(2)).odb) \
+  $$(call stamp,flow/scripts/tile_views.tcl $$(TILE_VIEW_SDC) $$($(1)_SDC))
 	rm -f $$@
-	$$(TILE_ORFS) run ABSTRACT_SOURCE=$(1) RUN_SCRIPT=flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=view_$(2) \
-	  CORNERS=$(3) VIEW_SDC_FILE=$$(TILE_VIEW_SDC) VIEW_FILE=$$@
+	$$($(1)_ORFS) run ABSTRACT_SOURCE=$(2) RUN_SCRIPT=flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=view_$(3) \
+	  CORNERS=$(4) VIEW_SDC_FILE=$$(TILE_VIEW_SDC) VIEW_FILE=$$@
 	test -s $$@
 endef
 
-$(foreach source,$(TILE_VIEW_SOURCES),\
-  $(eval $(call tile-lef,$(source)))\
-  $(eval TILE_VIEW_LIBS_$(source) = $(foreach pair,$(TILE_VIEW_CORNERS),$(TILE_VIEWS_$(source))/pce_tile_$(word 1,$(subst :, ,$(pair))).lib))\
+$(foreach level,TILE TILE1250,$(foreach source,$(TILE_VIEW_SOURCES),\
+  $(eval $(call tile-lef,$(level),$(source)))\
+  $(eval $(level)_VIEW_LIBS_$(source) = $(foreach pair,$(TILE_VIEW_CORNERS),$($(level)_VIEWS_$(source))/pce_tile_$(word 1,$(subst :, ,$(pair))).lib))\
   $(foreach pair,$(TILE_VIEW_CORNERS),\
-    $(eval $(call tile-view,$(source),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
+    $(eval $(call tile-view,$(level),$(source),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))))
 TILE_VIEW_LIBS = $(TILE_VIEW_LIBS_$(TILE_VIEW_SOURCE))
 
 # Engine stages
 ENGINE_TILE_INPUTS = $(ENGINE_TILE_VIEWS)/pce_tile.lef $(TILE_VIEW_LIBS_$(ENGINE_TILE_VIEW_SOURCE))
-$(eval $(call layout-import,ENGINE,$(ENGINE_TILE_INPUTS)))
-$(eval $(call layout-stage,ENGINE,2_1_floorplan,1_synth,flow/scripts/scan_swap.tcl flow/scripts/engine_outline.py,do-2_1_floorplan))
-$(eval $(call layout-stage,ENGINE,2_2_floorplan_macro,2_1_floorplan,flow/scripts/engine_floorplan.tcl,do-2_2_floorplan_macro))
-$(eval $(call layout-stage,ENGINE,2_3_floorplan_tapcell,2_2_floorplan_macro,,do-2_3_floorplan_tapcell))
-$(eval $(call layout-stage,ENGINE,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/engine_pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call layout-stage,ENGINE,3_1_place_gp_skip_io,2_4_floorplan_pdn,,do-3_1_place_gp_skip_io))
-$(eval $(call layout-stage,ENGINE,3_2_place_iop,3_1_place_gp_skip_io,flow/scripts/engine_pins.tcl,do-3_2_place_iop))
-$(eval $(call layout-stage,ENGINE,3_3_place_gp,3_2_place_iop,flow/scripts/engine_scan_branch.tcl flow/scripts/engine_scan_stitch.tcl,do-3_3_place_gp))
-$(eval $(call layout-stage,ENGINE,3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
-$(eval $(call layout-stage,ENGINE,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
+ENGINE_TILE_GDS = $(TILE_FINAL)/pce_tile.gds
+ENGINE1250_TILE_INPUTS = $(ENGINE1250_TILE_VIEWS)/pce_tile.lef $(TILE1250_VIEW_LIBS_5_route)
 ENGINE_CTS_SCRIPTS = flow/scripts/engine_cts_budgets.tcl flow/scripts/engine_clock_report.tcl flow/scripts/engine_pre_cts.tcl $(LAYOUT_HOOKS) \
   flow/scripts/cts_budgets.tcl flow/scripts/cts_wire_rc.tcl
-$(eval $(call layout-stage,ENGINE,4_1_cts,3_5_place_dp,$(ENGINE_CTS_SCRIPTS) $(call value-stamp,ENGINE_CTS_ARGS),do-4_1_cts do-4_cts))
-$(eval $(call layout-stage,ENGINE,5_1_grt,4_1_cts,$(LAYOUT_HOOKS),do-5_1_grt))
-$(eval $(call layout-stage,ENGINE,5_2_route,5_1_grt,,do-5_2_route))
-$(eval $(call layout-stage,ENGINE,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call layout-stage,ENGINE,6_final,5_3_fillcell,$(TILE_FINAL)/pce_tile.gds flow/scripts/engine_final_rc.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
-$(eval $(call layout-final,ENGINE,pce_engine))
-$(eval $(call layout-final-timings,ENGINE))
 
-# Write the placed engine and its timing at the slow corner
-$(ENGINE_WORK)/placed.def: $(call stamp,$(ENGINE_RESULTS)/3_5_place_dp.odb flow/scripts/place_report.tcl)
-	rm -f $@
-	$(ENGINE_ORFS) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
-	test -s $@
+# $(1) level
+define engine-stages
+$$(eval $$(call layout-import,$(1),$$($(1)_TILE_INPUTS)))
+$$(eval $$(call layout-stage,$(1),2_1_floorplan,1_synth,flow/scripts/scan_swap.tcl flow/scripts/engine_outline.py,do-2_1_floorplan))
+$$(eval $$(call layout-stage,$(1),2_2_floorplan_macro,2_1_floorplan,flow/scripts/engine_floorplan.tcl,do-2_2_floorplan_macro))
+$$(eval $$(call layout-stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro,,do-2_3_floorplan_tapcell))
+$$(eval $$(call layout-stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/engine_pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$$(eval $$(call layout-stage,$(1),3_1_place_gp_skip_io,2_4_floorplan_pdn,,do-3_1_place_gp_skip_io))
+$$(eval $$(call layout-stage,$(1),3_2_place_iop,3_1_place_gp_skip_io,flow/scripts/engine_pins.tcl,do-3_2_place_iop))
+$$(eval $$(call layout-stage,$(1),3_3_place_gp,3_2_place_iop,flow/scripts/engine_scan_branch.tcl flow/scripts/engine_scan_stitch.tcl,do-3_3_place_gp))
+$$(eval $$(call layout-stage,$(1),3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
+$$(eval $$(call layout-stage,$(1),3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
+$$(eval $$(call layout-stage,$(1),4_1_cts,3_5_place_dp,$$(ENGINE_CTS_SCRIPTS) $$(call value-stamp,ENGINE_CTS_ARGS),do-4_1_cts do-4_cts))
+$$(eval $$(call layout-stage,$(1),5_1_grt,4_1_cts,$$(LAYOUT_HOOKS),do-5_1_grt))
+$$(eval $$(call layout-stage,$(1),5_2_route,5_1_grt,,do-5_2_route))
+$$(eval $$(call layout-stage,$(1),5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$$(eval $$(call layout-stage,$(1),6_final,5_3_fillcell,$$($(1)_TILE_GDS) flow/scripts/engine_final_rc.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+$$(eval $$(call layout-final,$(1),pce_engine))
+$$(eval $$(call layout-final-timings,$(1)))
+$$(eval $$(call layout-placed,$(1)))
+endef
+
+$(foreach level,ENGINE ENGINE1250,$(eval $(call engine-stages,$(level))))
 
 # Feed points of the engine's supply at the bumps, read from the final DEF
 ENGINE_SOURCES = signoff/pce_engine.power.toml
 $(ENGINE_SOURCES): $(call stamp,$(ENGINE_FINAL)/pce_engine.def flow/scripts/bump_sources.py)
 	python3 flow/scripts/bump_sources.py $(ENGINE_FINAL)/pce_engine.def -o $@
+	test -s $@
+
+# The same for the 1.25 GHz grade
+ENGINE1250_SOURCES = signoff/pce_engine_1250.power.toml
+$(ENGINE1250_SOURCES): $(call stamp,$(ENGINE1250_FINAL)/pce_engine.def flow/scripts/bump_sources.py)
+	python3 flow/scripts/bump_sources.py $(ENGINE1250_FINAL)/pce_engine.def -o $@
 	test -s $@
 
 # Pictures of the placed levels and the routed engine
@@ -312,6 +365,19 @@ engine-route: $(ENGINE_RESULTS)/5_3_fillcell.odb
 engine-final: $(ENGINE_FINAL)/pce_engine.def $(ENGINE_FINAL)/pce_engine.gds engine-timing
 engine-timing: $(ENGINE_FINAL_TIMING)
 engine-sources: $(ENGINE_SOURCES)
+
+.PHONY: tile-1250-place tile-1250-final tile-1250-timing tile-1250-views engine-1250-place engine-1250-cts \
+  engine-1250-route engine-1250-final engine-1250-timing engine-1250-sources
+tile-1250-place: $(TILE1250_WORK)/placed.def
+tile-1250-final: $(TILE1250_FINAL)/pce_tile.def $(TILE1250_FINAL)/pce_tile.gds tile-1250-timing
+tile-1250-timing: $(TILE1250_FINAL_TIMING)
+tile-1250-views: $(TILE1250_VIEWS_5_route)/pce_tile.lef $(TILE1250_VIEW_LIBS_5_route)
+engine-1250-place: $(ENGINE1250_WORK)/placed.def
+engine-1250-cts: $(ENGINE1250_RESULTS)/4_1_cts.odb
+engine-1250-route: $(ENGINE1250_RESULTS)/5_3_fillcell.odb
+engine-1250-final: $(ENGINE1250_FINAL)/pce_engine.def $(ENGINE1250_FINAL)/pce_engine.gds engine-1250-timing
+engine-1250-timing: $(ENGINE1250_FINAL_TIMING)
+engine-1250-sources: $(ENGINE1250_SOURCES)
 
 .PHONY: pictures engine-picture eco-picture physical-eco-picture
 eco-picture: $(PICTURES)/pce_engine_eco.png

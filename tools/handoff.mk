@@ -14,6 +14,9 @@ HANDOFF_MODES = func shift
 HANDOFF_ENGINE_FINAL = build/pce_engine_1_2/final
 HANDOFF_ENGINE_RESULTS = build/pce_engine_1_2/results/asap7/pce_engine/base
 HANDOFF_ENGINE_SIGNOFF = $(SIGNOFF_RUNS)/pce_engine_1_2
+HANDOFF_TILE_FINAL = $(TILE_FINAL)
+HANDOFF_TILE_VIEWS = $(TILE_VIEWS_5_route)
+HANDOFF_TILE_SIGNOFF = $(SIGNOFF_RUNS)/pce_tile
 
 # Finished files
 # The hand-off only collects. It starts no layout stage and no sign-off run,
@@ -48,7 +51,7 @@ HANDOFF_FILES_$(1) = $(foreach name,$(1).gds $(1).v $(1).lef,$(HANDOFF)/$(1)/$(n
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
 endef
 
-$(eval $(call handoff-level,pce_tile,$(TILE_FINAL),tile-final,$(TILE_VIEWS_5_route),$(SIGNOFF_RUNS)/pce_tile))
+$(eval $(call handoff-level,pce_tile,$(HANDOFF_TILE_FINAL),tile-final,$(HANDOFF_TILE_VIEWS),$(HANDOFF_TILE_SIGNOFF)))
 $(eval $(call handoff-level,pce_engine,$(HANDOFF_ENGINE_FINAL),engine-physical-eco,,$(HANDOFF_ENGINE_SIGNOFF)))
 
 # Engine views
@@ -104,7 +107,7 @@ $$(call handoff-sdc-files,$(1),$(4)) &: $$(HANDOFF)/$(1)/$(1).gds $$(HANDOFF)/$(
 endef
 
 $(foreach pair,$(TILE_CORNERS),\
-  $(eval $(call handoff-sdc,pce_tile,$(TILE_FINAL),$(TILE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+  $(eval $(call handoff-sdc,pce_tile,$(HANDOFF_TILE_FINAL),$(TILE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 $(foreach pair,$(ENGINE_CORNERS),\
   $(eval $(call handoff-sdc,pce_engine,$(HANDOFF_ENGINE_FINAL),$(ENGINE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
@@ -177,7 +180,7 @@ HANDOFF_LIBERTY_REPORTS += $$(HANDOFF_CHECK)/pce_engine/flat_$(3)_$(1).tsv \
 endef
 
 $(foreach pair,$(HANDOFF_CHECK_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
-  $(eval $(call handoff-sdc-check,pce_tile,$(TILE_FINAL),$(TILE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))\
+  $(eval $(call handoff-sdc-check,pce_tile,$(HANDOFF_TILE_FINAL),$(TILE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))\
   $(eval $(call handoff-sdc-check,pce_engine,$(HANDOFF_ENGINE_FINAL),$(ENGINE_SDC),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))\
   $(eval $(call handoff-liberty-check,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))))
 
@@ -210,7 +213,7 @@ handoff-liberty-check: $(HANDOFF_LIBERTY_REPORTS)
 # are now. No SDC of the folder may source a file or name an installed tool.
 HANDOFF_TOOL_NAMES = gatesyn laypnr poppy eqcheck signoff openroad yosys
 HANDOFF_CHECK_ARGS = --corners '$(HANDOFF_CORNERS)' --modes '$(HANDOFF_MODES)' \
-  --finals $(TILE_FINAL) $(HANDOFF_ENGINE_FINAL) --tool-names '$(HANDOFF_TOOL_NAMES)'
+  --finals $(HANDOFF_TILE_FINAL) $(HANDOFF_ENGINE_FINAL) --tool-names '$(HANDOFF_TOOL_NAMES)'
 
 .PHONY: handoff handoff-tile handoff-engine
 handoff: handoff-tile handoff-engine
@@ -221,11 +224,29 @@ handoff: handoff-tile handoff-engine
 handoff-tile: $(HANDOFF_FILES_pce_tile) handoff-sdc-check-pce_tile
 	rm -f $(HANDOFF)/pce_tile/pce_tile.sdc
 	python3 flow/scripts/check_handoff.py --level pce_tile --folder $(HANDOFF)/pce_tile $(HANDOFF_CHECK_ARGS) \
-	  --signoff $(SIGNOFF_RUNS)/pce_tile/report.json
+	  --signoff $(HANDOFF_TILE_SIGNOFF)/report.json
 
 handoff-engine: $(HANDOFF_FILES_pce_engine) handoff-sdc-check-pce_engine
 	rm -f $(HANDOFF)/pce_engine/pce_engine.sdc
 	python3 flow/scripts/check_handoff.py --level pce_engine --folder $(HANDOFF)/pce_engine $(HANDOFF_CHECK_ARGS) \
 	  --signoff $(HANDOFF_ENGINE_SIGNOFF)/report.json
+
+# Hand-off of the 1.25 GHz grade
+# The same rules collect and check the grade's levels in a folder of their
+# own, with the grade selected for every constraint that they read.
+HANDOFF_1250 = build/handoff_1250
+HANDOFF_1250_ARGS = HANDOFF=$(HANDOFF_1250) HANDOFF_WORK=build/handoff_work_1250 \
+  HANDOFF_TILE_FINAL=$(TILE1250_FINAL) HANDOFF_TILE_VIEWS=$(TILE1250_VIEWS_5_route) \
+  HANDOFF_TILE_SIGNOFF=$(SIGNOFF_RUNS)/pce_tile_1250 HANDOFF_ENGINE_FINAL=$(ENGINE1250_FINAL) \
+  HANDOFF_ENGINE_RESULTS=$(ENGINE1250_RESULTS) HANDOFF_ENGINE_SIGNOFF=$(SIGNOFF_RUNS)/pce_engine_1250
+
+.PHONY: handoff-1250
+handoff-1250:
+	PCE_GRADE=1250 $(MAKE) --no-print-directory handoff $(HANDOFF_1250_ARGS)
+
+# The grade's engine LEF alone, for the drop-in check
+.PHONY: handoff-1250-lef
+handoff-1250-lef:
+	PCE_GRADE=1250 $(MAKE) --no-print-directory $(HANDOFF_1250)/pce_engine/pce_engine.lef $(HANDOFF_1250_ARGS)
 
 .DEFAULT_GOAL := $(HANDOFF_SAVED_GOAL)

@@ -40,16 +40,40 @@ $(SYNTH_DIR)/pce_engine_eco/pce_engine.v: $(call stamp,$(ECO_DESIGN) flow/sdc/pc
 	  > $(SYNTH_DIR)/pce_engine_eco/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/pce_engine_eco/synth.log; exit 1; }
 	grep "^synth:" $(SYNTH_DIR)/pce_engine_eco/synth.log | tail -3
 
+# Synthesize the 1.25 GHz grade from its patched copy, the engine against the
+# grade's placed tile
+GRADE_TILE_DESIGN = designs/pce_tile_1250.json
+GRADE_ENGINE_DESIGN = designs/pce_engine_1250.json
+GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_ENGINE_DESIGN)"))["files"]))')
+GRADE_ENGINE_TILE_LIB = $(TILE1250_VIEWS_3_place)/pce_tile_SS.lib
+$(GRADE_RTL): build/grade/src/applied
+	@test -f $@
+
+# $(1) level, $(2) design file, $(3) further inputs, $(4) environment
+define synth-grade
+$(SYNTH_DIR)/$(1)_1250/$(1).v: $$(call stamp,$(2) flow/sdc/$(1).sdc tools/synth.tcl $(3))
+	mkdir -p $(SYNTH_DIR)/$(1)_1250
+	@echo "synth: $(1) of the 1.25 GHz grade, log in $(SYNTH_DIR)/$(1)_1250/synth.log"
+	PCE_GRADE=1250 $(4) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(SYNTH_DIR)/$(1)_1250 \
+	  > $(SYNTH_DIR)/$(1)_1250/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/$(1)_1250/synth.log; exit 1; }
+	grep "^synth:" $(SYNTH_DIR)/$(1)_1250/synth.log | tail -3
+endef
+
+$(eval $(call synth-grade,pce_tile,$(GRADE_TILE_DESIGN),build/grade/src/rtl/pce_pkg.sv build/grade/src/rtl/pce_clock_gate.sv build/grade/src/rtl/pce_tile.sv,))
+$(eval $(call synth-grade,pce_engine,$(GRADE_ENGINE_DESIGN),$(GRADE_RTL) $(GRADE_ENGINE_TILE_LIB),TILE_LIB=$(GRADE_ENGINE_TILE_LIB)))
+
 # Prove a netlist equal to the RTL
 $(SYNTH_DIR)/pce_tile/equivalence.pass: $(SYNTH_DIR)/pce_tile/pce_tile.v tools/eqcheck_job.py
 	rm -f $@
 	python3 tools/eqcheck_job.py pce_tile
 	touch $@
 
-.PHONY: synth-tile synth-engine synth-engine-eco eqcheck-tile
+.PHONY: synth-tile synth-engine synth-engine-eco eqcheck-tile synth-tile-1250 synth-engine-1250
 synth-engine-eco: $(SYNTH_DIR)/pce_engine_eco/pce_engine.v
 synth-tile: $(SYNTH_DIR)/pce_tile/pce_tile.v
 synth-engine: $(SYNTH_DIR)/pce_engine/pce_engine.v
 eqcheck-tile: $(SYNTH_DIR)/pce_tile/equivalence.pass
+synth-tile-1250: $(SYNTH_DIR)/pce_tile_1250/pce_tile.v
+synth-engine-1250: $(SYNTH_DIR)/pce_engine_1250/pce_engine.v
 
 .DEFAULT_GOAL := $(SYNTH_SAVED_GOAL)
