@@ -15,7 +15,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/physical_eco.mk
 
-.PHONY: physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
+.PHONY: grade-sources own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
@@ -78,7 +78,7 @@ segment-windows:
 # Checks of every landing
 # The source checks of both levels and the tile's flow run side by side.
 ci: model segment-windows
-	$(MAKE) -j 4 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-bench-eco ci-layout
+	$(MAKE) -j 5 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-bench-eco ci-bench-1250 ci-layout
 	@echo "ci: every check passed"
 
 .PHONY: ci-layout
@@ -88,6 +88,7 @@ ci-layout:
 	$(MAKE) ci-early-tile
 	$(MAKE) tile-views
 	$(MAKE) ci-early-engine
+	$(MAKE) ci-early-1250
 
 # Own checks of the final layouts
 check-slvt:
@@ -217,6 +218,62 @@ own-checks-1-2:
 	if [ -n "$$failed" ]; then echo "own checks of release 1.2: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks of release 1.2: PASS"
 
+# Own checks of the 1.25 GHz grade, on its final engine with its own tile
+# Each runs with the grade selected, so that every constraint read is the
+# grade's.
+GRADE_TILE_FINAL = build/pce_tile_1250/final
+GRADE_ENGINE_FINAL = build/pce_engine_1250/final
+GRADE_TILE_SIGNOFF = build/signoff/pce_tile_1250
+GRADE_ENGINE_SIGNOFF = build/signoff/pce_engine_1250
+GRADE_ENV = PCE_GRADE=1250
+check-slvt-1250:
+	python3 scripts/check_slvt.py $(GRADE_TILE_FINAL)/pce_tile.v $(GRADE_ENGINE_FINAL)/pce_engine.v
+
+check-channels-1250:
+	python3 scripts/check_channels.py --def $(GRADE_ENGINE_FINAL)/pce_engine.def \
+	  --lef build/pce_tile_1250/views_routed/pce_tile.lef
+
+check-m1-access-1250:
+	$(PYTHON_EXE) scripts/check_m1_access.py $(GRADE_TILE_FINAL)/pce_tile.gds --layouts pce_tile
+	$(PYTHON_EXE) scripts/check_m1_access.py $(GRADE_ENGINE_FINAL)/pce_engine.gds --layouts pce_engine pce_tile
+
+scan-shift-1250: $(SCAN_CELL_MODELS)
+	python3 scripts/scan_shift.py --level pce_tile --netlist $(GRADE_TILE_FINAL)/pce_tile.v \
+	  --work build/scan_sim/pce_tile_1250
+	python3 scripts/scan_shift.py --level pce_engine --netlist $(GRADE_ENGINE_FINAL)/pce_engine.v \
+	  --tile-netlist $(GRADE_TILE_FINAL)/pce_tile.v --work build/scan_sim/pce_engine_1250
+
+idle-power-1250: $(IDLE_POWER_CELL_MODELS)
+	$(GRADE_ENV) python3 scripts/idle_power.py --design designs/pce_engine_1250.json --signoff $(GRADE_ENGINE_SIGNOFF) \
+	  --tile-signoff $(GRADE_TILE_SIGNOFF) --work build/idle_power/1250
+
+flat-timing-1250:
+	$(GRADE_ENV) python3 scripts/flat_timing.py --engine $(GRADE_ENGINE_SIGNOFF) --tile $(GRADE_TILE_SIGNOFF) \
+	  --out build/flat_timing/1250 --paths 20
+
+# The grade's engine must drop into release 1.2's slot: outline, pins and supply straps
+check-lef-dropin-1250:
+	$(MAKE) --no-print-directory $(HANDOFF)/pce_engine/pce_engine.lef
+	$(MAKE) --no-print-directory handoff-1250-lef
+	python3 scripts/check_lef_dropin.py --reference $(HANDOFF)/pce_engine/pce_engine.lef \
+	  --candidate $(HANDOFF_1250)/pce_engine/pce_engine.lef \
+	  --reference-def $(PHYSICAL_FINAL_DIR)/pce_engine.def --candidate-def $(GRADE_ENGINE_FINAL)/pce_engine.def
+
+netlist-throughput-1250: $(NETLIST_THROUGHPUT_CELL_MODELS)
+	python3 scripts/netlist_throughput.py --engine-final $(GRADE_ENGINE_FINAL) --tile-final $(GRADE_TILE_FINAL) \
+	  --design designs/pce_engine_1250.json \
+	  --work build/netlist_throughput_1250 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
+
+OWN_CHECKS_1250 = reset-check-1250 check-slvt-1250 check-channels-1250 check-m1-access-1250 scan-shift-1250 \
+  idle-power-1250 flat-timing-1250 check-lef-dropin-1250
+
+own-checks-1250:
+	@failed=""; for check in $(OWN_CHECKS_1250); do \
+	  echo "own check: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of the 1.25 GHz grade: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks of the 1.25 GHz grade: PASS"
+
 # Hold buffers by class, area and power at TT, from the sign-off runs
 HOLD_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HOLD_LIBERTY = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT,\
@@ -259,6 +316,24 @@ $(ECO_SRC)/applied: $(call stamp,$(ECO_PATCHES) $(ECO_BASE))
 
 eco-sources: $(ECO_SRC)/applied
 
+# Sources of the 1.25 GHz grade
+# The grade's own timing patches are applied in order to a copy of release
+# 1.1's patched sources.
+GRADE_SRC = build/grade/src
+GRADE_PATCHES = $(sort $(wildcard eco/grade_1250/*.patch))
+
+$(GRADE_SRC)/applied: $(ECO_SRC)/applied $(call stamp,$(GRADE_PATCHES) $(ECO_PATCHES) $(ECO_BASE))
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_SRC)/
+	for file in $(GRADE_PATCHES); do \
+	  echo "grade: applying $$file"; \
+	  patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	touch $@
+
+grade-sources: $(GRADE_SRC)/applied
+
 # The ECO's [frozen] table, with the cells that it changed, for its sign-off
 ECO_FROZEN_TABLE = signoff/pce_engine_eco.frozen.toml
 $(ECO_FROZEN_TABLE): build/pce_engine_eco/final/eco_frozen.toml
@@ -273,8 +348,9 @@ $(PHYSICAL_FROZEN_TABLE): build/pce_engine_1_2/final/eco_frozen.toml
 
 physical-eco-frozen: $(PHYSICAL_FROZEN_TABLE)
 
-# Build both levels of release 1.0, the ECO of release 1.1 and the physical
-# ECO of release 1.2 from the checkout, and sign all four off
+# Build both levels of release 1.0, the ECO of release 1.1, the physical ECO
+# of release 1.2 and both levels of the 1.25 GHz grade from the checkout, and
+# sign all six off
 signoff:
 	$(MAKE) tile-final
 	$(SIGNOFF_EXE) run signoff/pce_tile.toml -j 8; tile=$$?; \
@@ -284,7 +360,11 @@ signoff:
 	$(MAKE) own-checks-eco; own_eco=$$?; \
 	$(MAKE) engine-physical-eco physical-eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_1_2.toml -j 8; physical=$$?; \
 	$(MAKE) own-checks-1-2; own_physical=$$?; \
+	$(MAKE) tile-1250-final && $(SIGNOFF_EXE) run signoff/pce_tile_1250.toml -j 8; tile_grade=$$?; \
+	$(MAKE) engine-1250-final engine-1250-sources && $(SIGNOFF_EXE) run signoff/pce_engine_1250.toml -j 8; engine_grade=$$?; \
+	$(MAKE) own-checks-1250; own_grade=$$?; \
 	echo "signoff: tile $$tile, engine $$engine, own checks $$own, eco $$eco, own checks of the eco $$own_eco,\
-	  release 1.2 $$physical, own checks of release 1.2 $$own_physical (0 is a pass)"; \
+	  release 1.2 $$physical, own checks of release 1.2 $$own_physical, 1.25 GHz tile $$tile_grade,\
+	  1.25 GHz engine $$engine_grade, own checks of the 1.25 GHz grade $$own_grade (0 is a pass)"; \
 	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$own_eco -eq 0 \
-	  -a $$physical -eq 0 -a $$own_physical -eq 0
+	  -a $$physical -eq 0 -a $$own_physical -eq 0 -a $$tile_grade -eq 0 -a $$engine_grade -eq 0 -a $$own_grade -eq 0

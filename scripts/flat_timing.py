@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--paths", type=int, default=3, help="paths reported in paths.rpt for each search")
+    parser.add_argument("--ends-under", type=float, help="write every setup end under this slack (ps) to ends.tsv")
     args = parser.parse_args()
 
     started = time.time()
@@ -201,6 +202,7 @@ def main():
                 "FLAT_SDC": inputs["sdc"],
                 "FLAT_LINK_HOOKS": os.path.abspath(link_hooks),
                 "FLAT_PATHS": str(args.paths),
+                "FLAT_ENDS_UNDER": "" if args.ends_under is None else str(args.ends_under),
             })
             say(f"session {name}")
             session_start = time.time()

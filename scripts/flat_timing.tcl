@@ -180,6 +180,20 @@ if {[catch {
   worst_path all max
   worst_path all min
 
+  # Write every setup end under a slack bound, for the work list of a grade
+  if {[info exists ::env(FLAT_ENDS_UNDER)] && $::env(FLAT_ENDS_UNDER) ne ""} {
+    set bound $::env(FLAT_ENDS_UNDER)
+    set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $bound -sort_by_slack]
+    set listing [open $out/ends.tsv w]
+    foreach end $ends {
+      puts $listing [join [list [format %.2f [get_property $end slack]] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]] \t]
+    }
+    close $listing
+    figure ends_under_bound [llength $ends]
+  }
+
   # Split the registers into the tiles' and the top's
   set tile_registers {}
   set top_registers {}
