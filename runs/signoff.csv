@@ -85,3 +85,23 @@ pce_tile,setup_slack_ns,0.06701
 pce_tile,synth_cells,8443
 pce_tile,timed_endpoints,10544
 pce_tile,wire_length_um,78513.3
+pce_tile_1250,bench_idle_end_ns,1754
+pce_tile_1250,bench_idle_start_ns,154
+pce_tile_1250,bench_lanes,4
+pce_tile_1250,bench_macs_per_cycle,128
+pce_tile_1250,bench_macs_per_cycle_g64,128
+pce_tile_1250,bench_macs_per_cycle_unequal,128
+pce_tile_1250,bench_workload_end_ns,6932.4
+pce_tile_1250,bench_workload_start_ns,2017.2
+pce_tile_1250,cell_area_um2,1877.04
+pce_tile_1250,core_area_um2,3163.93
+pce_tile_1250,die_area_um2,3427.64
+pce_tile_1250,excepted_endpoints,0
+pce_tile_1250,exceptions,2
+pce_tile_1250,hold_slack_ns,0.009859
+pce_tile_1250,period_ns,0.8
+pce_tile_1250,power_mw,5.07348
+pce_tile_1250,setup_slack_ns,0.022739
+pce_tile_1250,synth_cells,8462
+pce_tile_1250,timed_endpoints,10544
+pce_tile_1250,wire_length_um,76476.3
