@@ -85,6 +85,8 @@ def main():
     parser.add_argument("--candidate", required=True, help="source root of the patched RTL (holds rtl/)")
     parser.add_argument("--work", required=True, help="job folder, made anew")
     parser.add_argument("--cloned-gates", action="store_true", help="the candidate clones clock gates")
+    parser.add_argument("--copied-registers", action="store_true",
+                        help="the candidate holds copies of registers, so registers are compared after they settle")
     parser.add_argument("--gates-as-enables", action="store_true",
                         help="the candidate's clock gates open on other enables, with the data input holding")
     parser.add_argument("--drop-output", action="append", default=[],
@@ -159,7 +161,7 @@ def main():
                                      ["coarse_cells: true",
                                       f"golden_x: {'dont_care' if x_found['candidate'] else 'free'}"], scan),
         "release": job_lines(f"in/golden/{top}.v", compared, top, libs, "in/candidate/stages",
-                             "registers: paired", release_extra, scan),
+                             "mode: settled" if args.copied_registers else "registers: paired", release_extra, scan),
     }
     failed = []
     for name, lines in jobs.items():
