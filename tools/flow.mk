@@ -278,6 +278,7 @@ TILE_VIEW_LIBS = $(TILE_VIEW_LIBS_$(TILE_VIEW_SOURCE))
 # Engine stages
 ENGINE_TILE_INPUTS = $(ENGINE_TILE_VIEWS)/pce_tile.lef $(TILE_VIEW_LIBS_$(ENGINE_TILE_VIEW_SOURCE))
 ENGINE_TILE_GDS = $(TILE_FINAL)/pce_tile.gds
+ENGINE1250_PLACE_SCRIPTS = flow/scripts/engine_port_region.tcl
 ENGINE1250_TILE_INPUTS = $(ENGINE1250_TILE_VIEWS)/pce_tile.lef $(TILE1250_VIEW_LIBS_5_route)
 ENGINE_CTS_SCRIPTS = flow/scripts/engine_cts_budgets.tcl flow/scripts/engine_clock_report.tcl flow/scripts/engine_pre_cts.tcl $(LAYOUT_HOOKS) \
   flow/scripts/cts_budgets.tcl flow/scripts/cts_wire_rc.tcl
@@ -291,7 +292,7 @@ $$(eval $$(call layout-stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro,,do-
 $$(eval $$(call layout-stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/engine_pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $$(eval $$(call layout-stage,$(1),3_1_place_gp_skip_io,2_4_floorplan_pdn,,do-3_1_place_gp_skip_io))
 $$(eval $$(call layout-stage,$(1),3_2_place_iop,3_1_place_gp_skip_io,flow/scripts/engine_pins.tcl,do-3_2_place_iop))
-$$(eval $$(call layout-stage,$(1),3_3_place_gp,3_2_place_iop,flow/scripts/engine_scan_branch.tcl flow/scripts/engine_scan_stitch.tcl,do-3_3_place_gp))
+$$(eval $$(call layout-stage,$(1),3_3_place_gp,3_2_place_iop,flow/scripts/engine_scan_branch.tcl flow/scripts/engine_scan_stitch.tcl $$($(1)_PLACE_SCRIPTS),do-3_3_place_gp))
 $$(eval $$(call layout-stage,$(1),3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
 $$(eval $$(call layout-stage,$(1),3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
 $$(eval $$(call layout-stage,$(1),4_1_cts,3_5_place_dp,$$(ENGINE_CTS_SCRIPTS) $$(call value-stamp,ENGINE_CTS_ARGS),do-4_1_cts do-4_cts))
