@@ -8,3 +8,15 @@ include flow/pce_engine/config.mk
 
 # Grade
 export PCE_GRADE = 1250
+
+# Placement
+# The drain's port registers and gates are held at the spine's right end,
+# above and below the accumulator macros, beside the drain pins.
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/engine_port_region.tcl
+export PORT_REGION_INSTANCES = u_drain.drn_data* u_drain.drn_last* u_drain.drn_valid* u_drain.g_port*
+export PORT_REGION_BOXES = 208 73.5 224 101.5 208 140 224 173
+
+# Repair
+# The link cones end within a few ps of the period after routing, so repair
+# behind the tree and at global routing keeps 15 ps of setup in hand.
+export SETUP_SLACK_MARGIN = 15
