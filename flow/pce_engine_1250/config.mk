@@ -15,6 +15,7 @@ export PCE_GRADE = 1250
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/engine_port_region.tcl
 export PORT_REGION_INSTANCES = u_drain.drn_data* u_drain.drn_last* u_drain.drn_valid* u_drain.g_port*
 export PORT_REGION_BOXES = 208 73.5 224 101.5 208 140 224 173
+export POST_DETAIL_PLACE_TCL = flow/scripts/engine_port_region_end.tcl
 
 # Repair
 # The link cones end within a few ps of the period after routing, so repair
