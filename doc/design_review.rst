@@ -7,7 +7,9 @@ from the first review of the plan, S1 to S5 from a second one, T1 to T3
 from the closure of both levels, and U1 to U8 from the review of release
 1.1's buffer segmentation (Bluefin-PCE specification, Buffers and
 segments), which worked cases through a cycle model of the loader, the
-link, the issue and the drain.  Each row
+link, the issue and the drain.  G1 to G5 came from the plan review of the
+1.25 GHz grade, which worked release 1.0's worst paths down to 800 ps.
+Each row
 names the fix, or the reason for none, and the run that covers it.  Runs are
 those of the testbench (Bluefin-PCE testbench guide) unless they name a
 layout or sign-off run.
@@ -266,3 +268,56 @@ layout or sign-off run.
      - The drain asks for a stall while a word of an earlier unit waits for
        read-back and e5 would take the read port (specification, Drain).
      - ``handover_gaps +seed=1``
+   * - G1
+     - The first limits of the grade scaled the link budgets with the period
+       (360 ps for the DMA, 396 ps for the drain), though the wires keep
+       their length in the same slot.  With the required 400 and 440 ps,
+       13 link ends fail at 800 ps, ``drn_ready`` into the drain's count
+       and port gate near -61 ps worst.
+     - high
+     - The limits keep 400 and 440 ps.  The link cones are patched: a late
+       input selects between results computed ahead as the last gate.  The
+       drain's port gate, whose clock pin was 196 ps ahead of the budgets'
+       reference, opens without ``drn_ready`` and is cloned, one for each
+       32 flops, and a held port keeps its beat through the data input.
+       The drain's port registers are held beside the drain pins.
+     - sign-off slack of ``pce_engine_1250`` in func mode at SS, with the
+       link ends before and after (run record Timing patches of the
+       1.25 GHz grade)
+   * - G2
+     - The work list came from the five paths that a report prints for each
+       group.  At 800 ps every end under 89 ps of slack at 889 ps fails,
+       183 in the tile and 114 in the engine, with some 1,600 more within
+       61 ps.
+     - medium
+     - The work list is every end of release 1.2's database under 89 ps at
+       889 ps, grouped by cone, written before any timing patch.
+     - run record Work list of the 1.25 GHz grade, and its figures at each
+       later run
+   * - G3
+     - No limit held the drop-in outline: an engine of 220 by 250 um or a
+       tile of 47.0 by 74.0 um passed the area bounds of the first limits.
+     - medium
+     - Goals on the die width and height of both levels, and a project
+       check that compares the grade's engine LEF with release 1.2's (pin
+       names, layers and rectangles, and the M8 and M9 straps).
+     - the goals in the grade's sign-off, and ``make check-lef-dropin-1250``,
+       seen to fail on a moved pin
+   * - G4
+     - A tile utilization that followed the grade's netlist would leave the
+       specification's 58% in the fixed outline.
+     - medium
+     - The tile keeps release 1.0's outline and rows, given as its core.
+       Synthesis at 800 ps takes SLVT cells before larger cells.
+     - floorplan check of the grade's placed tile, SLVT share of its final
+       netlist (``make check-slvt-1250``)
+   * - G5
+     - The tile's budgets of 889 ps (450, 400 and 450 ps) put the whole loss
+       of 89 ps on the tile.  ``act_load`` into the root gate then fails by
+       about 18 ps in the tile's own run, where flat timing gives it
+       about +39 ps.
+     - low
+     - The tile's budgets are split again at 800 ps from release 1.2's flat
+       timing (specification, The 1.25 GHz grade).
+     - sign-off of ``pce_tile_1250`` and ``make flat-timing-1250``, both
+       passing on the same crossings

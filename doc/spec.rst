@@ -569,6 +569,52 @@ accumulator         macro read          e7                24-bit saturating add,
 levels at FF is checked by flat timing, because the tile's views hide its own
 tree.
 
+The 1.25 GHz grade
+------------------
+
+The engine has a second speed grade, ``pce_engine_1250`` with eight
+``pce_tile_1250`` tiles, closed at 800 ps at SS (0.63 V, 100 C) with the
+same 5% OCV, 27 ps setup and 8 ps hold uncertainty, hold at FF, and the
+same two modes.  It has release 1.1's function and is a new implementation
+from synthesis.  It drops into the 1.125 GHz engine's slot: the outline
+(226.152 by 246.78 um), the pin names, layers and rectangles, and the M8
+and M9 supply straps are release 1.2's, so the NPU's floorplan does not
+change.  The tile keeps release 1.0's outline (48.164 by 71.166 um) and
+rows, given to the layout as its core, so the engine's rows and its
+9.724 um channels stay as they are.  Its final utilization is 60%, as in
+release 1.0.
+
+The constraint files are the same for both grades.  ``PCE_GRADE = 1250``,
+set by the grade's layout settings and by the first constraint file of its
+sign-off configurations, selects the period and the tile's budgets.  The
+links keep their budgets, because their wires keep their length in the
+same slot, and the scan ports keep a fifth of the period.
+
+==================  =============  =============
+budget              1.125 GHz      1.25 GHz
+==================  =============  =============
+period              889 ps         800 ps
+DMA link            400 ps         400 ps
+drain link          440 ps         440 ps
+APB (``pclk``)      2.0 ns         2.0 ns
+scan ports          177.8 ps       160 ps
+tile broadcast      450 ps         430 ps
+tile stall, reset   400 ps         450 ps
+tile return         450 ps         450 ps
+==================  =============  =============
+
+The tile's budgets of the grade were split again from release 1.2's flat
+timing at 800 ps.  Each is the engine's side of the crossing (the arrival
+at the tile pin after the engine's mean clock arrival, 415 ps for the
+broadcast and 416 ps for the stall) plus about half of the flat slack, so
+that neither level takes the whole loss of 89 ps.  The return leaves the
+tile 350 ps from its register to the pin, several times what it uses.
+
+Memory power is the specification's figure scaled by the clock (3.33 mW a
+buffer macro, 2.78 mW an accumulator macro).  The drop shares, the SLVT
+bound, the idle ratio, the cell ceilings and the throughput goals are the
+1.125 GHz grade's.
+
 Reference model
 ---------------
 

@@ -1,0 +1,127 @@
+Timing patches of the 1.25 GHz grade
+====================================
+
+The grade's engine is release 1.1's RTL with four patches of its own in
+``eco/grade_1250/``, which ``make grade-sources`` applies in order to a copy
+of release 1.1's patched sources in ``build/grade/src``.  Release 1.1's three
+patches stay as they are.  Each patch changes only logic between registers,
+keeps every register of release 1.1 with its name and width, and adds no
+pipeline stage, so the latency at every port and from the index-buffer read
+to the accumulator write (7 cycles) is release 1.1's.  The tile needs no
+patch (run record Work list of the 1.25 GHz grade).
+
+Patches
+-------
+
+==========================================  ==========================================================
+patch                                       change
+==========================================  ==========================================================
+``0001-drain-port-late-ready``              The drain's count, read and beat selects and
+                                            ``drn_valid`` are worked out for the port free and for
+                                            the port held, and ``drn_ready`` chooses last.  The port
+                                            gate opens for any head beat without ``drn_ready``, and a
+                                            held port keeps its beat through the data input of
+                                            ``drn_data`` and ``drn_last``.  The gate is cloned, one
+                                            for each 32 flops.
+``0002-loader-link-late-beat``              The holding buffers give their room with and without a
+                                            push, and their count, write pointer and entry enables
+                                            take the push last.  ``dma_ready`` and ``link_open`` are
+                                            worked out for no beat, an index beat and an activation
+                                            beat, and the beat offered chooses last.  Each entry gate
+                                            is cloned, one for each 32 flops.
+``0003-activation-segment-end``             The activation writer's segment end is worked out for a
+                                            pass of the chunk size and for a block's last pass, and
+                                            ``block_last`` chooses last.
+``0004-drain-read-select-copies``           Four copies of ``reading``, one for each accumulator
+                                            slice's 192 bits, select read-back or direct data for the
+                                            FIFO's entry data.
+==========================================  ==========================================================
+
+Each patch opens with the report lines that ask for it.  The first three
+answer the work list.  The fourth answers a grade layout in which repair had
+strung 36 buffers on ``reading``, which selects all 768 bits of the entry
+data along the whole spine (``u_drain.reading`` into
+``u_drain.g_entry[8].word_q[762]``, -40.3 ps).
+
+Two cones of the work list have no patch.  ``abuf_word`` into
+``abuf_write_data`` is built by synthesis as one select per entry and word
+already, and a rewrite of the head word gave the same netlist.
+``dma_kind`` into ``u_link_pass`` tested slower with a late select in
+``pce_pass_count``.  Both close in the layout (below).
+
+Synthesis folds part of the late selects back for area, because before the
+clock tree exists the port budgets count from the ideal edge and the links
+look about 240 ps earlier than the layout sees them.  The gate changes
+(clones, and the port gate without ``drn_ready``) are structural and stay.
+
+Equivalence
+-----------
+
+``make grade-equivalence`` synthesizes release 1.1's and the grade's text of
+each changed module, proves each netlist against its own text, and then
+proves the two netlists equal:
+
+==================  ===============================================  ==========
+module              claim                                            result
+==================  ===============================================  ==========
+``pce_drain``       registers free, settled after 4 ticks, gates      exit 0
+                    read as enables (clones and copies of
+                    ``reading``)
+``pce_loader``      register by register, cloned gates paired         exit 0
+                    (both holding buffers inside)
+``pce_issue``       register by register                              exit 0
+``pce_pass_count``  register by register, ``chunk_left`` taken off    exit 0
+                    a copy of the netlist
+==================  ===============================================  ==========
+
+Every job ran with ``scan_en`` held at 0 and with glitches on clocks and
+resets not looked for.  Each proof was seen to fail on a wrong candidate:
+``port_held`` inverted in the drain (not equivalent, 257 differing points
+on ``drn_data``), one copy of ``reading`` driven from ``direct`` (not
+equivalent), ``ibuf_room_held`` in place of ``ibuf_room_pushed`` in the
+loader (exit 2, differing point ``dma_ready``), and ``~block_final`` in
+the issue and the pass counter (not equivalent).
+
+Testbench
+---------
+
+The locked testbench runs unchanged on the patched copy
+(``tb/run_bench.sh --design designs/pce_engine_1250.json``): 12 of 12 runs
+pass.  The nine directed runs of release 1.1 (``handover_stall``,
+``handover_gaps`` with seeds 1 and 2, ``segment_ends``, ``back_to_back``,
+``padded``, ``shallow``, ``handover_reset`` and ``review``), run by the same
+script from a copy of the design description that lists them, pass too.
+The logs of all 21 runs equal those of release 1.1's sources line for line,
+once the simulator's own lines (build, wall time) are left out.  The simulator warns of several
+``always_ff`` blocks driving ``drn_data`` and each holding-buffer ``beat``
+one slice each, which the gate clones give.  Simulation is not affected.
+
+Layouts
+-------
+
+Each row is the grade's engine from synthesis to the final stage, read in
+the flow's final timing, one corner a session.
+
+====  ================================================  ==========  ==========  ========================================================
+run   change                                            setup SS    hold FF     worst end
+====  ================================================  ==========  ==========  ========================================================
+1     release 1.1's RTL, no patch                       -41.1 ps    +8.2 ps     ``drn_ready`` into ``u_drain.u_port_gate``
+2     0001 to 0003, port gate cloned with drn_ready     -39.2 ps    +9.2 ps     ``drn_ready`` into ``g_port[0].u_port_gate``
+3     port gate without drn_ready                       -5.8 ps     +7.2 ps     ``drn_data[22]`` to its pin, register 215 um away
+4     drain port registers held at the pins             -40.3 ps    +4.2 ps     ``reading`` into the FIFO entries, 36 buffers
+5     0004, copies of reading                           -2.8 ps     +8.5 ps     ``dma_kind`` into ``u_link_pass.last``
+6     repair keeps 15 ps of setup                       -17.1 ps    +6.0 ps     ``drn_data[190]`` to its pin, buffers at 212, 103 um
+7     port region at x 208 to 224 um                    +20.6 ps    +5.3 ps     ``dma_valid`` port
+8     region released after detailed placement          +13.3 ps    +8.5 ps     ``drn_ready`` port
+====  ================================================  ==========  ==========  ========================================================
+
+Run 4's region spanned x 198 to 224 um.  Run 6's worst register sat at its
+left edge, 28 um from the pin, and repair routed its output through buffers
+placed by the macro row and back.  Run 7 holds the port registers within
+16 um of the right edge, above and below the accumulator macros.
+
+The sign-off's placement check stopped on run 7's final layout (its
+``check_placement`` raised a range error on the DEF's region), so run 8
+removes the region and its group once detailed placement has legalized the
+port registers.  The later stages legalize without it and move the
+registers by a few sites at most.
