@@ -100,6 +100,7 @@ The tile closes as it is: synthesis at 800 ps raised its SLVT share from
 3.0% to 6.4% for 0.3% more area, and the final utilization stays at 60%,
 as in release 1.0.  In the engine only the port gate fails
 (``drn_ready`` into ``u_drain.u_port_gate``, -41.1 ps).  The next worst ends
-are the holding buffers' entry gates (+5.0 ps), the accumulator
-(+12.3 ps) and the drain's count, all on the list above, so each of them is
-patched at its cause rather than left to the layout's margin.
+are the holding buffers' entry gates (+5.0 ps) and the accumulator
+(+12.3 ps), both on the list above.  The link cones were patched at their
+cause rather than left to the layout's margin (run record Timing patches of
+the 1.25 GHz grade).  The accumulator closes in the layout with SLVT cells.
