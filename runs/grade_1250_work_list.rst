@@ -103,4 +103,4 @@ as in release 1.0.  In the engine only the port gate fails
 are the holding buffers' entry gates (+5.0 ps) and the accumulator
 (+12.3 ps), both on the list above.  The link cones were patched at their
 cause rather than left to the layout's margin (run record Timing patches of
-the 1.25 GHz grade).  The accumulator closes in the layout with SLVT cells.
+the 1.25 GHz grade).  The accumulator closes in the layout without a patch.
