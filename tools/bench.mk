@@ -7,7 +7,7 @@ BENCH_SAVED_GOAL := $(.DEFAULT_GOAL)
 FOUR_STATE_SIM = poppy sim --timescale 1ns/1ps --threads 1 --cache build/tb/four-state
 export BENCH_FOUR_STATE_SIM = $(FOUR_STATE_SIM)
 
-.PHONY: bench bench-four-state print-four-state-sim reset-check reset-check-eco reset-check-1250 eco-sweep
+.PHONY: bench bench-four-state print-four-state-sim reset-check reset-check-eco reset-check-1250 eco-sweep grade-sweep
 
 bench:
 	tb/run_bench.sh
@@ -52,6 +52,16 @@ eco-sweep: build/eco/src/applied
 	  +test=sweep +sweep_n=$(ECO_SWEEP_N) +period_ns=0.889 > build/eco/sweep/run.log 2>&1; status=$$?; \
 	  grep -E "^(FIGURE|sweep)" build/eco/sweep/run.log; tail -1 build/eco/sweep/run.log; \
 	  test $$status -eq 0 && tail -1 build/eco/sweep/run.log | grep -qx "BENCH PASS"
+
+# The same sweep on the 1.25 GHz grade's patched copy
+GRADE_BENCH_FILES = $(RESET_CHECK_GRADE_FILES:build/grade/src/tb/pce_reset_x_tb.sv=) build/grade/src/tb/pce_tb_pkg.sv \
+  build/grade/src/tb/pce_engine_tb.sv
+grade-sweep: build/grade/src/applied
+	mkdir -p build/grade/sweep
+	poppy sim --timescale 1ns/1ps --threads 1 --cache build/grade/sweep/cache --top pce_engine_tb $(GRADE_BENCH_FILES) \
+	  +test=sweep +sweep_n=$(ECO_SWEEP_N) +period_ns=0.8 > build/grade/sweep/run.log 2>&1; status=$$?; \
+	  grep -E "^(FIGURE|sweep)" build/grade/sweep/run.log; tail -1 build/grade/sweep/run.log; \
+	  test $$status -eq 0 && tail -1 build/grade/sweep/run.log | grep -qx "BENCH PASS"
 
 print-four-state-sim:
 	@echo $(FOUR_STATE_SIM)
