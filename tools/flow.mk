@@ -106,7 +106,7 @@ ENGINE1250_FINAL = $(ENGINE1250_WORK)/final
 ENGINE1250_CONFIG = flow/pce_engine_1250/config.mk
 ENGINE1250_CONFIG_FILES = $(ENGINE1250_CONFIG) $(ENGINE_CONFIG_FILES)
 ENGINE1250_NETLIST ?= build/synth/pce_engine_1250/pce_engine.v
-ENGINE1250_SDC = $(ENGINE_SDC)
+ENGINE1250_SDC = flow/sdc/pce_engine_1250_layout.sdc
 ENGINE1250_TILE_VIEWS = $(TILE1250_VIEWS_5_route)
 ENGINE1250_TILE_GDS = $(TILE1250_FINAL)/pce_tile.gds
 ENGINE1250_ARGS = DESIGN_CONFIG=$(ENGINE1250_CONFIG) WORK_HOME=$(ENGINE1250_WORK) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
@@ -141,12 +141,13 @@ $$($(1)_RESULTS)/1_synth.odb: $$(call stamp,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1
 endef
 
 # Each stage reads the database of the one before it and is redone only when
-# that database, its settings or its scripts change. Every stage depends on
+# that database, its settings, its constraints or its scripts change. The
+# constraints count apart from the database, which does not hold them. Every stage depends on
 # all of its level's settings, because a setting of a later stage leaves the
 # earlier databases unchanged.
 # $(1) level, $(2) stage, $(3) previous stage, $(4) further inputs, $(5) flow steps
 define layout-stage
-$$($(1)_RESULTS)/$(2).odb: $$(call stamp,$$($(1)_RESULTS)/$(3).odb $$($(1)_CONFIG_FILES) $(4))
+$$($(1)_RESULTS)/$(2).odb: $$(call stamp,$$($(1)_RESULTS)/$(3).odb $$($(1)_CONFIG_FILES) $$($(1)_SDC) $(4))
 	$$($(1)_ORFS) $(5)
 endef
 
