@@ -15,7 +15,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/physical_eco.mk
 
-.PHONY: grade-sources own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
+.PHONY: grade-sources integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
@@ -136,6 +136,15 @@ integration-figures:
 	  --tile-views $(TILE_VIEWS_5_route) --engine-lef $(HANDOFF)/pce_engine/pce_engine.lef \
 	  --engine-signoff $(SIGNOFF_RUNS)/pce_engine_1_2 --tile-signoff $(SIGNOFF_RUNS)/pce_tile \
 	  --idle-power $(INTEGRATION_IDLE_POWER)
+
+# The same tables of the 1.25 GHz grade, after make handoff-1250 and make idle-power-1250
+integration-figures-1250:
+	PCE_GRADE=1250 python3 scripts/integration_figures.py --engine-final build/pce_engine_1250/final \
+	  --tile-final build/pce_tile_1250/final --tile-views build/pce_tile_1250/views_routed \
+	  --engine-lef $(HANDOFF_1250)/pce_engine/pce_engine.lef --engine-signoff $(SIGNOFF_RUNS)/pce_engine_1250 \
+	  --tile-signoff $(SIGNOFF_RUNS)/pce_tile_1250 --idle-power build/idle_power/1250 \
+	  --engine-limits signoff/pce_engine_1250.limits.toml --make-target integration-figures-1250 \
+	  -o doc/integration_figures_1250.rst
 
 # Flat timing across the hierarchy at SS and FF in both modes
 flat-timing:

@@ -239,7 +239,31 @@ The engine issues 128 MACs a cycle on layers whose chunks are equal and of
 (``G = 33``) the final netlist gave 124.2 MACs a cycle at ``N = 15``
 (``runs/measured_deliverables.rst``).
 
+The 1.25 GHz grade
+------------------
+
+The engine also comes as a 1.25 GHz grade, which closes ``clk`` at 800 ps at
+the slow corner with release 1.1's function.  It drops into the same place
+in the NPU: the outline, the pin names, layers and rectangles and the M8 and
+M9 supply straps are those of the 1.125 GHz engine, and ``make
+check-lef-dropin-1250`` compares the two LEFs and supply straps.  The links
+keep their budgets (400 ps for the DMA, 440 ps for the drain, 2.0 ns for
+APB), so your side of each link has the same time as at 889 ps, and the
+engine's side takes the whole 89 ps.  Drive ``clk`` at 800
+ps in function and at 10 ns in scan shift.  Everything else in this guide
+holds for the grade.
+
+``make handoff-1250`` collects the grade's views in ``build/handoff_1250/``
+under the same names, and ``make integration-figures-1250`` writes its
+figures into ``doc/integration_figures_1250.rst`` (Measured figures of the
+1.25 GHz grade).
+
 Measured figures
 ----------------
 
 .. include:: integration_figures.rst
+
+Measured figures of the 1.25 GHz grade
+--------------------------------------
+
+.. include:: integration_figures_1250.rst
