@@ -9,12 +9,18 @@ include flow/pce_engine/config.mk
 # Grade
 export PCE_GRADE = 1250
 
+# Pins
+# Every signal pin is placed, before global placement, at its layer and
+# rectangle in release 1.2's final DEF.
+export PIN_REFERENCE_DEF = build/pce_engine_1_2/final/pce_engine.def
+
 # Placement
 # The drain's port registers and gates are held at the spine's right end,
-# above and below the accumulator macros, beside the drain pins.
+# above the accumulator macros beside drn_ready, whose select reaches each
+# of them late in the cycle.
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/engine_port_region.tcl
 export PORT_REGION_INSTANCES = u_drain.drn_data* u_drain.drn_last* u_drain.drn_valid* u_drain.g_port*
-export PORT_REGION_BOXES = 208 73.5 224 101.5 208 140 224 173
+export PORT_REGION_BOXES = 200 140 224 173
 export POST_DETAIL_PLACE_TCL = flow/scripts/engine_port_region_end.tcl
 
 # Repair

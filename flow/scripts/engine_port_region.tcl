@@ -3,6 +3,9 @@
 # Split the scan enable as every engine does
 source flow/scripts/engine_scan_branch.tcl
 
+# Place the pins as in the released engine
+source flow/scripts/engine_pins_copy.tcl
+
 # Gather the port registers and their gates
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
