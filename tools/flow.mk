@@ -280,7 +280,7 @@ TILE_VIEW_LIBS = $(TILE_VIEW_LIBS_$(TILE_VIEW_SOURCE))
 ENGINE_TILE_INPUTS = $(ENGINE_TILE_VIEWS)/pce_tile.lef $(TILE_VIEW_LIBS_$(ENGINE_TILE_VIEW_SOURCE))
 ENGINE_TILE_GDS = $(TILE_FINAL)/pce_tile.gds
 ENGINE1250_PLACE_SCRIPTS = flow/scripts/engine_port_region.tcl flow/scripts/engine_port_region_end.tcl \
-  flow/scripts/engine_pins_copy.tcl build/pce_engine_1_2/final/pce_engine.def
+  flow/scripts/engine_pins_copy.tcl flow/scripts/engine_port_buffers.tcl build/pce_engine_1_2/final/pce_engine.def
 ENGINE1250_TILE_INPUTS = $(ENGINE1250_TILE_VIEWS)/pce_tile.lef $(TILE1250_VIEW_LIBS_5_route)
 ENGINE_CTS_SCRIPTS = flow/scripts/engine_cts_budgets.tcl flow/scripts/engine_clock_report.tcl flow/scripts/engine_pre_cts.tcl $(LAYOUT_HOOKS) \
   flow/scripts/cts_budgets.tcl flow/scripts/cts_wire_rc.tcl
