@@ -19,9 +19,11 @@ export PIN_REFERENCE_DEF = build/pce_engine_1_2/final/pce_engine.def
 # above the accumulator macros beside drn_ready, whose select reaches each
 # of them late in the cycle.
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/engine_port_region.tcl
-export PORT_REGION_INSTANCES = u_drain.drn_data* u_drain.drn_last* u_drain.drn_valid* u_drain.g_port*
+export PORT_REGION_INSTANCES = u_drain.drn_data* u_drain.drn_last* u_drain.drn_valid* u_drain.g_port* \
+  u_drain.count* u_drain.read_select* u_drain.beat_select*
 export PORT_REGION_BOXES = 200 140 224 173
 export POST_DETAIL_PLACE_TCL = flow/scripts/engine_port_region_end.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/engine_port_buffers.tcl
 
 # Repair
 # The link cones end within a few ps of the period after routing, so repair
