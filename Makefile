@@ -327,11 +327,13 @@ eco-sources: $(ECO_SRC)/applied
 
 # Sources of the 1.25 GHz grade
 # The grade's own timing patches are applied in order to a copy of release
-# 1.1's patched sources.
+# 1.1's patched sources. The list of patches counts too, so that a removed
+# patch makes the copy again.
 GRADE_SRC = build/grade/src
 GRADE_PATCHES = $(sort $(wildcard eco/grade_1250/*.patch))
 
-$(GRADE_SRC)/applied: $(ECO_SRC)/applied $(call stamp,$(GRADE_PATCHES) $(ECO_PATCHES) $(ECO_BASE))
+$(GRADE_SRC)/applied: $(ECO_SRC)/applied $(call stamp,$(GRADE_PATCHES) $(ECO_PATCHES) $(ECO_BASE)) \
+  $(call value-stamp,GRADE_PATCHES)
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_SRC)/
