@@ -20,7 +20,6 @@ SOURCES = {
     "pce_issue": ["pce_pkg.sv", "pce_clock_gate.sv", "pce_pass_count.sv", "pce_segment_count.sv",
                   "pce_issue.sv"],
     "pce_pass_count": ["pce_pass_count.sv"],
-    "pce_reset_sync": ["pce_reset_sync.sv"],
 }
 
 

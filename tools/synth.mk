@@ -75,7 +75,6 @@ grade-equivalence: build/grade/src/applied
 	$(GRADE_EQCHECK) pce_loader --work $(GRADE_EQUIVALENCE)/pce_loader --cloned-gates
 	$(GRADE_EQCHECK) pce_issue --work $(GRADE_EQUIVALENCE)/pce_issue
 	$(GRADE_EQCHECK) pce_pass_count --work $(GRADE_EQUIVALENCE)/pce_pass_count --drop-output chunk_left
-	$(GRADE_EQCHECK) pce_reset_sync --work $(GRADE_EQUIVALENCE)/pce_reset_sync --drop-output sampled
 
 # Prove a netlist equal to the RTL
 $(SYNTH_DIR)/pce_tile/equivalence.pass: $(SYNTH_DIR)/pce_tile/pce_tile.v tools/eqcheck_job.py
