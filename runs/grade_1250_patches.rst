@@ -16,13 +16,12 @@ Patches
 ==========================================  ==========================================================
 patch                                       change
 ==========================================  ==========================================================
-``0001-drain-port-late-ready``              The drain's count, read and beat selects and
-                                            ``drn_valid`` are worked out for the port free and for
-                                            the port held, and ``drn_ready`` chooses last.  The port
-                                            gate opens for any head beat without ``drn_ready``, and a
-                                            held port keeps its beat through the data input of
-                                            ``drn_data`` and ``drn_last``.  The gate is cloned, one
-                                            for each 32 flops.
+``0001-drain-port-late-ready``              The drain's count, read and beat selects,
+                                            ``drn_valid``, ``drn_last`` and the port gate's enable
+                                            are worked out for the port free and for the port held,
+                                            and ``drn_ready`` chooses last.  The port gate is cloned,
+                                            one for each 8 flops, so that each gate drives its flops
+                                            directly and ``drn_ready`` reaches 32 enables.
 ``0002-loader-link-late-beat``              The holding buffers give their room with and without a
                                             push, and their count, write pointer and entry enables
                                             take the push last.  ``dma_ready`` and ``link_open`` are
@@ -41,7 +40,18 @@ Each patch opens with the report lines that ask for it.  The first three
 answer the work list.  The fourth answers a grade layout in which repair had
 strung 36 buffers on ``reading``, which selects all 768 bits of the entry
 data along the whole spine (``u_drain.reading`` into
-``u_drain.g_entry[8].word_q[762]``, -40.3 ps).
+``u_drain.g_entry[8].word_q[762]``, -40.3 ps).  The copies of ``reading``
+hold the same value as the register that they copy in every cycle, so the
+function at the ports is release 1.1's.
+
+A fifth patch gave each link end a copy of the core reset synchronizer's
+second stage for the mask of ``dma_ready`` and ``drn_valid``, after a
+layout in which that mask at the spine's right end waited on the reset's
+tree from the left end (``u_core_reset.stage2`` to ``drn_valid``, -18.1 ps).
+Its equivalence proof passed, but the sign-off command's ``crossings``
+check failed it, because a synchronizer's first stage must feed one flop
+and nothing else.  The patch was taken out, and the layout answers that
+path instead (below).
 
 Two cones of the work list have no patch.  ``abuf_word`` into
 ``abuf_write_data`` is built by synthesis as one select per entry and word
@@ -113,6 +123,20 @@ run   change                                            setup SS    hold FF     
 6     repair keeps 15 ps of setup                       -17.1 ps    +6.0 ps     ``drn_data[190]`` to its pin, buffers at 212, 103 um
 7     port region at x 208 to 224 um                    +20.6 ps    +5.3 ps     ``dma_valid`` port
 8     region released after detailed placement          +13.3 ps    +8.5 ps     ``drn_ready`` port
+9     link inputs' hold padded by 15 ps in the layout   +16.3 ps    +7.8 ps     ``drn_ready`` port
+10    pins at release 1.2's rectangles                  -16.2 ps    +6.1 ps     ``drn_ready`` into ``drn_data[5]``, registers in two boxes
+11    one box beside ``drn_ready`` (x 200 to 224,       +7.4 ps     +8.2 ps     ``drn_data[98]`` to its pin
+      y 140 to 173 um)
+12    every signal port's net kept                      +12.8 ps    -17.9 ps    ``scan_in[16]`` without its hold buffer
+13    only the nets of buffered ports kept              -3.2 ps     +1.7 ps     ``drn_ready`` through six hold buffers
+14    hold padded at the DMA inputs only                -18.1 ps    +7.7 ps     ``u_core_reset.stage2`` to ``drn_valid``
+15    a fifth patch, copies of the reset's second       -24.7 ps    +8.6 ps     ``drn_ready`` into ``u_drain.count[1]``
+      stage
+16    the drain's count and selects beside drn_ready    +21.4 ps    +7.6 ps     ``drn_ready`` port
+17    the fifth patch taken out (crossings)             -22.3 ps    +7.9 ps     ``drn_ready`` into ``drn_data[106]``, a chain of 8 buffers
+18    a fanout bound of 20 in the layout                -83.2 ps    +2.5 ps     ``drn_ready``, trees built before timing repair
+19    0001: 32 port gates of 8 flops, enable by         +23.8 ps    +8.1 ps     ``dma_valid`` port
+      drn_ready last, no hold multiplexer
 ====  ================================================  ==========  ==========  ========================================================
 
 Run 4's region spanned x 198 to 224 um.  Run 6's worst register sat at its
@@ -120,8 +144,41 @@ left edge, 28 um from the pin, and repair routed its output through buffers
 placed by the macro row and back.  Run 7 holds the port registers within
 16 um of the right edge, above and below the accumulator macros.
 
+Run 9 answers flat timing of run 8, which read -6.30 ps of hold at FF on
+``dma_data[193]`` into an index holding buffer: flat timing counts the
+tiles' registers into the mean clock arrival, about 15 ps before the top's
+own mean, where the link budgets count from.  The layout constraints
+(``flow/sdc/pce_engine_1250_layout.sdc``) give the link inputs a minimum
+delay of -15 ps in the layout mode.  Run 14 keeps that for the DMA inputs
+alone, because on ``drn_ready`` the hold buffers landed on the late select.
+
+The LEF drop-in check found 587 of run 9's pins elsewhere than release
+1.2's, because the pin placer had placed them for the grade's netlist.  From
+run 10 every signal pin is drawn before global placement at its layer and
+rectangle in release 1.2's final DEF (run 10 placed them by centre and size,
+which the grid rounded by a database unit on the M6 pins).  With
+``drn_ready`` fixed at y = 151 um, the registers that it selects must sit
+beside it, so the port registers went into one box above the accumulator
+macros (run 11), and then also the drain's count and selects (run 16).
+
+Sign-off of run 11 failed ``electrical``: ``dma_kind`` and ``drn_ready`` met
+logic with no buffer, because repair with the setup margin had taken their
+input buffers out.  From run 12 the net of every port that meets only
+buffers is kept as it is.  Run 12 kept the nets of all signal ports, which
+stopped the hold buffer of ``scan_in[16]``.
+
 The sign-off's placement check stopped on run 7's final layout (its
 ``check_placement`` raised a range error on the DEF's region), so run 8
 removes the region and its group once detailed placement has legalized the
 port registers.  The later stages legalize without it and move the
 registers by a few sites at most.
+
+Runs 13 to 18 show the cause of the drain's misses: ``drn_ready`` arrives
+440 ps after the mean clock arrival and had to reach the data inputs of
+about 300 registers, and repair built that select as chains of buffers
+whose length changed from run to run by 40 ps.  Run 19 takes the hold
+multiplexers out again and clones the port gate for each 8 flops.  A gate
+of 8 flops has no tree below it, so its clock pin is only a gate's delay
+ahead of its flops, and ``drn_ready`` reaches 32 enables and the drain's
+few state registers.  ``drn_ready``'s paths left the worst 5 at SS.  The
+drain's proof pairs the 32 cloned gates with release 1.1's gate.

@@ -4,17 +4,19 @@ Flat timing of release 1.2 at 800 ps (SS, func mode) asks for it:
   drn_ready -> u_drain.count[3] -64.67 ps
   drn_ready -> u_drain.count[2] -58.11 ps
   drn_ready -> u_drain.u_port_gate.u_icg/ENA -59.88 ps
-The grade's first layout with the gate cloned and its enable chosen by
-drn_ready still reported:
+The grade's layouts with the port gate cloned for each 32 flops, and with
+the gate opened without drn_ready and the port held through the data
+inputs, still reported:
   drn_ready -> u_drain.g_port[0].u_port_gate.u_icg/ENA -39.2 ps
+  drn_ready -> u_drain.drn_data[106] -22.3 ps
 
-The count, the read and beat selects and drn_valid are each worked out for
-the port free and for the port held, and drn_ready chooses between the two
-last. The port gate no longer waits on drn_ready: it opens for any head beat,
-and a held port keeps its beat through the data input of drn_data and
-drn_last, where drn_ready chooses last. The gate is cloned into eight gates
-of 32 flops each, with drn_last on the first. Register names and widths are
-unchanged.
+The count, the read and beat selects, drn_valid, drn_last and the port
+gate's enable are each worked out for the port free and for the port held,
+and drn_ready chooses between the two last. The port gate is cloned into
+32 gates of 8 flops each, with drn_last on the first, so that each gate
+drives its flops directly and is clocked only a gate's delay ahead of them,
+and drn_ready reaches 32 enables instead of 257 data inputs. Register names
+and widths are unchanged.
 
 diff -ruN a/rtl/pce_drain.sv b/rtl/pce_drain.sv
 --- a/rtl/pce_drain.sv
@@ -23,12 +25,12 @@ diff -ruN a/rtl/pce_drain.sv b/rtl/pce_drain.sv
  );
  
    localparam int BEATS = ACC_WORD / BEAT_BITS;
-+  localparam int PORT_SLICE = 32;
++  localparam int PORT_SLICE = 8;
 +  localparam int PORT_SLICES = BEAT_BITS / PORT_SLICE;
  
    logic                  active;
    logic [1:0]            unit;
-@@ -80,10 +82,24 @@
+@@ -80,10 +82,23 @@
    logic [BEATS-1:0]      beat_select;
    logic [BEAT_BITS-1:0]  beat_data;
    logic                  head_block_last;
@@ -52,12 +54,11 @@ diff -ruN a/rtl/pce_drain.sv b/rtl/pce_drain.sv
 +  logic                  drn_valid_ready;
 +  logic                  drn_valid_waiting;
 +  logic                  port_enable;
-+  logic                  port_held;
 +  logic [PORT_SLICES-1:0] port_clk;
  
    // size of the current unit
    assign chunk_groups = (cfg_chunk == 7'd0 || cfg_chunk >= cfg_out_groups) ? cfg_out_groups : cfg_chunk;
-@@ -209,41 +225,69 @@
+@@ -209,41 +224,64 @@
    end
  
    // serialize the head word
@@ -125,13 +126,10 @@ diff -ruN a/rtl/pce_drain.sv b/rtl/pce_drain.sv
 -    .scan_en   (scan_en),
 -    .gated_clk (port_clk)
 -  );
-+  // The port gate opens for any head beat, without drn_ready, because a
-+  // gate's enable is needed ahead of its early clock. A port that is held
-+  // keeps its beat through the data input instead, where drn_ready chooses
-+  // last. The gate is cloned, one for each 32 flops, so that each gate sits
-+  // near its flops.
-+  assign port_enable = rst | head_valid;
-+  assign port_held = ~rst & drn_valid;
++  // The port gate is cloned, one gate for each 8 flops, so that each gate
++  // drives its flops with no tree of its own and is clocked only a gate's
++  // delay ahead of them. The enable chooses with drn_ready last, as above.
++  assign port_enable = drn_ready ? (rst | load_ready) : (rst | load_waiting);
 +
 +  for (genvar s = 0; s < PORT_SLICES; s++) begin : g_port
 +    pce_clock_gate u_port_gate (
@@ -142,19 +140,17 @@ diff -ruN a/rtl/pce_drain.sv b/rtl/pce_drain.sv
 +    );
 +
 +    always_ff @(posedge port_clk[s]) begin
-+      drn_data[PORT_SLICE*s +: PORT_SLICE] <= drn_ready ? beat_data[PORT_SLICE*s +: PORT_SLICE]
-+        : port_held ? drn_data[PORT_SLICE*s +: PORT_SLICE] : beat_data[PORT_SLICE*s +: PORT_SLICE];
++      drn_data[PORT_SLICE*s +: PORT_SLICE] <= beat_data[PORT_SLICE*s +: PORT_SLICE];
 +    end
 +  end
 +
 +  always_ff @(posedge port_clk[0]) begin
-+    drn_last <= drn_ready ? (head_block_last & pop_ready)
-+      : port_held ? drn_last : (head_block_last & pop_waiting);
++    drn_last <= drn_ready ? (head_block_last & pop_ready) : (head_block_last & pop_waiting);
 +  end
  
    // select the head beat with one-hot pointers
    always_comb begin
-@@ -257,11 +301,6 @@
+@@ -257,11 +295,6 @@
      end
    end
  

@@ -18,7 +18,7 @@ diff -ruN a/rtl/pce_drain.sv b/rtl/pce_drain.sv
    localparam int BEATS = ACC_WORD / BEAT_BITS;
 +  localparam int SLICES = 4;
 +  localparam int SLICE_BITS = ACC_WORD / SLICES;
-   localparam int PORT_SLICE = 32;
+   localparam int PORT_SLICE = 8;
    localparam int PORT_SLICES = BEAT_BITS / PORT_SLICE;
  
 @@ -66,6 +68,7 @@
@@ -29,7 +29,7 @@ diff -ruN a/rtl/pce_drain.sv b/rtl/pce_drain.sv
    logic                  reading_block_last;
    logic                  room;
    logic                  direct;
-@@ -158,9 +161,11 @@
+@@ -157,9 +160,11 @@
        active <= 1'b0;
        drain_unit_done <= 1'b0;
        reading <= 1'b0;
@@ -41,7 +41,7 @@ diff -ruN a/rtl/pce_drain.sv b/rtl/pce_drain.sv
        if (start) begin
          active <= 1'b1;
        end else if (take && layer_end) begin
-@@ -199,7 +204,12 @@
+@@ -198,7 +203,12 @@
  
    // A read-back word enters at the edge after its read.
    assign push = direct | reading;
