@@ -63,15 +63,14 @@ $(eval $(call synth-grade,pce_tile,$(GRADE_TILE_DESIGN),build/grade/src/rtl/pce_
 $(eval $(call synth-grade,pce_engine,$(GRADE_ENGINE_DESIGN),$(GRADE_RTL) $(GRADE_ENGINE_TILE_LIB),TILE_LIB=$(GRADE_ENGINE_TILE_LIB)))
 
 # Prove each module that the grade's patches change equal to release 1.1's
-# The drain's port gates open on other enables than release 1.1's gate, with
-# the data inputs holding, so its gates are read as enables. Its copies of
-# the read-back flag are compared once the registers have settled.
+# The drain's cloned port gates are paired with release 1.1's gate, and its
+# copies of the read-back flag are compared once the registers have settled.
 GRADE_EQUIVALENCE = $(SYNTH_DIR)/grade_equivalence
 GRADE_EQCHECK = python3 tools/grade_eqcheck.py --golden build/eco/src --candidate build/grade/src
 
 .PHONY: grade-equivalence
 grade-equivalence: build/grade/src/applied
-	$(GRADE_EQCHECK) pce_drain --work $(GRADE_EQUIVALENCE)/pce_drain --gates-as-enables --copied-registers
+	$(GRADE_EQCHECK) pce_drain --work $(GRADE_EQUIVALENCE)/pce_drain --cloned-gates --copied-registers
 	$(GRADE_EQCHECK) pce_loader --work $(GRADE_EQUIVALENCE)/pce_loader --cloned-gates
 	$(GRADE_EQCHECK) pce_issue --work $(GRADE_EQUIVALENCE)/pce_issue
 	$(GRADE_EQCHECK) pce_pass_count --work $(GRADE_EQUIVALENCE)/pce_pass_count --drop-output chunk_left
