@@ -325,6 +325,7 @@ $(ENGINE1250_SOURCES): $(call stamp,$(ENGINE1250_FINAL)/pce_engine.def flow/scri
 $(eval $(call layout-picture,TILE,pce_tile_placed,$(TILE_WORK)/placed.def))
 $(eval $(call layout-picture,ENGINE,pce_engine_placed,$(ENGINE_WORK)/placed.def))
 $(eval $(call layout-picture,ENGINE,pce_engine_routed,$(ENGINE_FINAL)/pce_engine.def))
+$(eval $(call layout-picture,ENGINE1250,pce_engine_1250_routed,$(ENGINE1250_FINAL)/pce_engine.def))
 
 # Picture of release 1.1's engine, with the cells that the ECO added lit
 ECO_PICTURE_DEF = build/pce_engine_eco/final/pce_engine.def
@@ -382,10 +383,11 @@ engine-1250-final: $(ENGINE1250_FINAL)/pce_engine.def $(ENGINE1250_FINAL)/pce_en
 engine-1250-timing: $(ENGINE1250_FINAL_TIMING)
 engine-1250-sources: $(ENGINE1250_SOURCES)
 
-.PHONY: pictures engine-picture eco-picture physical-eco-picture
+.PHONY: pictures engine-picture engine-1250-picture eco-picture physical-eco-picture
 eco-picture: $(PICTURES)/pce_engine_eco.png
 physical-eco-picture: $(PICTURES)/pce_engine_1_2.png
 pictures: $(PICTURES)/pce_tile_placed.png $(PICTURES)/pce_engine_placed.png
 engine-picture: $(PICTURES)/pce_engine_routed.png
+engine-1250-picture: $(PICTURES)/pce_engine_1250_routed.png
 
 .DEFAULT_GOAL := $(FLOW_SAVED_GOAL)
