@@ -610,6 +610,23 @@ broadcast and 416 ps for the stall) plus about half of the flat slack, so
 that neither level takes the whole loss of 89 ps.  The return leaves the
 tile 350 ps from its register to the pin, several times what it uses.
 
+The grade keeps the pipeline, the stall with its single register and the
+latency of release 1.1 at every port: the index-buffer read reaches the
+accumulator write in 7 cycles.  Its timing patches change only logic
+between registers, add copies of registers that hold the same values, and
+clone clock gates (run record Timing patches of the 1.25 GHz grade).
+
+The clock tree is built as in the 1.125 GHz grade, with the same large LVT
+buffers, the tile clock pins earlier by the grade tile's own insertion
+delay, and the same skew bound.  The grade's insertion delay is about
+418 ps at SS for the engine and 237 ps for the tile, against 406 and
+232 ps in release 1.2.  The 5% derate of the tree's unshared part costs the
+same picoseconds at 800 ps as at 889 ps, and the grade pays for it in the
+data paths.  The drain's port registers, which drn_ready reaches late in the
+cycle, are placed beside the drain pins, and the drain's port gate is cloned
+for each 8 flops, so that each copy is clocked only a gate's delay ahead of
+its flops.
+
 Memory power is the specification's figure scaled by the clock (3.33 mW a
 buffer macro, 2.78 mW an accumulator macro).  The drop shares, the SLVT
 bound, the idle ratio, the cell ceilings and the throughput goals are the

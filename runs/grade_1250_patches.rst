@@ -137,6 +137,7 @@ run   change                                            setup SS    hold FF     
 18    a fanout bound of 20 in the layout                -83.2 ps    +2.5 ps     ``drn_ready``, trees built before timing repair
 19    0001: 32 port gates of 8 flops, enable by         +23.8 ps    +8.1 ps     ``dma_valid`` port
       drn_ready last, no hold multiplexer
+20    every port that meets logic buffered, and kept    +9.0 ps     +6.6 ps     ``dma_kind`` port
 ====  ================================================  ==========  ==========  ========================================================
 
 Run 4's region spanned x 198 to 224 um.  Run 6's worst register sat at its
@@ -182,3 +183,11 @@ of 8 flops has no tree below it, so its clock pin is only a gate's delay
 ahead of its flops, and ``drn_ready`` reaches 32 enables and the drain's
 few state registers.  ``drn_ready``'s paths left the worst 5 at SS.  The
 drain's proof pairs the 32 cloned gates with release 1.1's gate.
+
+Sign-off of run 19 still failed ``electrical`` on ``dma_kind``: it met no
+buffer after global placement, so its net had not been kept, and repair
+rebuilt its cone onto the port.  Run 20 gives every signal port that meets
+other cells than a buffer one after global placement and keeps every
+port's own net.  Every port of run 20's netlist meets a buffer.  Run 20 is
+the grade's released layout, and the clean build rebuilt it byte for byte
+(DEF ``2c315d7f``).
