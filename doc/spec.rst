@@ -619,7 +619,7 @@ clone clock gates (run record Timing patches of the 1.25 GHz grade).
 The clock tree is built as in the 1.125 GHz grade, with the same large LVT
 buffers, the tile clock pins earlier by the grade tile's own insertion
 delay, and the same skew bound.  The grade's insertion delay is about
-418 ps at SS for the engine and 237 ps for the tile, against 406 and
+435 ps at SS for the engine and 237 ps for the tile, against 406 and
 232 ps in release 1.2.  The 5% derate of the tree's unshared part costs the
 same picoseconds at 800 ps as at 889 ps, and the grade pays for it in the
 data paths.  The drain's port registers, which drn_ready reaches late in the

@@ -21,6 +21,28 @@ pce_engine,setup_slack_ns,0.028167
 pce_engine,synth_cells,27458
 pce_engine,timed_endpoints,60576
 pce_engine,wire_length_um,545775
+pce_engine_1250,bench_idle_end_ns,1754
+pce_engine_1250,bench_idle_start_ns,154
+pce_engine_1250,bench_lanes,4
+pce_engine_1250,bench_macs_per_cycle,128
+pce_engine_1250,bench_macs_per_cycle_g64,128
+pce_engine_1250,bench_macs_per_cycle_unequal,128
+pce_engine_1250,bench_workload_end_ns,6932.4
+pce_engine_1250,bench_workload_start_ns,2017.2
+pce_engine_1250,cell_area_um2,9130.97
+pce_engine_1250,core_area_um2,21681.9
+pce_engine_1250,die_area_um2,55809.8
+pce_engine_1250,excepted_endpoints,194
+pce_engine_1250,exceptions,10
+pce_engine_1250,hold_slack_ns,0.006435
+pce_engine_1250,macs_per_cycle_per_lane,32
+pce_engine_1250,max_delays_ns,15.8
+pce_engine_1250,period_ns,0.8
+pce_engine_1250,power_mw,213.24
+pce_engine_1250,setup_slack_ns,0.009919
+pce_engine_1250,synth_cells,29458
+pce_engine_1250,timed_endpoints,62878
+pce_engine_1250,wire_length_um,609283
 pce_engine_1_2,bench_idle_end_ns,1932.24
 pce_engine_1_2,bench_idle_start_ns,154.242
 pce_engine_1_2,bench_lanes,4

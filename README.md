@@ -1,23 +1,71 @@
 # Bluefin-PCE
 
 Bluefin-PCE is the palette-indexed INT8 convolution engine of a camera NPU,
-built as an ASAP7 hard macro for 1.125 GHz (889 ps) at the slow corner.
-Eight hardened compute tiles (`pce_tile`) sit in two rows around a spine that
-holds the feeders, sixteen SRAM macros, the accumulator, the drain and the
-APB registers (`pce_engine`). Each tile multiplies its pixel's activations
-by the 16 codebook entries of every lane into a product table, and the
-broadcast 4-bit indices select products into partial sums: 128 MACs a cycle
-in all.
+built as an ASAP7 hard macro in two speed grades: 1.125 GHz (889 ps) and
+1.25 GHz (800 ps) at the slow corner. Eight hardened compute tiles
+(`pce_tile`) sit in two rows around a spine that holds the feeders, sixteen
+SRAM macros, the accumulator, the drain and the APB registers
+(`pce_engine`). Each tile multiplies its pixel's activations by the 16
+codebook entries of every lane into a product table, and the broadcast
+4-bit indices select products into partial sums: 128 MACs a cycle in all.
+The 1.25 GHz grade has the same function, outline, pins and supply straps,
+so it drops into the same slot of the NPU.
 
-![Routed engine of release 1.2](doc/images/pce_engine_1_2_routed.png)
+![Routed engine of the 1.25 GHz grade](doc/images/pce_engine_1250_routed.png)
 
-The picture is the routed engine of release 1.2 (tiles pink, macros green,
-the spine's wiring over the macro row), with the 478 cells that the physical
-ECO added in yellow, most of them the delay cells at the DMA pins at the
-left edge, drawn by `make physical-eco-picture` and marked and scaled by
-`make physical-eco-readme-picture`.
+The picture is the routed engine of the 1.25 GHz grade (tiles pink, macros
+green, the spine's wiring over the macro row), drawn by `make
+engine-1250-picture` and scaled by `make grade-readme-picture`. Release
+1.2's picture, with the cells of its physical ECO marked, is
+`doc/images/pce_engine_1_2_routed.png`.
 
 ## Status
+
+### Release 1.3: the 1.25 GHz grade
+
+Release 1.3 is the 1.25 GHz grade, `pce_engine_1250` with eight
+`pce_tile_1250` tiles, laid out from synthesis at 800 ps with release 1.1's
+function (specification, The 1.25 GHz grade). It has four timing patches of
+its own in `eco/grade_1250/`, which choose late link inputs last, clone the
+drain's port gate for each 8 flops and the holding buffers' entry gates for
+each 32, and copy two select registers (run record Timing patches of the
+1.25 GHz grade). The outline, pins, layers, rectangles and M8/M9 straps are
+release 1.2's. Its layout is that of commit `91f3e75`, and the clean build
+below rebuilt it byte for byte (run record Sign-off of release 1.3 from a
+clean checkout). The figures come from that clean build's sign-off runs and
+own checks unless the row names another run.
+
+| target | required | 1.125 GHz (release 1.2) | 1.25 GHz (release 1.3) | run |
+|---|---|---|---|---|
+| sign-off, tile and engine | SIGNOFF PASS | PASS, 28 and 31 checks | **PASS**, 28 and 29 checks | clean build |
+| setup at SS, hold at FF, tile | >= 0 | +67.0 ps, +9.8 ps | +22.7 ps, +9.9 ps | tile sign-off |
+| setup at SS, hold at FF, engine | >= 0 | +29.7 ps, +6.8 ps | +9.9 ps, +6.4 ps (tiles by their views) | engine sign-off |
+| flat timing across the hierarchy | >= 0 | +24.3 ps, +5.85 ps | +12.14 ps at SS, +6.50 ps at FF | `make flat-timing-1250` |
+| port skew at the registers (SS) | at most 40 ps | 11.0 ps (11.9 at FF) | 14.4 ps (13.0 at FF) | engine sign-off |
+| clock insertion at SS, engine and tile | none | 406 ps, 232 ps | 435 ps, 237 ps | sign-off `clocks` |
+| clock slew at TT | at most 60 ps | 45.4 ps | 34.4 ps | engine sign-off |
+| static IR drop, engine | at most 2.4% | 1.86% | 2.05% (at the assumed bumps) | engine sign-off |
+| power at TT on the workload | none | 190.1 mW | 213.2 mW | engine sign-off |
+| idle power ratio at TT | at most 15% | 8.42% | 10.07% | `make idle-power-1250` |
+| SLVT share, tile and engine | at most 32% | 2.2%, 9.8% | 6.0%, 16.8% | `make check-slvt-1250` |
+| utilization of the tile | 58% at synthesis, 60% final in release 1.0 | 60% | 60% | layout |
+| engine outline | 226.152 x 246.78 um | as required | as required, LEF and straps equal to release 1.2's | `make check-lef-dropin-1250` |
+| channels between tiles | at most 10 um | 9.724 um | 9.724 um | `make check-channels-1250` |
+| MACs a cycle, G = 16, 64 and 33 | 128 | 128.0 | 128.0 at each | bench |
+| latency, index-buffer read to accumulator write | at most 10 cycles | 7 | 7 | specification |
+| scan shift through every chain | passes | 2,523 cycles | 2,484 cycles, every chain passes | `make scan-shift-1250` |
+
+Open in release 1.3: three mutants survive in the grade's draw (13 in
+`pce_sram_1r1w`, 30 in the tile's root enable, 98 in the issue gate's
+reset term), all in RTL that the grade did not change, and no test of the
+grade's own was written for them; branch coverage is 99.7% because the
+drain's held-port alternative of the read select (`pce_drain.sv` line
+252 of the grade's copy) cannot take its pop branch; the hand-off views of
+the grade, its integration figures and its release runs come from the same
+clean build after the sign-off runs (run record Sign-off of release 1.3
+from a clean checkout).
+
+### Release 1.2
 
 Release 1.2 is the layout of commit `bf2bfec`: release 1.0's tile and a
 physical ECO of release 1.1's engine, which changes no function. It rebuilds
@@ -86,7 +134,11 @@ check, the scan shift simulation, the SLVT share, the channel widths, router
 M1 beside the cells' V0 cuts, the idle power ratio and flat timing across
 the hierarchy. Release 1.2 closes release 1.1's long scan chains, the late
 clocks of its new gates, its DMA hold buffers and its thin flat hold (run
-record Physical ECO of release 1.2).
+record Physical ECO of release 1.2). Release 1.3 closes the 1.25 GHz grade:
+its specification section, the review of its plan (rows G1 to G5), the work
+list of release 1.2's ends, four timing patches with their proofs, both
+levels from synthesis at 800 ps, their sign-off, every own check on the
+grade's databases and the LEF drop-in check against release 1.2.
 
 Open, each in `signoff/pending` under a project key, none of which the
 sign-off command judges:
@@ -112,8 +164,7 @@ runs to the nearest chains with room, between the runs whose mean row band
 brackets theirs, but the chains were not restitched as a whole and the
 lengths of the new links were not measured; release 1.2's stage ran again
 after the clean `make signoff`, in the same build, rather than in a second
-clean run; the integration figures accept release 1.1's DEF with release
-1.2's sign-off run, because that run reads it as its start; the equivalence
+clean run; the equivalence
 checker of the tools guide did not decide the whole engine within 30
 minutes, so the proof of the ECO netlists against the patched RTL is the
 sign-off command's `rtl` and `equiv` checks.
@@ -131,12 +182,14 @@ an empty home folder.
 
 The test command is `make ci` (about 10 minutes). It runs the C model's check, the segment
 window check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks
-at both levels, its `lock`, `design` and `bench` checks on release 1.1's patched copy and its
-`lock` and `design` checks on release 1.2's configuration, the
+at both levels, its `lock`, `design` and `bench` checks on release 1.1's patched copy and on
+the 1.25 GHz grade's, its `lock` and `design` checks on release 1.2's configuration and on the
+grade's tile, the
 tile's flow through global placement with its own checks (unconstrained
 endpoints, constraints that match nothing, macros, supplies), the floorplan
 and scan check of the placed tile, the equivalence proof of the placed
-tile's netlist against the RTL, and `signoff run --early` at both levels.
+tile's netlist against the RTL, and `signoff run --early` at both levels of both grades (the
+grade's tile on its global placement, the grade's engine on its netlist).
 
 | command | what it does |
 |---|---|
@@ -145,7 +198,12 @@ tile's netlist against the RTL, and `signoff run --early` at both levels.
 | `make bench`, `make bench-four-state` | every testbench run in the two-state or four-state simulator |
 | `make synth-tile`, `make synth-engine` | synthesis of a level |
 | `make tile-final`, `make engine-final` | layout of a level to GDS |
-| `make signoff` | both levels of release 1.0, the ECO of release 1.1 and the physical ECO of release 1.2 to GDS, their sign-off runs and every own check (about 100 minutes) |
+| `make signoff` | both levels of release 1.0, the ECO of release 1.1, the physical ECO of release 1.2 and both levels of the 1.25 GHz grade to GDS, their sign-off runs and every own check |
+| `make grade-sources` | the 1.25 GHz grade's RTL: the patches of `eco/grade_1250/` on a copy of release 1.1's in `build/grade/src` |
+| `make grade-equivalence`, `make grade-sweep` | each module that the grade's patches change proved equal to release 1.1's; the chunk-rule sweep on the grade |
+| `make synth-tile-1250`, `make synth-engine-1250`, `make tile-1250-final`, `make engine-1250-final` | synthesis and layout of the grade's levels |
+| `make own-checks-1250`, `make check-lef-dropin-1250` | every own check on the grade's databases; the grade's engine LEF and straps against release 1.2's |
+| `make handoff-1250`, `make integration-figures-1250`, `make netlist-throughput-1250` | the grade's hand-off views, integration figures and MACs a cycle on its final netlists |
 | `make eco-sources` | release 1.1's RTL and testbench: the patches of `eco/` on a copy in `build/eco/src` |
 | `make synth-engine-eco`, `make engine-eco` | synthesis of release 1.1's engine and its ECO on release 1.0's routed engine |
 | `make eco-sweep` | every G from 16 to 64 by the chunk rule at N = 3, 15 and 64 on release 1.1 |
@@ -169,7 +227,7 @@ results to outlive it.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | the testbenches, the macro models and the clock-gate model |
-| `eco/` | the patches of release 1.1 over the locked RTL and testbench (locked too) |
+| `eco/` | the patches of release 1.1 over the locked RTL and testbench (locked too), and in `eco/grade_1250/` the 1.25 GHz grade's timing patches |
 | `model/` | the C reference model |
 | `tests/cases/` | generated test cases (`gen_cases.py`) and one bad DEF |
 | `flow/` | constraints, layout settings and scripts |
