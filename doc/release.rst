@@ -1,6 +1,79 @@
 Bluefin-PCE releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 is the engine's 1.25 GHz grade, closed at 800 ps at SS with
+release 1.1's function, for the same slot of the NPU as release 1.2 (Bluefin-PCE
+specification, The 1.25 GHz grade).  Both levels are new implementations
+from synthesis: the tile from release 1.1's tile RTL, which needs no patch
+at 800 ps, and the engine from release 1.1's RTL with four timing patches
+of its own (run records Work list of the 1.25 GHz grade and Timing patches
+of the 1.25 GHz grade).  Release 1.3 is the layout of commit ``91f3e75``.
+
+Verdicts
+~~~~~~~~
+
+======================  ============================  ============================
+configuration           ``signoff run``               ``signoff run --release``
+======================  ============================  ============================
+``pce_tile_1250``       SIGNOFF PASS, 28 checks       see below
+``pce_engine_1250``     SIGNOFF PASS, 29 checks       see below
+======================  ============================  ============================
+
+Every own check ran on the grade's databases in the same clean build and
+passed: the four-state reset check, the SLVT share, the channel widths,
+router M1 beside the cells' V0 cuts, the scan shift through every chain of
+both levels, the idle power ratio, flat timing across the hierarchy and the
+LEF drop-in check against release 1.2.  The engine's run wrote its record
+(``--record``), and the release runs (``--release``) of both grade levels
+ran after the own checks in the same build (run record Sign-off of release
+1.3 from a clean checkout).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Both grades side by side, each from its own clean build (release 1.2's from
+the clean build of commit ``5c5ca14``, release 1.3's from the clean build of
+run record Sign-off of release 1.3 from a clean checkout).
+
+==================================  ==================  ===============  ===============
+target                              required            1.125 GHz        1.25 GHz
+==================================  ==================  ===============  ===============
+setup at SS, tile                   >= 0                +67.0 ps         +22.7 ps
+hold at FF, tile                    >= 0                +9.8 ps          +9.9 ps
+setup at SS, engine                 >= 0                +29.7 ps         +9.9 ps
+hold at FF, engine                  >= 0                +6.8 ps          +6.4 ps
+flat timing, setup at SS            >= 0                +24.3 ps         +12.14 ps
+flat timing, hold at FF             >= 0                +5.85 ps         +6.50 ps
+port skew at SS                     at most 40 ps       11.0 ps          14.4 ps
+clock insertion at SS, engine       none                406 ps           435 ps
+clock insertion at SS, tile         none                232 ps           237 ps
+clock slew at TT                    at most 60 ps       45.4 ps          34.4 ps
+power at TT on the workload         none                190.1 mW         213.2 mW
+idle power ratio at TT              at most 15%         8.42%            10.07%
+static IR drop of the engine        at most 2.4%        1.86%            2.05%
+cells of the engine, synthesis      at most 36,000      28,469           29,458
+standard-cell area of the engine    none                8,794 um2        9,131 um2
+SLVT share, tile and engine         at most 32%         2.2%, 9.8%       6.0%, 16.8%
+utilization of the tile             58%                 60%              60%
+MACs a cycle, G = 16, 64 and 33     128                 128.0            128.0
+latency, index read to acc. write   at most 10 cycles   7                7
+==================================  ==================  ===============  ===============
+
+Listed misses
+~~~~~~~~~~~~~
+
+* Three mutants of the grade's draw survive (13 in ``pce_sram_1r1w``, 30 in
+  the tile's root enable and 98 in the issue gate's reset term).  All lie in
+  RTL that the grade did not change, as release 1.1's survivors did, and no
+  test of the grade's own was written for them.
+* Branch coverage is 99.7%: the drain's held-port alternative of the read
+  select cannot take its pop branch, because a held port has a beat.
+* Bump pattern, placed cells and chunkings outside the rule, as for
+  release 1.1 below.
+
 Release 1.2
 -----------
 
