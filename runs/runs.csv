@@ -37,3 +37,9 @@ physical_trial_7,pce_engine_1_2,signoff,28.8,0,4.7,0,0,8789.1,49618,own tap on c
 physical_trial_8,pce_engine_1_2,signoff,28.9,0,3.9,0,0,8788.5,49612,sized at both corners; port skew 11.9 ps; hold on dma_data[114] against a stale port budget; recorded
 physical_trial_9,pce_engine_1_2,signoff,29.0,0,5.1,0,0,8790.9,49636,port budgets read again after the clock edits; port skew 11.9 ps; 31 checks in the clean make signoff; flat hold +2.39 ps
 physical_trial_10,pce_engine_1_2,signoff,29.7,0,6.8,0,0,8794.2,49646,DMA delays aimed at 16 ps in the session; flat hold +5.85 ps; port skew 11.9 ps; clean build; recorded; released
+grade_work_list,pce_engine_1_2,flat timing,24.33,,,,,,,release 1.2's database at 889 ps; 1714 ends under 89 ps in 23 cones; run record Work list of the 1.25 GHz grade
+grade_tile,pce_tile_1250,signoff,22.7,0,9.9,0,0,1877.0,10219,release 1.1's tile RTL synthesized at 800 ps in release 1.0's outline; SIGNOFF PASS 28 checks; recorded
+grade_run_1,pce_engine_1250,final,-41.1,-41.1,8.2,,,,,release 1.1's RTL at 800 ps; drn_ready into the drain's port gate
+grade_run_8,pce_engine_1250,final,13.3,0,8.5,,,,,patches 0001 to 0004 and the drain port registers at the pins; pins not yet at release 1.2's rectangles
+grade_run_17,pce_engine_1250,final,-22.3,-156.0,7.9,,,,,pins at release 1.2's rectangles; drn_ready select strung as buffer chains
+grade_run_20,pce_engine_1250,signoff,9.9,0,6.4,0,0,9131.0,51517,32 port gates of 8 flops and every port buffered; clean build of 91f3e75; SIGNOFF PASS 29 checks; recorded; released as 1.3
