@@ -37,7 +37,7 @@ router M1 beside a V0     the final GDS of both levels        ``m1 access: FAIL`
 floorplan routing layers  the tile's settings with            ``FAIL routing layers: M2..M6``,
                           ``MAX_ROUTING_LAYER = M6``          exit 1
 LEF drop-in               the grade's engine LEF with         ``pin shapes: 1 difference``,
-(``check_lef_dropin.py``) ``dma_data[0]`` moved up 0.432 um;  ``FAIL, 1 difference``, exit 1;
+``check_lef_dropin.py``   ``dma_data[0]`` moved up 0.432 um;  ``FAIL, 1 difference``, exit 1;
                           one pin renamed, a changed SIZE,    each fails naming the difference,
                           one M9 and one M8 strap moved, a    exit 1; the cut file exits 2
                           LEF cut inside a PORT
