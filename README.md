@@ -51,7 +51,7 @@ own checks unless the row names another run.
 | utilization of the tile | 58% at synthesis, 60% final in release 1.0 | 60% | 60% | layout |
 | engine outline | 226.152 x 246.78 um | as required | as required, LEF and straps equal to release 1.2's | `make check-lef-dropin-1250` |
 | channels between tiles | at most 10 um | 9.724 um | 9.724 um | `make check-channels-1250` |
-| MACs a cycle, G = 16, 64 and 33 | 128 | 128.0 | 128.0 at each | bench |
+| MACs a cycle, G = 16, 64 and 33 | 128 | 128.0 | 128.0 at each, also on the final netlists | bench, `make netlist-throughput-1250` |
 | latency, index-buffer read to accumulator write | at most 10 cycles | 7 | 7 | specification |
 | scan shift through every chain | passes | 2,523 cycles | 2,484 cycles, every chain passes | `make scan-shift-1250` |
 
@@ -60,10 +60,12 @@ Open in release 1.3: three mutants survive in the grade's draw (13 in
 reset term), all in RTL that the grade did not change, and no test of the
 grade's own was written for them; branch coverage is 99.7% because the
 drain's held-port alternative of the read select (`pce_drain.sv` line
-252 of the grade's copy) cannot take its pop branch; the hand-off views of
-the grade, its integration figures and its release runs come from the same
-clean build after the sign-off runs (run record Sign-off of release 1.3
-from a clean checkout).
+252 of the grade's copy) cannot take its pop branch; the clean build's
+`make signoff` was stopped after release 1.0's engine by a kill in the
+working session, and its later steps ran target by target in the same
+build (run record Sign-off of release 1.3 from a clean checkout). The
+grade's hand-off views (`make handoff-1250`, PASS) and integration figures
+(`doc/integration_figures_1250.rst`) come from that build.
 
 ### Release 1.2
 
