@@ -278,9 +278,10 @@ layout or sign-off run.
      - The limits keep 400 and 440 ps.  The link cones are patched: a late
        input selects between results computed ahead as the last gate.  The
        drain's port gate, whose clock pin was 196 ps ahead of the budgets'
-       reference, opens without ``drn_ready`` and is cloned, one for each
-       32 flops, and a held port keeps its beat through the data input.
-       The drain's port registers are held beside the drain pins.
+       reference, is cloned into 32 gates of 8 flops, each clocked only a
+       gate's delay ahead of its flops, with ``drn_ready`` chosen last in
+       the enable.  The drain's port registers are held beside the drain
+       pins.
      - sign-off slack of ``pce_engine_1250`` in func mode at SS, with the
        link ends before and after (run record Timing patches of the
        1.25 GHz grade)
