@@ -74,9 +74,8 @@ proves the two netlists equal:
 ==================  ===============================================  ==========
 module              claim                                            result
 ==================  ===============================================  ==========
-``pce_drain``       registers free, settled after 4 ticks, gates      exit 0
-                    read as enables (clones and copies of
-                    ``reading``)
+``pce_drain``       registers free, settled after 4 ticks, cloned     exit 0
+                    gates paired (copies of ``reading``)
 ``pce_loader``      register by register, cloned gates paired         exit 0
                     (both holding buffers inside)
 ``pce_issue``       register by register                              exit 0
@@ -86,8 +85,8 @@ module              claim                                            result
 
 Every job ran with ``scan_en`` held at 0 and with glitches on clocks and
 resets not looked for.  Each proof was seen to fail on a wrong candidate:
-``port_held`` inverted in the drain (not equivalent, 257 differing points
-on ``drn_data``), one copy of ``reading`` driven from ``direct`` (not
+the port gates' enable with ``load_ready`` in its held branch (not
+equivalent), one copy of ``reading`` driven from ``direct`` (not
 equivalent), ``ibuf_room_held`` in place of ``ibuf_room_pushed`` in the
 loader (exit 2, differing point ``dma_ready``), and ``~block_final`` in
 the issue and the pass counter (not equivalent).
