@@ -100,8 +100,14 @@ pass.  The nine directed runs of release 1.1 (``handover_stall``,
 ``handover_gaps`` with seeds 1 and 2, ``segment_ends``, ``back_to_back``,
 ``padded``, ``shallow``, ``handover_reset`` and ``review``), run by the same
 script from a copy of the design description that lists them, pass too.
-The logs of all 21 runs equal those of release 1.1's sources line for line,
-once the simulator's own lines (build, wall time) are left out.  The simulator warns of several
+Both sets passed again on the final patches, and the sign-off command's
+``bench`` check, which runs the twelve runs and the nine directed runs as
+its extra bench, passed in the clean build.  On the previous version of
+patch 0001 the logs of all 21 runs were compared with those of release
+1.1's sources and were equal line for line, once the simulator's own lines
+(build, wall time) were left out.  That comparison was not repeated on the
+final version.  ``make grade-sweep`` runs the chunk-rule sweep at N = 3, 15
+and 64 on the grade's sources: 147 layers, each at 128 MACs a cycle.  The simulator warns of several
 ``always_ff`` blocks driving ``drn_data`` and each holding-buffer ``beat``
 one slice each, which the gate clones give.  Simulation is not affected.
 
