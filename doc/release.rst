@@ -18,8 +18,8 @@ Verdicts
 ======================  ============================  ============================
 configuration           ``signoff run``               ``signoff run --release``
 ======================  ============================  ============================
-``pce_tile_1250``       SIGNOFF PASS, 28 checks       see below
-``pce_engine_1250``     SIGNOFF PASS, 29 checks       see below
+``pce_tile_1250``       SIGNOFF PASS, 28 checks       SIGNOFF PASS, 28 checks
+``pce_engine_1250``     SIGNOFF PASS, 29 checks       SIGNOFF PASS, 30 checks
 ======================  ============================  ============================
 
 Every own check ran on the grade's databases in the same clean build and
@@ -28,8 +28,8 @@ router M1 beside the cells' V0 cuts, the scan shift through every chain of
 both levels, the idle power ratio, flat timing across the hierarchy and the
 LEF drop-in check against release 1.2.  The engine's run wrote its record
 (``--record``), and the release runs (``--release``) of both grade levels
-ran after the own checks in the same build (run record Sign-off of release
-1.3 from a clean checkout).
+ran after the own checks in the same build, the engine's with its record
+compared (run record Sign-off of release 1.3 from a clean checkout).
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~

@@ -86,3 +86,15 @@ What this run does not show
   and the sign-off runs of the releases and the grade ran side by side.
 * Release 1.1's and release 1.2's release runs (``--release``) were not
   repeated; their DEFs are byte-equal to the ones whose release runs passed.
+
+Release runs of the grade
+-------------------------
+
+After the own checks the grade's release runs ran in the same build::
+
+    SIGNOFF PASS pce_tile_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pce_engine_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make netlist-throughput-1250`` gave 128.000 MACs a cycle at G = 16, 64
+and 33 on the grade's final netlists, and ``make integration-figures-1250``
+wrote ``doc/integration_figures_1250.rst``.

@@ -37,7 +37,7 @@ own checks unless the row names another run.
 
 | target | required | 1.125 GHz (release 1.2) | 1.25 GHz (release 1.3) | run |
 |---|---|---|---|---|
-| sign-off, tile and engine | SIGNOFF PASS | PASS, 28 and 31 checks | **PASS**, 28 and 29 checks | clean build |
+| sign-off, tile and engine | SIGNOFF PASS | PASS, 28 and 31 checks | **PASS**, 28 and 29 checks; `--release` PASS, 28 and 30 | clean build |
 | setup at SS, hold at FF, tile | >= 0 | +67.0 ps, +9.8 ps | +22.7 ps, +9.9 ps | tile sign-off |
 | setup at SS, hold at FF, engine | >= 0 | +29.7 ps, +6.8 ps | +9.9 ps, +6.4 ps (tiles by their views) | engine sign-off |
 | flat timing across the hierarchy | >= 0 | +24.3 ps, +5.85 ps | +12.14 ps at SS, +6.50 ps at FF | `make flat-timing-1250` |
