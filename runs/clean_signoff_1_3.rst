@@ -50,16 +50,16 @@ grade engine           ``2c315d7f``    the working build (run 20 of run record
 Verdicts
 --------
 
-=====================  ====================================  ===========================
-level                  sign-off                              own checks
-=====================  ====================================  ===========================
-tile                   SIGNOFF PASS, 28 checks               PASS, 8 of 8 (with
-release 1.0 engine     SIGNOFF PASS, 30 checks               release 1.0's engine)
-release 1.1 engine     SIGNOFF PASS, 31 checks               PASS, 7 of 7
-release 1.2 engine     SIGNOFF PASS, 31 checks               PASS, 7 of 7
-grade tile             SIGNOFF PASS, 28 checks               PASS, 8 of 8 (with the
-grade engine           SIGNOFF PASS, 29 checks, ``--record``  grade's engine)
-=====================  ====================================  ===========================
+=====================  ==========================================  ==========================
+level                  sign-off                                    own checks
+=====================  ==========================================  ==========================
+tile                   SIGNOFF PASS, 28 checks                     PASS, 8 of 8, with
+release 1.0 engine     SIGNOFF PASS, 30 checks                     release 1.0's engine
+release 1.1 engine     SIGNOFF PASS, 31 checks                     PASS, 7 of 7
+release 1.2 engine     SIGNOFF PASS, 31 checks                     PASS, 7 of 7
+grade tile             SIGNOFF PASS, 28 checks                     PASS, 8 of 8, with the
+grade engine           SIGNOFF PASS, 29 checks, with ``--record``  grade's engine
+=====================  ==========================================  ==========================
 
 The runs ended with::
 
