@@ -83,7 +83,7 @@ segment-windows:
 # Checks of every landing
 # The source checks of both levels and the tile's flow run side by side.
 ci: model segment-windows
-	$(MAKE) -j 5 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-bench-eco ci-bench-1250 ci-layout
+	$(MAKE) -j 5 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-bench-eco ci-bench-1250 ci-grade-checks ci-layout
 	@echo "ci: every check passed"
 
 .PHONY: ci-layout
@@ -279,7 +279,16 @@ netlist-throughput-1250: $(NETLIST_THROUGHPUT_CELL_MODELS)
 	  --work build/netlist_throughput_1250 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
 
 OWN_CHECKS_1250 = reset-check-1250 check-slvt-1250 check-channels-1250 check-m1-access-1250 scan-shift-1250 \
-  idle-power-1250 flat-timing-1250 check-lef-dropin-1250
+  idle-power-1250 flat-timing-1250 check-lef-dropin-1250 $(GRADE_SOURCE_CHECKS)
+
+# The grade's own bench with its checks bound in, the checks seen failing on
+# the five mutant copies, and the bench logs against release 1.1's
+GRADE_SOURCE_CHECKS = grade-checks grade-checks-probe grade-bench-compare
+.PHONY: ci-grade-checks
+ci-grade-checks:
+	@failed=""; for check in $(GRADE_SOURCE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "grade source checks: FAIL:$$failed"; exit 1; fi
 
 own-checks-1250:
 	@failed=""; for check in $(OWN_CHECKS_1250); do \
