@@ -65,10 +65,13 @@ latency, index read to acc. write   at most 10 cycles   7                7
 Listed misses
 ~~~~~~~~~~~~~
 
-* Three mutants of the grade's draw survive (13 in ``pce_sram_1r1w``, 30 in
-  the tile's root enable and 98 in the issue gate's reset term).  All lie in
-  RTL that the grade did not change, as release 1.1's survivors did, and no
-  test of the grade's own was written for them.
+* The sign-off's mutant runs count five survivors at the grade's levels
+  (engine 13 in ``pce_sram_1r1w``, 30 in the tile's root enable and 98 in
+  the issue gate's reset term; tile 10 and 91), all in RTL that the grade did
+  not change and within the bars.  The grade's own checks in
+  ``tests/grade_1250``, bound into the RTL, catch each of them on a copy
+  with the mutant (run record Checks of the 1.25 GHz grade), but cannot run
+  in the sign-off's mutant runs, which simulate a flattened model.
 * Branch coverage is 99.7%: the drain's held-port alternative of the read
   select cannot take its pop branch, because a held port has a beat.
 * Bump pattern, placed cells and chunkings outside the rule, as for

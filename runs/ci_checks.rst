@@ -44,6 +44,12 @@ LEF drop-in               the grade's engine LEF with         ``pin shapes: 1 di
 grade's module proofs     the drain with one wrong enable     ``NOT-EQUIVALENT (exit 1)``; the
 (``grade_eqcheck.py``)    term, or one copy of ``reading``    script fails
                           fed from ``direct``
+grade's bound checks      the five mutant copies of           each named run fails on its first
+(``make grade-checks``)   ``tests/grade_1250/probes``         ``$error`` (gate closed in the
+                          (``make grade-checks-probe``)       reset, macro enabled in test mode,
+                                                              stage flags changed in a stall)
+grade's bench logs        a copy of the grade's RTL with a    ``logs differ`` for ``workload``
+against release 1.1       three-flop ``pce_sync``             and ``apb_reset``, exit 2
 ========================  ==================================  =====================================
 
 The first placed-tile failure was a fault of the check, not of the layout:

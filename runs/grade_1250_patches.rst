@@ -105,8 +105,9 @@ Both sets passed again on the final patches, and the sign-off command's
 its extra bench, passed in the clean build.  On the previous version of
 patch 0001 the logs of all 21 runs were compared with those of release
 1.1's sources and were equal line for line, once the simulator's own lines
-(build, wall time) were left out.  That comparison was not repeated on the
-final version.  ``make grade-sweep`` runs the chunk-rule sweep at N = 3, 15
+(build, wall time) were left out.  ``make grade-bench-compare`` repeated it
+on the final version: all 21 pairs of logs are equal (run record Checks of
+the 1.25 GHz grade).  ``make grade-sweep`` runs the chunk-rule sweep at N = 3, 15
 and 64 on the grade's sources: 147 layers, each at 128 MACs a cycle.  The simulator warns of several
 ``always_ff`` blocks driving ``drn_data`` and each holding-buffer ``beat``
 one slice each, which the gate clones give.  Simulation is not affected.

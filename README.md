@@ -55,16 +55,22 @@ own checks unless the row names another run.
 | latency, index-buffer read to accumulator write | at most 10 cycles | 7 | 7 | specification |
 | scan shift through every chain | passes | 2,523 cycles | 2,484 cycles, every chain passes | `make scan-shift-1250` |
 
-Open in release 1.3: three mutants survive in the grade's draw (13 in
-`pce_sram_1r1w`, 30 in the tile's root enable, 98 in the issue gate's
-reset term), all in RTL that the grade did not change, and no test of the
-grade's own was written for them; branch coverage is 99.7% because the
-drain's held-port alternative of the read select (`pce_drain.sv` line
-252 of the grade's copy) cannot take its pop branch; the clean build's
-`make signoff` was stopped after release 1.0's engine by a kill in the
-working session, and its later steps ran target by target in the same
-build (run record Sign-off of release 1.3 from a clean checkout). The
-grade's hand-off views (`make handoff-1250`, PASS) and integration figures
+Open in release 1.3: the sign-off's mutant runs still count five survivors
+at the grade's levels (engine 13, 30 and 98, tile 10 and 91, within the
+bars), all in RTL that the grade did not change. The grade's own checks in
+`tests/grade_1250` catch each of them: checks of the specification's reset,
+stall and test-mode rules, bound into the RTL, with a short bench for the
+reset and test-mode states (`make grade-checks`, `make grade-checks-probe`;
+run record Checks of the 1.25 GHz grade). They cannot enter the sign-off's
+mutant runs, which simulate a flattened model in which the modules they bind
+to do not exist, so the sign-off's figures are unchanged. Branch coverage is
+99.7% because the drain's held-port alternative of the read select
+(`pce_drain.sv` line 252 of the grade's copy) cannot take its pop branch.
+The clean build of release 1.3's first landing had its `make signoff`
+stopped after release 1.0's engine by a kill in the working session, and
+its later steps ran target by target in the same build (run record Sign-off
+of release 1.3 from a clean checkout). The grade's hand-off views (`make
+handoff-1250`, PASS) and integration figures
 (`doc/integration_figures_1250.rst`) come from that build.
 
 ### Release 1.2
@@ -191,7 +197,9 @@ tile's flow through global placement with its own checks (unconstrained
 endpoints, constraints that match nothing, macros, supplies), the floorplan
 and scan check of the placed tile, the equivalence proof of the placed
 tile's netlist against the RTL, and `signoff run --early` at both levels of both grades (the
-grade's tile on its global placement, the grade's engine on its netlist).
+grade's tile on its global placement, the grade's engine on its netlist), and the
+grade's bound checks, their mutant probes and the comparison of the grade's bench logs with
+release 1.1's.
 
 | command | what it does |
 |---|---|
@@ -205,6 +213,7 @@ grade's tile on its global placement, the grade's engine on its netlist).
 | `make grade-equivalence`, `make grade-sweep` | each module that the grade's patches change proved equal to release 1.1's; the chunk-rule sweep on the grade |
 | `make synth-tile-1250`, `make synth-engine-1250`, `make tile-1250-final`, `make engine-1250-final` | synthesis and layout of the grade's levels |
 | `make own-checks-1250`, `make check-lef-dropin-1250` | every own check on the grade's databases; the grade's engine LEF and straps against release 1.2's |
+| `make grade-checks`, `make grade-checks-probe`, `make grade-bench-compare` | the grade's checks bound into the RTL; the same seen failing on the five mutant copies; the 21 bench runs of the grade and release 1.1 with equal logs |
 | `make handoff-1250`, `make integration-figures-1250`, `make netlist-throughput-1250` | the grade's hand-off views, integration figures and MACs a cycle on its final netlists |
 | `make eco-sources` | release 1.1's RTL and testbench: the patches of `eco/` on a copy in `build/eco/src` |
 | `make synth-engine-eco`, `make engine-eco` | synthesis of release 1.1's engine and its ECO on release 1.0's routed engine |
@@ -232,6 +241,7 @@ results to outlive it.
 | `eco/` | the patches of release 1.1 over the locked RTL and testbench (locked too), and in `eco/grade_1250/` the 1.25 GHz grade's timing patches |
 | `model/` | the C reference model |
 | `tests/cases/` | generated test cases (`gen_cases.py`) and one bad DEF |
+| `tests/grade_1250/` | the 1.25 GHz grade's own bench: checks bound into the RTL, a short bench, and the mutant copies that they catch |
 | `flow/` | constraints, layout settings and scripts |
 | `tools/` | everything that names the installed tools |
 | `signoff/`, `designs/` | sign-off configuration, pending items, design descriptions |
