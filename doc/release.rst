@@ -15,21 +15,28 @@ of the 1.25 GHz grade).  Release 1.3 is the layout of commit ``91f3e75``.
 Verdicts
 ~~~~~~~~
 
+One uninterrupted ``make signoff`` of commit ``6ca50fd`` in a fresh clone
+with an empty build folder rebuilt all six levels, with every final DEF
+byte-equal to the first clean build's, and signed each off (run record
+Sign-off of release 1.3 from a clean checkout, The uninterrupted run).
+
 ======================  ============================  ============================
 configuration           ``signoff run``               ``signoff run --release``
 ======================  ============================  ============================
 ``pce_tile_1250``       SIGNOFF PASS, 28 checks       SIGNOFF PASS, 28 checks
-``pce_engine_1250``     SIGNOFF PASS, 29 checks       SIGNOFF PASS, 30 checks
+``pce_engine_1250``     SIGNOFF PASS, 30 checks       SIGNOFF PASS, 30 checks
 ======================  ============================  ============================
 
-Every own check ran on the grade's databases in the same clean build and
-passed: the four-state reset check, the SLVT share, the channel widths,
-router M1 beside the cells' V0 cuts, the scan shift through every chain of
-both levels, the idle power ratio, flat timing across the hierarchy and the
-LEF drop-in check against release 1.2.  The engine's run wrote its record
-(``--record``), and the release runs (``--release``) of both grade levels
-ran after the own checks in the same build, the engine's with its record
-compared (run record Sign-off of release 1.3 from a clean checkout).
+In the same run the tile and the engines of releases 1.0, 1.1 and 1.2 gave
+SIGNOFF PASS with 28, 30, 31 and 31 checks.  Every own check ran on the
+grade's databases in the same build and passed: the four-state reset check,
+the SLVT share, the channel widths, router M1 beside the cells' V0 cuts, the
+scan shift through every chain of both levels, the idle power ratio, flat
+timing across the hierarchy, the LEF drop-in check against release 1.2, and
+the grade's bound checks with their mutant probes and the comparison of its
+bench logs with release 1.1's.  The release runs (``--release``) of both
+grade levels ran after it in the same build.  The first clean build's
+engine run, which wrote the record (``--record``), counted 29 checks.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~

@@ -30,14 +30,17 @@ its own in `eco/grade_1250/`, which choose late link inputs last, clone the
 drain's port gate for each 8 flops and the holding buffers' entry gates for
 each 32, and copy two select registers (run record Timing patches of the
 1.25 GHz grade). The outline, pins, layers, rectangles and M8/M9 straps are
-release 1.2's. Its layout is that of commit `91f3e75`, and the clean build
-below rebuilt it byte for byte (run record Sign-off of release 1.3 from a
-clean checkout). The figures come from that clean build's sign-off runs and
-own checks unless the row names another run.
+release 1.2's. Its layout is that of commit `91f3e75`. One uninterrupted
+`make signoff` of commit `6ca50fd`, in a fresh clone with an empty build
+folder, rebuilt it and every earlier release byte for byte and gave SIGNOFF
+PASS for all six levels with every own check passing, in 2 h 39 min (run
+record Sign-off of release 1.3 from a clean checkout). The figures come
+from that run's sign-off reports and own checks, which equal the first
+clean build's, unless the row names another run.
 
 | target | required | 1.125 GHz (release 1.2) | 1.25 GHz (release 1.3) | run |
 |---|---|---|---|---|
-| sign-off, tile and engine | SIGNOFF PASS | PASS, 28 and 31 checks | **PASS**, 28 and 29 checks; `--release` PASS, 28 and 30 | clean build |
+| sign-off, tile and engine | SIGNOFF PASS | PASS, 28 and 31 checks | **PASS**, 28 and 30 checks; `--release` PASS, 28 and 30 | clean `make signoff` of `6ca50fd` |
 | setup at SS, hold at FF, tile | >= 0 | +67.0 ps, +9.8 ps | +22.7 ps, +9.9 ps | tile sign-off |
 | setup at SS, hold at FF, engine | >= 0 | +29.7 ps, +6.8 ps | +9.9 ps, +6.4 ps (tiles by their views) | engine sign-off |
 | flat timing across the hierarchy | >= 0 | +24.3 ps, +5.85 ps | +12.14 ps at SS, +6.50 ps at FF | `make flat-timing-1250` |
@@ -66,12 +69,10 @@ mutant runs, which simulate a flattened model in which the modules they bind
 to do not exist, so the sign-off's figures are unchanged. Branch coverage is
 99.7% because the drain's held-port alternative of the read select
 (`pce_drain.sv` line 252 of the grade's copy) cannot take its pop branch.
-The clean build of release 1.3's first landing had its `make signoff`
-stopped after release 1.0's engine by a kill in the working session, and
-its later steps ran target by target in the same build (run record Sign-off
-of release 1.3 from a clean checkout). The grade's hand-off views (`make
-handoff-1250`, PASS) and integration figures
-(`doc/integration_figures_1250.rst`) come from that build.
+The grade's hand-off views (`make handoff-1250`, PASS, 15 files of the
+engine), integration figures (`doc/integration_figures_1250.rst`), netlist
+throughput and release runs come from the same clean build, run after its
+`make signoff`.
 
 ### Release 1.2
 
