@@ -15,7 +15,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/physical_eco.mk
 
-.PHONY: grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
+.PHONY: release-1-4-sources grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
@@ -358,6 +358,25 @@ $(GRADE_SRC)/applied: $(ECO_SRC)/applied $(call stamp,$(GRADE_PATCHES) $(ECO_PAT
 	touch $@
 
 grade-sources: $(GRADE_SRC)/applied
+
+# Sources of release 1.4
+# Release 1.4's patches are applied in order to a copy of release 1.1's
+# patched sources, which stay as they are.
+RELEASE_1_4_SRC = build/release_1_4/src
+RELEASE_1_4_PATCHES = $(sort $(wildcard eco/release_1_4/*.patch))
+
+$(RELEASE_1_4_SRC)/applied: $(ECO_SRC)/applied $(call stamp,$(RELEASE_1_4_PATCHES) $(ECO_PATCHES) $(ECO_BASE)) \
+  $(call value-stamp,RELEASE_1_4_PATCHES)
+	rm -rf $(RELEASE_1_4_SRC)
+	mkdir -p $(RELEASE_1_4_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(RELEASE_1_4_SRC)/
+	for file in $(RELEASE_1_4_PATCHES); do \
+	  echo "release 1.4: applying $$file"; \
+	  patch -d $(RELEASE_1_4_SRC) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	touch $@
+
+release-1-4-sources: $(RELEASE_1_4_SRC)/applied
 
 # The ECO's [frozen] table, with the cells that it changed, for its sign-off
 ECO_FROZEN_TABLE = signoff/pce_engine_eco.frozen.toml
