@@ -40,6 +40,19 @@ $(SYNTH_DIR)/pce_engine_eco/pce_engine.v: $(call stamp,$(ECO_DESIGN) flow/sdc/pc
 	  > $(SYNTH_DIR)/pce_engine_eco/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/pce_engine_eco/synth.log; exit 1; }
 	grep "^synth:" $(SYNTH_DIR)/pce_engine_eco/synth.log | tail -3
 
+# Synthesize release 1.4, the copy with the register files' clock gates, against the same tile view
+RELEASE_1_4_DESIGN = designs/pce_engine_1_4.json
+RELEASE_1_4_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_4_DESIGN)"))["files"]))')
+$(RELEASE_1_4_RTL): build/release_1_4/src/applied
+	@test -f $@
+
+$(SYNTH_DIR)/pce_engine_1_4/pce_engine.v: $(call stamp,$(RELEASE_1_4_DESIGN) flow/sdc/pce_engine.sdc tools/synth.tcl $(RELEASE_1_4_RTL) $(ENGINE_TILE_LIB))
+	mkdir -p $(SYNTH_DIR)/pce_engine_1_4
+	@echo "synth: pce_engine of release 1.4, log in $(SYNTH_DIR)/pce_engine_1_4/synth.log"
+	TILE_LIB=$(ENGINE_TILE_LIB) $(SYNTH_EXE) tools/synth.tcl pce_engine $(RELEASE_1_4_DESIGN) $(SYNTH_DIR)/pce_engine_1_4 \
+	  > $(SYNTH_DIR)/pce_engine_1_4/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/pce_engine_1_4/synth.log; exit 1; }
+	grep "^synth:" $(SYNTH_DIR)/pce_engine_1_4/synth.log | tail -3
+
 # Synthesize the 1.25 GHz grade from its patched copy, the engine against the
 # grade's placed tile
 GRADE_TILE_DESIGN = designs/pce_tile_1250.json
@@ -81,8 +94,9 @@ $(SYNTH_DIR)/pce_tile/equivalence.pass: $(SYNTH_DIR)/pce_tile/pce_tile.v tools/e
 	python3 tools/eqcheck_job.py pce_tile
 	touch $@
 
-.PHONY: synth-tile synth-engine synth-engine-eco eqcheck-tile synth-tile-1250 synth-engine-1250
+.PHONY: synth-tile synth-engine synth-engine-eco synth-engine-1-4 eqcheck-tile synth-tile-1250 synth-engine-1250
 synth-engine-eco: $(SYNTH_DIR)/pce_engine_eco/pce_engine.v
+synth-engine-1-4: $(SYNTH_DIR)/pce_engine_1_4/pce_engine.v
 synth-tile: $(SYNTH_DIR)/pce_tile/pce_tile.v
 synth-engine: $(SYNTH_DIR)/pce_engine/pce_engine.v
 eqcheck-tile: $(SYNTH_DIR)/pce_tile/equivalence.pass
