@@ -215,27 +215,17 @@ diff -ruN a/rtl/pce_sram_1r1w.sv b/rtl/pce_sram_1r1w.sv
      .raddr_in  (read_address),
      .waddr_in  (write_address),
      .wdata_in  (write_data),
-@@ -25,4 +56,23 @@
+@@ -25,4 +56,13 @@
      .rdata_out (read_data)
    );
  
-+  // No read or write while its clock gate is closed. Each check holds off
-+  // until the enables have been known once, because they start unknown.
-+  logic checks_armed = 1'b0;
-+
++  // No read or write while its clock gate is closed. A check holds while its
++  // signals are unknown, before the first reset.
 +  always_ff @(posedge clk) begin
-+    if (!$isunknown({macro_read, macro_write, read_gate_enable, write_gate_enable, scan_en})) begin
-+      checks_armed <= 1'b1;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (checks_armed) begin
-+      assert (!(macro_read && !read_gate_enable && !scan_en))
-+        else $error("pce_sram_1r1w: read with the read clock gated off");
-+      assert (!(macro_write && !write_gate_enable && !scan_en))
-+        else $error("pce_sram_1r1w: write with the write clock gated off");
-+    end
++    assert ($isunknown({macro_read, read_gate_enable, scan_en}) || !(macro_read && !read_gate_enable && !scan_en))
++      else $error("pce_sram_1r1w: read with the read clock gated off");
++    assert ($isunknown({macro_write, write_gate_enable, scan_en}) || !(macro_write && !write_gate_enable && !scan_en))
++      else $error("pce_sram_1r1w: write with the write clock gated off");
 +  end
 +
  endmodule
