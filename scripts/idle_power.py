@@ -306,6 +306,8 @@ def main():
     parser.add_argument("--idle-run", default="+test=idle")
     parser.add_argument("--idle-window", default="idle_start_ns,idle_end_ns")
     parser.add_argument("--limit-pct", type=float, default=LIMIT_PCT)
+    parser.add_argument("--max-total-mw", type=float,
+                        help="bound on the idle power of standard cells and memories together")
     parser.add_argument("--work", default="build/idle_power/run")
     args = parser.parse_args()
 
@@ -398,9 +400,20 @@ def main():
     print(f"FIGURE idle_clock_share_pct {100.0 * idle['Clock']['total'] / idle['standard']:.1f}")
     print(f"FIGURE workload_clock_share_pct {100.0 * workload['Clock']['total'] / workload['standard']:.1f}")
     print(f"FIGURE idle_ratio_pct {ratio:.2f}")
+    for name, result in (("workload", workload), ("idle", idle)):
+        print(f"FIGURE {name}_memory_power_mw {result['Macro']['total'] * 1e3:.3f}")
+        print(f"FIGURE {name}_total_power_mw {(result['standard'] + result['Macro']['total']) * 1e3:.3f}")
+    total = (idle["standard"] + idle["Macro"]["total"]) * 1e3
+    failed = []
     if ratio > args.limit_pct:
-        fail(f"idle power is {ratio:.2f}% of the workload's (at most {args.limit_pct}%)")
+        failed.append(f"idle power is {ratio:.2f}% of the workload's (at most {args.limit_pct}%)")
+    if args.max_total_mw is not None and total > args.max_total_mw:
+        failed.append(f"idle power of standard cells and memories is {total:.3f} mW (at most {args.max_total_mw} mW)")
+    if failed:
+        fail("; ".join(failed))
     print(f"PASS: idle power is {ratio:.2f}% of the workload's (at most {args.limit_pct}%)")
+    if args.max_total_mw is not None:
+        print(f"PASS: idle power of standard cells and memories is {total:.3f} mW (at most {args.max_total_mw} mW)")
 
 
 if __name__ == "__main__":

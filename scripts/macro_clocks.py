@@ -1,0 +1,299 @@
+#!/usr/bin/env python3
+"""Macro clock pins against an earlier release"""
+
+import argparse
+import concurrent.futures
+import os
+import shlex
+import subprocess
+import sys
+
+from flat_timing import libraries
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+SESSION_SCRIPT = os.path.join(HERE, "..", "flow", "scripts", "macro_clocks.tcl")
+MACRO_PINS = [f"u_accum.u_slice{index // 3}.g_macros.u_acc{index}.u_macro/{clock}"
+              for index in range(12) for clock in ("rclk", "wclk")]
+ARRIVAL_CORNERS = ("SS", "FF")
+SLEW_CORNERS = ("SS", "TT", "FF")
+
+
+def say(message):
+    print(f"macro clocks: {message}", flush=True)
+
+
+def fail(message):
+    say(f"FAIL {message}")
+    sys.exit(1)
+
+
+def inputs_of(run, tile, corners):
+    """Return the netlists and parasitics that a session of each corner reads."""
+    files = {"engine.v": os.path.join(run, "layout", "final.v"),
+             "tile.v": os.path.join(tile, "layout", "final.v")}
+    for corner in corners:
+        files[f"engine_{corner}.spef"] = os.path.join(run, "parasitics", f"{corner}.spef")
+        files[f"tile_{corner}.spef"] = os.path.join(tile, "parasitics", f"{corner}.spef")
+    for path in files.values():
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            fail(f"input {path} is missing or empty")
+    return files
+
+
+def stamp(paths):
+    return {path: (os.path.getsize(path), os.path.getmtime(path)) for path in paths}
+
+
+def read_table(path):
+    """Return the arrivals, slews, drivers and loads that a session wrote."""
+    result = {"pins": {}, "drivers": {}, "loads": {}, "missing": []}
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "pin" and len(fields) == 6:
+                early, late, rise, fall = (float(value) for value in fields[2:])
+                result["pins"][fields[1]] = {"early": early, "late": late, "mean": (early + late) / 2,
+                                             "slew": max(rise, fall)}
+            elif fields[0] == "driver" and len(fields) == 4:
+                result["drivers"][fields[1]] = (fields[2], fields[3])
+            elif fields[0] == "load" and len(fields) == 3:
+                result["loads"].setdefault(fields[1], []).append(fields[2])
+            elif fields[0] == "missing" and len(fields) == 3:
+                result["missing"].append(f"{fields[1]} ({fields[2]})")
+            elif fields == ["done"]:
+                ended = True
+            else:
+                fail(f"{path}:{number} is an unparsed line: {line.rstrip()}")
+    if not ended:
+        fail(f"{path} ends early")
+    return result
+
+
+def run_session(timer, job):
+    """Run one session, echo its progress lines and return its table."""
+    os.makedirs(job["folder"], exist_ok=True)
+    table = os.path.join(job["folder"], "pins.tsv")
+    if os.path.exists(table):
+        os.remove(table)
+    listing = os.path.join(job["folder"], "pins.txt")
+    with open(listing, "w") as handle:
+        handle.write("".join(f"macro\t{pin}\n" for pin in MACRO_PINS))
+        handle.write("".join(f"sink\t{pin}\n" for pin in job["sinks"]))
+    environment = dict(os.environ)
+    environment.update({f"MACRO_CLOCKS_{name}": value for name, value in job["settings"].items()})
+    environment.update({"MACRO_CLOCKS_PINS": os.path.abspath(listing),
+                        "MACRO_CLOCKS_OUT": os.path.abspath(table)})
+    command = timer + ["-no_init", "-no_splash", "-threads", str(job["threads"]), "-exit",
+                       os.path.abspath(SESSION_SCRIPT)]
+    log = os.path.join(job["folder"], "session.log")
+    with open(log, "w") as handle:
+        handle.write(" ".join(shlex.quote(word) for word in command) + "\n")
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                   env=environment, text=True)
+        for line in process.stdout:
+            handle.write(line)
+            if line.startswith("macro clocks:"):
+                print(f"  {job['name']}: {line.rstrip()}", flush=True)
+        code = process.wait()
+    if code != 0:
+        fail(f"session {job['name']} ended with {code}, see {log}")
+    if not os.path.exists(table):
+        fail(f"session {job['name']} wrote no table, see {log}")
+    return read_table(table)
+
+
+def run_wave(timer, jobs):
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        return dict(zip([job["name"] for job in jobs], pool.map(lambda job: run_session(timer, job), jobs)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--before", default="build/signoff/pce_engine_1_2",
+                        help="sign-off run of the earlier release (layout/final.v, parasitics/CORNER.spef)")
+    parser.add_argument("--after", default="build/signoff/pce_engine_1_4", help="sign-off run of the later release")
+    parser.add_argument("--tile", default="build/signoff/pce_tile", help="sign-off run of the tile")
+    parser.add_argument("--sdc", default="flow/sdc/pce_engine.sdc", help="the engine's constraints")
+    parser.add_argument("--out", default="build/macro_clocks/1_4", help="folder for logs and tables")
+    parser.add_argument("--threads", type=int, default=4, choices=range(1, 5))
+    parser.add_argument("--max-slew", type=float, default=60.0, help="largest slew at a macro clock pin (ps)")
+    parser.add_argument("--max-later", type=float, default=0.0, help="largest lateness of a macro pin (ps)")
+    parser.add_argument("--max-earlier", type=float, default=5.0, help="largest earliness of a macro pin (ps)")
+    parser.add_argument("--max-sink-shift", type=float, default=2.0,
+                        help="largest shift of another sink of a former leaf driver (ps)")
+    args = parser.parse_args()
+
+    # Take the timer and the link step from the tool settings
+    timer = shlex.split(os.environ.get("FLAT_TIMING_EXE", ""))
+    if not timer:
+        fail("FLAT_TIMING_EXE is unset, see tools/checks.mk")
+    link_hooks = os.environ.get("LINK_HOOKS", "")
+    if not link_hooks or not os.path.isfile(link_hooks):
+        fail(f"no file with link_level ({link_hooks or 'LINK_HOOKS unset'}), see tools/checks.mk")
+    say(f"timer {' '.join(timer)}, {args.threads} threads a session, two sessions at a time")
+    say(f"before {args.before}")
+    say(f"after {args.after}")
+
+    # Check the inputs and note their times, to catch a release rebuilt during the run
+    releases = {"before": inputs_of(args.before, args.tile, ARRIVAL_CORNERS),
+                "after": inputs_of(args.after, args.tile, SLEW_CORNERS)}
+    if not os.path.isfile(args.sdc):
+        fail(f"input {args.sdc} is missing")
+    watched = [args.sdc] + [path for files in releases.values() for path in files.values()]
+    stamps = stamp(watched)
+
+    # Plan a session for each release and corner
+    # Each session loads one corner, because with several corners loaded the
+    # timer gives the fast corner wrong delays. The Liberty copies drop the
+    # clock gates' arc conditions, as flat timing and sign-off do.
+    corner_libraries = {corner: libraries(corner, os.path.join(args.out, "liberty")) for corner in SLEW_CORNERS}
+
+    def job(release, corner, sinks):
+        files = releases[release]
+        return {"name": f"{release}_{corner}", "folder": os.path.join(args.out, f"{release}_{corner}"),
+                "threads": args.threads, "sinks": sinks,
+                "settings": {"CORNER": corner, "MODE": "func", "LIBS": " ".join(corner_libraries[corner]),
+                             "ENGINE_NETLIST": os.path.abspath(files["engine.v"]),
+                             "TILE_NETLIST": os.path.abspath(files["tile.v"]),
+                             "ENGINE_SPEF": os.path.abspath(files[f"engine_{corner}.spef"]),
+                             "TILE_SPEF": os.path.abspath(files[f"tile_{corner}.spef"]),
+                             "SDC": os.path.abspath(args.sdc), "LINK_HOOKS": os.path.abspath(link_hooks)}}
+
+    # Time the earlier release first, since its leaf drivers name the sinks to follow
+    say("sessions of the earlier release")
+    results = run_wave(timer, [job("before", corner, []) for corner in ARRIVAL_CORNERS])
+    drivers = results["before_SS"]["drivers"]
+    if results["before_FF"]["drivers"] != drivers or results["before_FF"]["loads"] != results["before_SS"]["loads"]:
+        fail("the earlier release's corners disagree on the macro pins' drivers")
+    sinks = {}
+    for pin in MACRO_PINS:
+        if pin in drivers:
+            # Leave out other macro pins, which are judged on their own
+            others = [load for load in results["before_SS"]["loads"].get(pin, []) if load not in MACRO_PINS]
+            sinks.setdefault(drivers[pin][0], set()).update(others)
+    sink_pins = sorted(set().union(*sinks.values()) if sinks else set())
+    say(f"{len(sinks)} former leaf drivers with {len(sink_pins)} other sinks")
+
+    say("sessions of the later release")
+    jobs = [job("after", corner, sink_pins if corner in ARRIVAL_CORNERS else []) for corner in SLEW_CORNERS]
+    results.update(run_wave(timer, jobs))
+    if stamp(watched) != stamps:
+        fail("an input changed during the run")
+
+    # Collect what a session could not read
+    violations = []
+    unread = []
+    for name, result in results.items():
+        unread += [f"{name}: {entry}" for entry in result["missing"]]
+        needed = MACRO_PINS + (sink_pins if name.split("_")[1] in ARRIVAL_CORNERS else [])
+        unread += [f"{name}: {pin} (not reported)" for pin in needed
+                   if pin not in result["pins"] and not any(entry.startswith(pin + " ") for entry in result["missing"])]
+        unread += [f"{name}: {pin} (no driver)" for pin in MACRO_PINS if pin not in result["drivers"]]
+
+    # Judge each macro pin
+    rows = []
+    for pin in MACRO_PINS:
+        row = {"pin": pin, "before_driver": drivers.get(pin, ("-", "-")),
+               "after_driver": results["after_SS"]["drivers"].get(pin, ("-", "-"))}
+        for corner in ARRIVAL_CORNERS:
+            before = results[f"before_{corner}"]["pins"].get(pin)
+            after = results[f"after_{corner}"]["pins"].get(pin)
+            if before is None or after is None:
+                continue
+            shift = round(after["mean"] - before["mean"], 3)
+            row[corner] = (before["mean"], after["mean"], shift)
+            late_shift = round(after["late"] - before["late"], 3)
+            early_shift = round(after["early"] - before["early"], 3)
+            row[f"edges_{corner}"] = (early_shift, late_shift)
+            if late_shift > args.max_later:
+                violations.append(f"P2 {pin} {corner} late edge {late_shift:+.3f} ps, later than before")
+            if early_shift < -args.max_earlier:
+                violations.append(f"P2 {pin} {corner} early edge {early_shift:+.3f} ps, more than "
+                                  f"{args.max_earlier:g} ps earlier")
+        for corner in SLEW_CORNERS:
+            after = results[f"after_{corner}"]["pins"].get(pin)
+            if after is None:
+                continue
+            row[f"slew_{corner}"] = after["slew"]
+            if after["slew"] > args.max_slew:
+                violations.append(f"P1 {pin} {corner} slew {after['slew']:.3f} ps over {args.max_slew:g} ps")
+        rows.append(row)
+
+    # Judge the other sinks of each former leaf driver
+    sink_rows = []
+    for driver, pins in sorted(sinks.items()):
+        for pin in sorted(pins):
+            row = {"driver": driver, "pin": pin}
+            for corner in ARRIVAL_CORNERS:
+                before = results[f"before_{corner}"]["pins"].get(pin)
+                after = results[f"after_{corner}"]["pins"].get(pin)
+                if before is None or after is None:
+                    continue
+                shift = round(after["mean"] - before["mean"], 3)
+                row[corner] = (before["mean"], after["mean"], shift)
+                if abs(shift) > args.max_sink_shift:
+                    violations.append(f"P2 sink {pin} of {driver} {corner} {shift:+.3f} ps")
+            sink_rows.append(row)
+
+    # Write the tables
+    def cells(row, key):
+        return [f"{value:.3f}" for value in row[key]] if key in row else ["-"] * 3
+
+    with open(os.path.join(args.out, "macro_pins.tsv"), "w") as handle:
+        handle.write("\t".join(["pin", "driver_before", "cell_before", "driver_after", "cell_after"]
+                               + [f"{corner}_{what}" for corner in ARRIVAL_CORNERS for what in ("before", "after", "shift")]
+                               + [f"slew_{corner}" for corner in SLEW_CORNERS]) + "\n")
+        for row in rows:
+            slews = [f"{row[f'slew_{corner}']:.3f}" if f"slew_{corner}" in row else "-" for corner in SLEW_CORNERS]
+            handle.write("\t".join([row["pin"], *row["before_driver"], *row["after_driver"]]
+                                   + sum((cells(row, corner) for corner in ARRIVAL_CORNERS), []) + slews) + "\n")
+    with open(os.path.join(args.out, "other_sinks.tsv"), "w") as handle:
+        handle.write("\t".join(["driver_before", "pin"]
+                               + [f"{corner}_{what}" for corner in ARRIVAL_CORNERS for what in ("before", "after", "shift")]) + "\n")
+        for row in sink_rows:
+            handle.write("\t".join([row["driver"], row["pin"]] + sum((cells(row, corner) for corner in ARRIVAL_CORNERS), [])) + "\n")
+    with open(os.path.join(args.out, "arrivals.tsv"), "w") as handle:
+        handle.write("release\tcorner\tpin\tearly\tlate\tmean\tslew\n")
+        for name, result in results.items():
+            release, corner = name.split("_")
+            for pin, values in sorted(result["pins"].items()):
+                handle.write(f"{release}\t{corner}\t{pin}\t{values['early']:.3f}\t{values['late']:.3f}\t"
+                             f"{values['mean']:.3f}\t{values['slew']:.3f}\n")
+    say(f"tables in {args.out}: macro_pins.tsv, other_sinks.tsv, arrivals.tsv")
+
+    # Give the worst figures
+    # The late edge may come no later, for the write port's hold, and the
+    # early edge at most the window earlier, for the setup of the ports.
+    slews = [(row[f"slew_{corner}"], row["pin"], corner) for row in rows for corner in SLEW_CORNERS
+             if f"slew_{corner}" in row]
+    shifts = [(value, row["pin"], corner) for row in rows for corner in ARRIVAL_CORNERS
+              if f"edges_{corner}" in row for value in row[f"edges_{corner}"]]
+    sink_shifts = [(abs(row[corner][2]), row[corner][2], row["pin"], corner)
+                   for row in sink_rows for corner in ARRIVAL_CORNERS if corner in row]
+    if slews:
+        value, pin, corner = max(slews)
+        say(f"FIGURE worst slew {value:.3f} ps ({pin}, {corner}), window {args.max_slew:g} ps")
+    if shifts:
+        earliest, early_pin, early_corner = min(shifts)
+        latest, late_pin, late_corner = max(shifts)
+        say(f"FIGURE edge shift {earliest + 0.0:+.3f} ps ({early_pin}, {early_corner}) to {latest + 0.0:+.3f} ps "
+            f"({late_pin}, {late_corner}), window {-args.max_earlier:+g} to {args.max_later:+g} ps")
+    if sink_shifts:
+        _, value, pin, corner = max(sink_shifts)
+        say(f"FIGURE worst other-sink shift {value + 0.0:+.3f} ps ({pin}, {corner}), window {args.max_sink_shift:g} ps")
+    else:
+        say(f"FIGURE worst other-sink shift none, the {len(sinks)} former leaf drivers have no other sinks")
+
+    for entry in unread:
+        say(f"unread {entry}")
+    for entry in violations:
+        say(f"violation {entry}")
+    if unread or violations:
+        fail(f"{len(violations)} violations, {len(unread)} pins unread")
+    say("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
