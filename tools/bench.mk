@@ -8,7 +8,8 @@ FOUR_STATE_SIM = poppy sim --timescale 1ns/1ps --threads 1 --cache build/tb/four
 export BENCH_FOUR_STATE_SIM = $(FOUR_STATE_SIM)
 
 .PHONY: bench bench-four-state print-four-state-sim reset-check reset-check-eco reset-check-1250 eco-sweep grade-sweep \
-  grade-checks grade-checks-probe grade-bench-compare
+  grade-checks grade-checks-probe grade-bench-compare bench-1-4 sweep-1-4 bench-compare-1-4 gate-check-probe-1-4 \
+  reset-check-1-4 regfile-bench-1-4 regfile-bench-probe-1-4
 
 bench:
 	tb/run_bench.sh
@@ -135,6 +136,126 @@ grade-bench-compare: build/grade/src/applied build/eco/src/applied
 	    echo "$$test seed $$seed: logs equal, $$(wc -l < build/grade/compare/grade/$$test.$$seed.log) lines"; \
 	  else echo "$$test seed $$seed: logs differ"; fail=1; fi; \
 	done; test $$fail -eq 0
+
+# Release 1.4's bench runs
+# The locked bench's twelve runs and release 1.1's nine directed runs at the
+# design's period. Give RELEASE_1_4_RTL_DIR to run them on another copy of
+# release 1.4's RTL, and RELEASE_1_4_RUNS_DIR to keep its logs apart.
+RELEASE_1_4_RTL_DIR ?= build/release_1_4/src/rtl
+RELEASE_1_4_RUNS_DIR ?= build/release_1_4
+RELEASE_1_4_PERIOD = 0.889
+RELEASE_1_4_BENCH_RUNS = workload:1 g64:1 layers:1 random:1 random:2 stall_points:1 core_reset:1 apb_reset:1 \
+  reset_cross:1 unequal:1 idle:1 apb_errors:1 handover_stall:1 handover_gaps:1 handover_gaps:2 segment_ends:1 \
+  back_to_back:1 padded:1 shallow:1 handover_reset:1 review:1
+RELEASE_1_4_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pce_engine_1_4.json"))["files"]))')
+RELEASE_1_4_BENCH = build/release_1_4/src/tb/pce_tb_pkg.sv build/release_1_4/src/tb/pce_engine_tb.sv
+
+# $(1) folder of the RTL
+release_1_4_files = $(subst build/release_1_4/src/rtl/,$(1)/,$(RELEASE_1_4_DESIGN_FILES)) $(GRADE_CHECKS_MODELS)
+
+# $(1) sources, $(2) folder of the logs; true only if every run ends in BENCH PASS
+define bench-runs-1-4
+mkdir -p $(2); fail=0; \
+for run in $(RELEASE_1_4_BENCH_RUNS); do test=$${run%%:*}; seed=$${run#*:}; log=$(2)/$$test.$$seed.log; \
+  poppy sim --timescale 1ns/1ps --threads 1 --cache $(2)/cache --top pce_engine_tb $(1) \
+    +test=$$test +seed=$$seed +period_ns=$(RELEASE_1_4_PERIOD) > $$log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && tail -1 $$log | grep -qx "BENCH PASS"; then echo "$$test seed $$seed: BENCH PASS"; \
+  else echo "$$test seed $$seed: FAIL, $$(grep -m1 -E "ERROR|Error|FAIL" $$log | cut -c1-160)"; fail=1; fi; \
+done; test $$fail -eq 0
+endef
+
+bench-1-4: build/release_1_4/src/applied
+	@echo "bench of release 1.4 on $(RELEASE_1_4_RTL_DIR)"
+	@$(call bench-runs-1-4,$(call release_1_4_files,$(RELEASE_1_4_RTL_DIR)) $(RELEASE_1_4_BENCH),$(RELEASE_1_4_RUNS_DIR)/bench)
+
+# Sweep every G from 16 to 64 by the chunk rule on release 1.4
+sweep-1-4: build/release_1_4/src/applied
+	mkdir -p $(RELEASE_1_4_RUNS_DIR)/sweep
+	poppy sim --timescale 1ns/1ps --threads 1 --cache $(RELEASE_1_4_RUNS_DIR)/sweep/cache --top pce_engine_tb \
+	  $(call release_1_4_files,$(RELEASE_1_4_RTL_DIR)) $(RELEASE_1_4_BENCH) \
+	  +test=sweep +sweep_n=$(ECO_SWEEP_N) +period_ns=$(RELEASE_1_4_PERIOD) > $(RELEASE_1_4_RUNS_DIR)/sweep/run.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|sweep)" $(RELEASE_1_4_RUNS_DIR)/sweep/run.log; tail -1 $(RELEASE_1_4_RUNS_DIR)/sweep/run.log; \
+	  test $$status -eq 0 && tail -1 $(RELEASE_1_4_RUNS_DIR)/sweep/run.log | grep -qx "BENCH PASS"
+
+# The same 21 runs on release 1.4 and on release 1.1: every run passes on
+# both, and each pair of logs is equal line for line.
+bench-compare-1-4: build/release_1_4/src/applied build/eco/src/applied
+	@echo "bench of release 1.4 on $(RELEASE_1_4_RTL_DIR)"
+	@fail=0; \
+	( $(call bench-runs-1-4,$(call release_1_4_files,$(RELEASE_1_4_RTL_DIR)) $(RELEASE_1_4_BENCH),$(RELEASE_1_4_RUNS_DIR)/compare/release_1_4) ) || fail=1; \
+	echo "bench of release 1.1"; \
+	( $(call bench-runs-1-4,$(ECO_BENCH_FILES),$(RELEASE_1_4_RUNS_DIR)/compare/release_1_1) ) || fail=1; \
+	echo "logs of release 1.4 against release 1.1"; \
+	for run in $(RELEASE_1_4_BENCH_RUNS); do test=$${run%%:*}; seed=$${run#*:}; \
+	  new=$(RELEASE_1_4_RUNS_DIR)/compare/release_1_4/$$test.$$seed.log; old=$(RELEASE_1_4_RUNS_DIR)/compare/release_1_1/$$test.$$seed.log; \
+	  if cmp -s $$new $$old; then echo "$$test seed $$seed: logs equal, $$(wc -l < $$new) lines"; \
+	  else echo "$$test seed $$seed: logs differ, first at line $$(cmp $$new $$old 2>&1 | grep -o 'line [0-9]*' | cut -d' ' -f2)"; \
+	    diff $$old $$new | grep '^[<>]' | head -4 | cut -c1-150 | sed 's/^</  release 1.1:/; s/^>/  release 1.4:/'; fail=1; fi; \
+	done; test $$fail -eq 0
+
+# See the wrapper's gate check fail: every probe in tests/release_1_4/probes
+# is applied to a copy of release 1.4's RTL, and the bench must fail on it
+# with the check's message for the port named beside it.
+RELEASE_1_4_PROBES = read_gate_without_drain:read write_gate_late:write
+
+# $(1) probe, $(2) port
+define release-1-4-probe
+d=build/release_1_4/probes/$(1); rm -rf $$d; mkdir -p $$d; cp -r build/release_1_4/src/rtl $$d/rtl; \
+message="pce_sram_1r1w: $(2) with the $(2) clock gated off"; \
+if ! ( cd $$d && patch -s -p1 < $(CURDIR)/tests/release_1_4/probes/$(1).patch ); then \
+  echo "probe $(1): FAIL, the patch does not apply"; fail=1; \
+elif ( $(call bench-runs-1-4,$(call release_1_4_files,$$d/rtl) $(RELEASE_1_4_BENCH),$$d/bench) ) > $$d/bench.txt; then \
+  echo "probe $(1): NOT CAUGHT, every run passed"; fail=1; \
+else failed=$$(grep -c ": FAIL" $$d/bench.txt); flagged=$$(grep -lF "$$message" $$d/bench/*.log | wc -l); \
+  if [ $$flagged -gt 0 ]; then echo "probe $(1): caught, $$failed of $(words $(RELEASE_1_4_BENCH_RUNS)) runs fail, $$flagged with '$$message'"; \
+  else echo "probe $(1): NOT CAUGHT by the wrapper's check, $$failed of $(words $(RELEASE_1_4_BENCH_RUNS)) runs fail without '$$message'"; fail=1; fi; \
+fi;
+endef
+
+gate-check-probe-1-4: build/release_1_4/src/applied
+	@fail=0; \
+	$(foreach probe,$(RELEASE_1_4_PROBES),$(call release-1-4-probe,$(word 1,$(subst :, ,$(probe))),$(word 2,$(subst :, ,$(probe))))) \
+	test $$fail -eq 0
+
+# Release 1.4's register file bench (tests/release_1_4), and the same seen
+# failing on each probe named for it
+REGFILE_BENCH_FILES = build/release_1_4/src/tb/pce_tb_pkg.sv tests/release_1_4/pce_regfile_tb.sv
+REGFILE_BENCH_RUNS = write_in_test_mode:1
+REGFILE_PROBES = mutant_12
+
+# $(1) folder of the RTL, $(2) folder of the logs; true only if every run ends in BENCH PASS
+define regfile-bench
+mkdir -p $(2); fail=0; \
+for run in $(REGFILE_BENCH_RUNS); do test=$${run%%:*}; seed=$${run#*:}; log=$(2)/$$test.$$seed.log; \
+  poppy sim --timescale 1ns/1ps --threads 1 --cache $(2)/cache --top pce_regfile_tb \
+    $(call release_1_4_files,$(1)) $(REGFILE_BENCH_FILES) +test=$$test +seed=$$seed +period_ns=$(RELEASE_1_4_PERIOD) \
+    > $$log 2>&1; status=$$?; grep -E "window|fell after" $$log | sed 's/^/  /'; \
+  if [ $$status -eq 0 ] && tail -1 $$log | grep -qx "BENCH PASS"; then echo "$$test seed $$seed: BENCH PASS"; \
+  else echo "$$test seed $$seed: FAIL, $$(grep -m1 -E "ERROR|Error|FAIL" $$log | cut -c1-160)"; fail=1; fi; \
+done; test $$fail -eq 0
+endef
+
+regfile-bench-1-4: build/release_1_4/src/applied
+	@$(call regfile-bench,$(RELEASE_1_4_RTL_DIR),$(RELEASE_1_4_RUNS_DIR)/regfile)
+
+regfile-bench-probe-1-4: build/release_1_4/src/applied
+	@fail=0; for probe in $(REGFILE_PROBES); do d=build/release_1_4/probes/$$probe; rm -rf $$d; mkdir -p $$d; \
+	  cp -r build/release_1_4/src/rtl $$d/rtl; \
+	  if ! ( cd $$d && patch -s -p1 < $(CURDIR)/tests/release_1_4/probes/$$probe.patch ); then \
+	    echo "probe $$probe: FAIL, the patch does not apply"; fail=1; \
+	  elif verdict=$$( $(call regfile-bench,$$d/rtl,$$d/regfile) ); then \
+	    echo "probe $$probe: NOT CAUGHT, $$(echo "$$verdict" | tail -1)"; fail=1; \
+	  else echo "probe $$probe: caught, $$(echo "$$verdict" | grep ': FAIL' | head -1)"; fi; \
+	done; test $$fail -eq 0
+
+# The reset check from an unknown start on release 1.4
+RESET_CHECK_1_4_FILES = $(call release_1_4_files,$(RELEASE_1_4_RTL_DIR)) build/release_1_4/src/tb/pce_reset_x_tb.sv
+reset-check-1-4: build/release_1_4/src/applied
+	mkdir -p $(RELEASE_1_4_RUNS_DIR)/reset_check
+	poppy sim --timescale 1ns/1ps --threads 1 --cache $(RELEASE_1_4_RUNS_DIR)/reset_check/cache --top pce_reset_x_tb \
+	  $(RESET_CHECK_1_4_FILES) > $(RELEASE_1_4_RUNS_DIR)/reset_check/run.log 2>&1; status=$$?; \
+	  cat $(RELEASE_1_4_RUNS_DIR)/reset_check/run.log; \
+	  test $$status -eq 0 && tail -1 $(RELEASE_1_4_RUNS_DIR)/reset_check/run.log | grep -qx "BENCH PASS"
 
 print-four-state-sim:
 	@echo $(FOUR_STATE_SIM)

@@ -217,7 +217,8 @@ HANDOFF_CHECK_ARGS = --corners '$(HANDOFF_CORNERS)' --modes '$(HANDOFF_MODES)' \
 
 .PHONY: handoff handoff-tile handoff-engine
 handoff: handoff-tile handoff-engine
-	@echo "handoff: both levels in $(HANDOFF)"
+	@echo "handoff: both levels of release 1.2 in $(HANDOFF)"
+	$(MAKE) --no-print-directory handoff-1-4
 
 # The single SDC of earlier hand-offs sourced the sign-off helper, so it is
 # removed before the folder is checked.
@@ -242,11 +243,27 @@ HANDOFF_1250_ARGS = HANDOFF=$(HANDOFF_1250) HANDOFF_WORK=build/handoff_work_1250
 
 .PHONY: handoff-1250
 handoff-1250:
-	PCE_GRADE=1250 $(MAKE) --no-print-directory handoff $(HANDOFF_1250_ARGS)
+	PCE_GRADE=1250 $(MAKE) --no-print-directory handoff-tile handoff-engine $(HANDOFF_1250_ARGS)
+	@echo "handoff: both levels of the 1.25 GHz grade in $(HANDOFF_1250)"
 
 # The grade's engine LEF alone, for the drop-in check
 .PHONY: handoff-1250-lef
 handoff-1250-lef:
 	PCE_GRADE=1250 $(MAKE) --no-print-directory $(HANDOFF_1250)/pce_engine/pce_engine.lef $(HANDOFF_1250_ARGS)
+
+# Hand-off of release 1.4
+# The clock-gate ECO's engine with release 1.0's tile, in a folder of its own
+HANDOFF_1_4 = build/handoff_1_4
+HANDOFF_1_4_ARGS = HANDOFF=$(HANDOFF_1_4) HANDOFF_WORK=build/handoff_work_1_4 \
+  HANDOFF_ENGINE_FINAL=build/pce_engine_1_4/final HANDOFF_ENGINE_RESULTS=build/pce_engine_1_4/results/asap7/pce_engine/base \
+  HANDOFF_ENGINE_SIGNOFF=$(SIGNOFF_RUNS)/pce_engine_1_4
+
+.PHONY: handoff-1-4 handoff-1-4-lef
+handoff-1-4:
+	$(MAKE) --no-print-directory handoff-tile handoff-engine $(HANDOFF_1_4_ARGS)
+	@echo "handoff: release 1.4's engine and its tile in $(HANDOFF_1_4)"
+
+handoff-1-4-lef:
+	$(MAKE) --no-print-directory $(HANDOFF_1_4)/pce_engine/pce_engine.lef $(HANDOFF_1_4_ARGS)
 
 .DEFAULT_GOAL := $(HANDOFF_SAVED_GOAL)
