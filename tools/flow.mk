@@ -121,10 +121,12 @@ ENGINE1250_CORNERS = $(TILE_CORNERS)
 STAMPS = build/stamps
 stamp = $(patsubst %,$(STAMPS)/%.sum,$(1))
 
+# Each make writes its sum to a file of its own, so that two makes that run
+# side by side never move a half-written sum into place.
 $(STAMPS)/%.sum: %
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $< changed"; fi
+	@md5sum $< > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; \
+	  else mv $@.$$$$.new $@; echo "stamp: $< changed"; fi
 
 # Keep a setting in a file that changes only with the setting
 value-stamp = $(shell mkdir -p $(STAMPS)/values && file=$(STAMPS)/values/$(1) && \
