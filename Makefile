@@ -14,8 +14,9 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/physical_eco.mk
+include tools/gate_eco.mk
 
-.PHONY: release-1-4-sources grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
+.PHONY: release-1-4-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
@@ -39,6 +40,10 @@ help:
 	@echo "make engine-eco       functional ECO of the release's routed engine to build/pce_engine_eco/final"
 	@echo "make engine-physical-eco  physical ECO of release 1.1's engine to build/pce_engine_1_2/final"
 	@echo "make own-checks-1-2   every own check on release 1.2's database"
+	@echo "make engine-gate-eco  clock-gate ECO of release 1.2's engine to build/pce_engine_1_4/final"
+	@echo "make own-checks-1-4   every own check on release 1.4's database"
+	@echo "make bench-1-4        the 21 bench runs on release 1.4's RTL (bench-compare-1-4: against release 1.1)"
+	@echo "make gate-check-probe-1-4  the register files' gate checks seen failing on their probes"
 	@echo "make hold-cells       after make signoff: hold buffers by class in releases 1.0, 1.1 and 1.2"
 
 # Reference model
@@ -83,7 +88,8 @@ segment-windows:
 # Checks of every landing
 # The source checks of both levels and the tile's flow run side by side.
 ci: model segment-windows
-	$(MAKE) -j 5 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-bench-eco ci-bench-1250 ci-grade-checks ci-layout
+	$(MAKE) -j 5 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-bench-eco ci-bench-1250 ci-grade-checks \
+	  ci-bench-1-4 ci-checks-1-4 ci-layout
 	@echo "ci: every check passed"
 
 .PHONY: ci-layout
@@ -222,6 +228,77 @@ netlist-throughput-1-2: $(NETLIST_THROUGHPUT_CELL_MODELS)
 	  --design designs/pce_engine_eco.json \
 	  --work build/netlist_throughput_1_2 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
 
+# Own checks of release 1.4, on the clock-gate ECO's final engine with release 1.0's tile
+GATE_FINAL_DIR = build/pce_engine_1_4/final
+GATE_SIGNOFF = build/signoff/pce_engine_1_4
+
+check-slvt-1-4:
+	python3 scripts/check_slvt.py build/pce_tile/final/pce_tile.v $(GATE_FINAL_DIR)/pce_engine.v
+
+check-channels-1-4:
+	python3 scripts/check_channels.py --def $(GATE_FINAL_DIR)/pce_engine.def \
+	  --lef build/pce_tile/views_routed/pce_tile.lef
+
+check-m1-access-1-4:
+	$(PYTHON_EXE) scripts/check_m1_access.py $(GATE_FINAL_DIR)/pce_engine.gds --layouts pce_engine pce_tile
+
+scan-shift-1-4: $(SCAN_CELL_MODELS)
+	python3 scripts/scan_shift.py --level pce_engine --netlist $(GATE_FINAL_DIR)/pce_engine.v \
+	  --tile-netlist $(TILE_FINAL)/pce_tile.v --work build/scan_sim/pce_engine_1_4
+
+idle-power-1-4: $(IDLE_POWER_CELL_MODELS)
+	python3 scripts/idle_power.py --design designs/pce_engine_1_4.json --signoff $(GATE_SIGNOFF) \
+	  --work build/idle_power/1_4 --max-total-mw 8
+
+flat-timing-1-4:
+	python3 scripts/flat_timing.py --engine $(GATE_SIGNOFF) --out build/flat_timing/1_4 --paths 20
+
+netlist-throughput-1-4: $(NETLIST_THROUGHPUT_CELL_MODELS)
+	python3 scripts/netlist_throughput.py --engine-final $(GATE_FINAL_DIR) --tile-final $(TILE_FINAL) \
+	  --design designs/pce_engine_1_4.json \
+	  --work build/netlist_throughput_1_4 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
+
+# Release 1.4's engine must keep release 1.2's slot: outline, pins and supply straps
+check-lef-dropin-1-4:
+	$(MAKE) --no-print-directory $(HANDOFF)/pce_engine/pce_engine.lef
+	$(MAKE) --no-print-directory handoff-1-4-lef
+	python3 scripts/check_lef_dropin.py --reference $(HANDOFF)/pce_engine/pce_engine.lef \
+	  --candidate $(HANDOFF_1_4)/pce_engine/pce_engine.lef \
+	  --reference-def $(PHYSICAL_FINAL_DIR)/pce_engine.def --candidate-def $(GATE_FINAL_DIR)/pce_engine.def
+
+# Clock arrival and slew at the register files' clock pins of release 1.4, against release 1.2
+check-macro-clocks-1-4:
+	python3 scripts/macro_clocks.py --before $(PHYSICAL_SIGNOFF) --after $(GATE_SIGNOFF) --out build/macro_clocks/1_4
+
+# Power of the gates, their enables and the cells that the ECO removed, at the workload
+gate-power-1-4:
+	python3 scripts/gate_power.py --before $(PHYSICAL_SIGNOFF)/power/instances.tsv \
+	  --after $(GATE_SIGNOFF)/power/instances.tsv --changes $(GATE_FINAL_DIR)/eco_changes.tsv
+
+hold-cells-1-4:
+	mkdir -p build/hold_cells
+	python3 scripts/hold_cells.py --netlist $(GATE_FINAL_DIR)/pce_engine.v --liberty $(HOLD_LIBERTY) \
+	  --power $(GATE_SIGNOFF)/power/instances.tsv --baseline $(PHYSICAL_FINAL_DIR)/pce_engine.v \
+	  --out build/hold_cells/release_1_4.json
+
+OWN_CHECKS_1_4 = check-slvt-1-4 check-channels-1-4 check-m1-access-1-4 scan-shift-1-4 \
+  idle-power-1-4 flat-timing-1-4 check-macro-clocks-1-4 gate-power-1-4 hold-cells-1-4 netlist-throughput-1-4 check-lef-dropin-1-4 \
+  $(RELEASE_1_4_SOURCE_CHECKS)
+
+own-checks-1-4:
+	@failed=""; for check in $(OWN_CHECKS_1_4); do \
+	  echo "own check: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of release 1.4: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks of release 1.4: PASS"
+
+# The clock-gate ECO's [frozen] table, for the sign-off of release 1.4
+GATE_FROZEN_TABLE = signoff/pce_engine_1_4.frozen.toml
+$(GATE_FROZEN_TABLE): build/pce_engine_1_4/final/eco_frozen.toml
+	cp $< $@
+
+gate-eco-frozen: $(GATE_FROZEN_TABLE)
+
 OWN_CHECKS_1_2 = reset-check-eco check-slvt-1-2 check-channels-1-2 check-m1-access-1-2 scan-shift-1-2 \
   idle-power-1-2 flat-timing-1-2
 
@@ -296,6 +373,17 @@ own-checks-1250:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of the 1.25 GHz grade: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks of the 1.25 GHz grade: PASS"
+
+# Release 1.4's source checks: the bench logs against release 1.1's, the
+# chunk-rule sweep, the gate checks seen failing on their probes, the reset
+# check and the register file bench with its probe
+RELEASE_1_4_SOURCE_CHECKS = bench-compare-1-4 sweep-1-4 gate-check-probe-1-4 reset-check-1-4 regfile-bench-1-4 \
+  regfile-bench-probe-1-4
+.PHONY: ci-checks-1-4
+ci-checks-1-4: build/release_1_4/src/applied build/eco/src/applied
+	@failed=""; for check in $(RELEASE_1_4_SOURCE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "release 1.4 source checks: FAIL:$$failed"; exit 1; fi
 
 # Hold buffers by class, area and power at TT, from the sign-off runs
 HOLD_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -393,8 +481,9 @@ $(PHYSICAL_FROZEN_TABLE): build/pce_engine_1_2/final/eco_frozen.toml
 physical-eco-frozen: $(PHYSICAL_FROZEN_TABLE)
 
 # Build both levels of release 1.0, the ECO of release 1.1, the physical ECO
-# of release 1.2 and both levels of the 1.25 GHz grade from the checkout, and
-# sign all six off
+# of release 1.2, the clock-gate ECO of release 1.4 and both levels of the
+# 1.25 GHz grade from the checkout, and sign all seven off
+SIGNOFF_STATUS = build/signoff/status
 signoff:
 	$(MAKE) tile-final
 	$(SIGNOFF_EXE) run signoff/pce_tile.toml -j 8; tile=$$?; \
@@ -402,13 +491,31 @@ signoff:
 	$(MAKE) own-checks; own=$$?; \
 	$(MAKE) eco-sources engine-eco eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_eco.toml -j 8; eco=$$?; \
 	$(MAKE) own-checks-eco; own_eco=$$?; \
-	$(MAKE) engine-physical-eco physical-eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_1_2.toml -j 8; physical=$$?; \
+	$(MAKE) engine-physical-eco physical-eco-frozen $(HANDOFF)/pce_engine/pce_engine.lef; physical_layout=$$?; \
+	rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); \
+	$(MAKE) -j 2 --output-sync=target signoff-releases-1-2-1-4 signoff-grade-1250; \
+	. $(SIGNOFF_STATUS)/releases.sh; . $(SIGNOFF_STATUS)/grade.sh; \
+	echo "signoff: tile $$tile, engine $$engine, own checks $$own, eco $$eco, own checks of the eco $$own_eco,\
+	  release 1.2 layout $$physical_layout, release 1.2 $$physical, own checks of release 1.2 $$own_physical,\
+	  release 1.4 $$gate, own checks of release 1.4 $$own_gate, 1.25 GHz tile $$tile_grade,\
+	  1.25 GHz engine $$engine_grade, own checks of the 1.25 GHz grade $$own_grade (0 is a pass)"; \
+	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$own_eco -eq 0 -a $$physical_layout -eq 0 \
+	  -a $$physical -eq 0 -a $$own_physical -eq 0 -a $$gate -eq 0 -a $$own_gate -eq 0 \
+	  -a $$tile_grade -eq 0 -a $$engine_grade -eq 0 -a $$own_grade -eq 0
+
+# Once release 1.2 is laid out, releases 1.2 and 1.4 and the 1.25 GHz grade
+# are signed off side by side. Each chain writes its verdicts for the
+# signoff target, and a chain that ends early leaves them unset, which fails.
+.PHONY: signoff-releases-1-2-1-4 signoff-grade-1250
+signoff-releases-1-2-1-4:
+	$(SIGNOFF_EXE) run signoff/pce_engine_1_2.toml -j 8; physical=$$?; \
 	$(MAKE) own-checks-1-2; own_physical=$$?; \
+	$(MAKE) release-1-4-sources engine-gate-eco gate-eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_1_4.toml -j 8; gate=$$?; \
+	$(MAKE) own-checks-1-4; own_gate=$$?; \
+	echo "physical=$$physical own_physical=$$own_physical gate=$$gate own_gate=$$own_gate" > $(SIGNOFF_STATUS)/releases.sh
+
+signoff-grade-1250:
 	$(MAKE) tile-1250-final && $(SIGNOFF_EXE) run signoff/pce_tile_1250.toml -j 8; tile_grade=$$?; \
 	$(MAKE) engine-1250-final engine-1250-sources && $(SIGNOFF_EXE) run signoff/pce_engine_1250.toml -j 8; engine_grade=$$?; \
 	$(MAKE) own-checks-1250; own_grade=$$?; \
-	echo "signoff: tile $$tile, engine $$engine, own checks $$own, eco $$eco, own checks of the eco $$own_eco,\
-	  release 1.2 $$physical, own checks of release 1.2 $$own_physical, 1.25 GHz tile $$tile_grade,\
-	  1.25 GHz engine $$engine_grade, own checks of the 1.25 GHz grade $$own_grade (0 is a pass)"; \
-	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$own_eco -eq 0 \
-	  -a $$physical -eq 0 -a $$own_physical -eq 0 -a $$tile_grade -eq 0 -a $$engine_grade -eq 0 -a $$own_grade -eq 0
+	echo "tile_grade=$$tile_grade engine_grade=$$engine_grade own_grade=$$own_grade" > $(SIGNOFF_STATUS)/grade.sh

@@ -98,6 +98,12 @@ plusargs = ["+test=handover_stall", "+test=handover_gaps +seed=1", "+test=handov
             "+test=segment_ends", "+test=back_to_back", "+test=padded", "+test=shallow",
             "+test=handover_reset", "+test=review"]
 
+# writes that fall in test mode, against the register files' own enables
+[[extra_bench]]
+top = "pce_regfile_tb"
+files = ["build/release_1_4/src/tb/pce_tb_pkg.sv", "tests/release_1_4/pce_regfile_tb.sv"]
+plusargs = ["+test=write_in_test_mode"]
+
 # release 1.2's final engine is the start of the clock-gate ECO, and the
 # generated [frozen] table lists the cells that it changed
 
