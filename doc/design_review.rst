@@ -8,7 +8,9 @@ from the closure of both levels, and U1 to U8 from the review of release
 1.1's buffer segmentation (Bluefin-PCE specification, Buffers and
 segments), which worked cases through a cycle model of the loader, the
 link, the issue and the drain.  G1 to G5 came from the plan review of the
-1.25 GHz grade, which worked release 1.0's worst paths down to 800 ps.
+1.25 GHz grade, which worked release 1.0's worst paths down to 800 ps, and
+P1 to P3 from the plan review of release 1.4, which worked the register
+files' clock gates through release 1.2's routed clock tree.
 Each row
 names the fix, or the reason for none, and the run that covers it.  Runs are
 those of the testbench (Bluefin-PCE testbench guide) unless they name a
@@ -322,3 +324,40 @@ layout or sign-off run.
        timing (specification, The 1.25 GHz grade).
      - sign-off of ``pce_tile_1250`` and ``make flat-timing-1250``, both
        passing on the same crossings
+   * - P1
+     - The wrapper's ``ICGx1`` drives a 25 fF register file clock pin with a
+       291 ps slew and 141 ps of delay at SS.
+     - high
+     - Each gate is sized on the routed wires among ``ICGx3`` to
+       ``ICGx8DC`` in LVT and SLVT (``ICGx8DC``: about 40 ps slew, 33 ps
+       delay at SS), and one that cannot keep its pin within 60 ps drives it
+       through a ``BUFx24``.
+     - ``make check-macro-clocks-1-4`` (slew at the 24 pins at SS, TT and
+       FF, seen failing on a tightened bound), and the sign-off's
+       ``electrical`` of ``pce_engine_1_4``
+   * - P2
+     - A later ``wclk`` breaks the write port's 50 ps hold at FF on up to
+       864 ends, a tap above the node shared with the e7 registers loses
+       common path under 5% OCV, and a leaf driver that loses a macro pin
+       clocks its other flops 5 to 14 ps earlier.
+     - high
+     - Each gate takes the place of its pin's own leaf buffer, which drove
+       nothing else, so no leaf driver keeps other sinks.  The gate is tried
+       at the leaf's input and up to three buffers higher, and keeps the tap
+       and size nearest the window (late edge no later, early edge at most
+       5 ps earlier, at SS and FF).  Every end is then timed with
+       common-path credit, the changed nets are repaired, and the last hold
+       misses get a delay cell.
+     - ``make check-macro-clocks-1-4`` (arrival at the 24 pins against
+       release 1.2, one corner a session), the sign-off's ``slack`` and
+       ``clocks`` of ``pce_engine_1_4``, ``make flat-timing-1-4``, and the
+       run record Clock-gate ECO of release 1.4
+   * - P3
+     - The gates are open in nearly every workload cycle and cost about
+       0.2 mW, and the ECO leaves tree drivers without load.
+     - medium
+     - The workload goal is 190.5 mW, and the ECO removes every tree buffer
+       left without load.
+     - the sign-off's ``power`` and ``goals`` of ``pce_engine_1_4``, ``make
+       gate-power-1-4`` (power of the gates and of the removed cells), and
+       ``make idle-power-1-4``

@@ -357,8 +357,8 @@ Accumulator
 -----------
 
 The accumulator memory is twelve 1R1W macros, ``u_acc0`` to ``u_acc11``
-(``fakeregfile_128x64``, ``rclk`` and ``wclk`` on ``clk``, ``wmask_in`` all
-ones).  Word ``g`` is 768 bits.  The three macros below tile column ``c``
+(``fakeregfile_128x64``, ``rclk`` and ``wclk`` on ``clk``, from release 1.4
+each through a gate of its own, ``wmask_in`` all ones).  Word ``g`` is 768 bits.  The three macros below tile column ``c``
 (``u_acc{3c}`` to ``u_acc{3c+2}``) hold the 192 bits of tiles ``c`` and
 ``c+4``.  Unit ``u`` uses half ``u mod 2`` (address ``64*(u mod 2) + g``).
 The first pass of a unit writes the partial sums without reading.  The last
@@ -472,11 +472,60 @@ loader holding registers     beat accepted
 issue and broadcast          operation advancing
 accumulator column (4)       e6 and e7 valid
 drain FIFO entry (12)        word written
+register file read (12)      release 1.4: an operation in e5 or the drain
+                             busy (``tag_valid`` or not ``drain_idle``)
+register file write (12)     release 1.4: ``write_enable`` (e7 valid)
 ===========================  =============================================
 
 The idle state (configured, clock running, no layer) keeps standard-cell
 power within 15% of the workload's at TT, clock tree included.  Only the
 control registers of the core and the APB block run while idle.
+
+Register file gates
+~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.2 the twelve register files took ``clk`` on ``rclk`` and
+``wclk`` in every cycle, and their clock pins drew nearly all of the idle
+power.  From release 1.4 the wrapper ``pce_sram_1r1w`` clocks each pin
+through a gate of its own:
+
+============  ===================================  ============================
+pin           gate enable                          why it is enough
+============  ===================================  ============================
+``wclk``      ``write_enable``                     every write has it
+``rclk``      ``tag_valid | ~drain_idle``          ``read_port_busy`` needs
+                                                   ``tag_valid``, and
+                                                   ``drain_read`` needs the
+                                                   drain's ``active``, which
+                                                   keeps ``drain_idle`` low
+============  ===================================  ============================
+
+The read gate's enable is a superset of ``read_enable`` that does not wait on
+``stall_q``, so the stall reaches no new end.  ``ren_in`` and ``wen_in`` stay
+exact, the gates take ``scan_en`` on their test pin, and ``test_mode`` keeps
+the macros disabled.  The core reset does not open these gates, because no
+state behind them is reset.  An assertion in the wrapper checks that no read
+or write happens while its gate is closed.
+
+A register file's read data is not defined in a cycle that follows one
+without a read.  The model inverts its read data on a read clock without a
+read, and with the gate it holds it instead.  The design reads the data only
+in the cycle after a read.
+
+Each gate takes the place of its pin's leaf buffer of release 1.2, which
+drove that pin alone, and drives the pin directly.  Its size and flavour
+(``ICGx3`` to ``ICGx8DC``, LVT or SLVT) are chosen on the routed wires, so that
+the slew at each of the 24 pins stays within 60 ps at SS, TT and FF.  A gate
+that cannot drive its pin's wire within the slew drives it through a
+``BUFx24``.  Because a gate is slower than the leaf buffer it replaces, it
+may take its clock up to three buffers higher in the tree.  The pin's late
+arrival must be no later than in release 1.2, for the write port's 50 ps
+hold at FF, and its early arrival at most 5 ps earlier, for the setup of the
+ports, both at SS and FF.  The clock-gate ECO of release 1.4 (run record
+Clock-gate ECO of release 1.4) gives the figures that were reached.
+
+The interface does not change: no port, timing budget or register of the
+map is added or removed, and what is seen at the ports is release 1.2's.
 
 Scan
 ----
