@@ -229,8 +229,13 @@ netlist-throughput-1-2: $(NETLIST_THROUGHPUT_CELL_MODELS)
 	  --work build/netlist_throughput_1_2 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
 
 # Own checks of release 1.4, on the clock-gate ECO's final engine with release 1.0's tile
+# Its gates are other sizes of the kit's clock gate, whose models are copies
+# of the testbench's model under their own names.
 GATE_FINAL_DIR = build/pce_engine_1_4/final
 GATE_SIGNOFF = build/signoff/pce_engine_1_4
+ICG_MODELS = build/cell_models/ICGx8DC_ASAP7_75t_L.sv
+$(ICG_MODELS): scripts/icg_models.py tb/cells/ICGx1_ASAP7_75t_L.sv
+	python3 scripts/icg_models.py --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
 
 check-slvt-1-4:
 	python3 scripts/check_slvt.py build/pce_tile/final/pce_tile.v $(GATE_FINAL_DIR)/pce_engine.v
@@ -242,18 +247,18 @@ check-channels-1-4:
 check-m1-access-1-4:
 	$(PYTHON_EXE) scripts/check_m1_access.py $(GATE_FINAL_DIR)/pce_engine.gds --layouts pce_engine pce_tile
 
-scan-shift-1-4: $(SCAN_CELL_MODELS)
+scan-shift-1-4: $(SCAN_CELL_MODELS) $(ICG_MODELS)
 	python3 scripts/scan_shift.py --level pce_engine --netlist $(GATE_FINAL_DIR)/pce_engine.v \
 	  --tile-netlist $(TILE_FINAL)/pce_tile.v --work build/scan_sim/pce_engine_1_4
 
-idle-power-1-4: $(IDLE_POWER_CELL_MODELS)
+idle-power-1-4: $(IDLE_POWER_CELL_MODELS) $(ICG_MODELS)
 	python3 scripts/idle_power.py --design designs/pce_engine_1_4.json --signoff $(GATE_SIGNOFF) \
 	  --work build/idle_power/1_4 --max-total-mw 8
 
 flat-timing-1-4:
 	python3 scripts/flat_timing.py --engine $(GATE_SIGNOFF) --out build/flat_timing/1_4 --paths 20
 
-netlist-throughput-1-4: $(NETLIST_THROUGHPUT_CELL_MODELS)
+netlist-throughput-1-4: $(NETLIST_THROUGHPUT_CELL_MODELS) $(ICG_MODELS)
 	python3 scripts/netlist_throughput.py --engine-final $(GATE_FINAL_DIR) --tile-final $(TILE_FINAL) \
 	  --design designs/pce_engine_1_4.json \
 	  --work build/netlist_throughput_1_4 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
@@ -491,7 +496,7 @@ signoff:
 	$(MAKE) own-checks; own=$$?; \
 	$(MAKE) eco-sources engine-eco eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_eco.toml -j 8; eco=$$?; \
 	$(MAKE) own-checks-eco; own_eco=$$?; \
-	$(MAKE) engine-physical-eco physical-eco-frozen $(HANDOFF)/pce_engine/pce_engine.lef; physical_layout=$$?; \
+	$(MAKE) engine-physical-eco physical-eco-frozen $(HANDOFF)/pce_engine/pce_engine.lef $(ICG_MODELS); physical_layout=$$?; \
 	rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); \
 	$(MAKE) -j 2 --output-sync=target signoff-releases-1-2-1-4 signoff-grade-1250; \
 	. $(SIGNOFF_STATUS)/releases.sh; . $(SIGNOFF_STATUS)/grade.sh; \

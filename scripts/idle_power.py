@@ -360,7 +360,7 @@ def main():
 
     # list the bench's sources on the gate-level netlists
     macro_models = [f"tb/macros/{name}.sv" for name in macros]
-    files = ([models] + sorted(glob.glob("tb/cells/*.sv")) + macro_models
+    files = ([models] + sorted(glob.glob("tb/cells/*.sv") + glob.glob("build/cell_models/*.sv")) + macro_models
              + [copies["tile_netlist"], copies["netlist"]]
              + package_files(design["files"]) + bench["files"])
     missing = [path for path in files if not os.path.isfile(path)]

@@ -98,7 +98,8 @@ def main():
     shutil.rmtree(inputs, ignore_errors=True)
     os.makedirs(inputs)
     netlists = [os.path.join(args.tile_final, f"{args.tile_module}.v"), os.path.join(args.engine_final, f"{top}.v")]
-    sources = ([models] + sorted(glob.glob("tb/cells/*.sv")) + [f"tb/macros/{name}.sv" for name in macros]
+    sources = ([models] + sorted(glob.glob("tb/cells/*.sv") + glob.glob("build/cell_models/*.sv"))
+               + [f"tb/macros/{name}.sv" for name in macros]
                + netlists + package_files(design["files"]) + bench["files"])
     copies = []
     for path in sources:

@@ -271,7 +271,8 @@ def main():
     root = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
     work = os.path.abspath(args.work or os.path.join(root, "build", "scan_sim", args.level))
     bench = os.path.join(root, "tb", "scan_shift_tb.sv")
-    gate_models = sorted(glob.glob(os.path.join(root, "tb", "cells", "*.sv")))
+    gate_models = sorted(glob.glob(os.path.join(root, "tb", "cells", "*.sv"))
+                         + glob.glob(os.path.join(root, "build", "cell_models", "*.sv")))
     macro_models = sorted(glob.glob(os.path.join(root, "tb", "macros", "*.sv")))
     cell_models = os.environ.get("SCAN_CELL_MODELS", "")
     cell_models = os.path.abspath(cell_models) if cell_models else ""
