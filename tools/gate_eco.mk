@@ -64,6 +64,23 @@ $(GATE_NOTES): $(GATE_FINAL)/%: $(GATE_RESULTS)/5_route.odb
 	mkdir -p $(@D)
 	cp $(GATE_RESULTS)/$* $@
 
+# Worst paths at the register files' ends, in release 1.2 and 1.4, read on
+# the final databases in the router's timer
+GATE_ENDS = $(GATE_FINAL)/macro_ends_1_2.tsv $(GATE_FINAL)/macro_ends_1_4.tsv
+$(GATE_FINAL)/macro_ends_1_2.tsv: $(call stamp,$(PHYSICAL_RESULTS)/6_final.odb flow/scripts/macro_ends.tcl)
+	mkdir -p $(@D)
+	$(GATE_ORFS) run RUN_SCRIPT=flow/scripts/macro_ends.tcl RUN_LOG_NAME_STEM=ends_1_2 ECO_HOOKS=$(ECO_HOOKS) \
+	  ENDS_ODB=$(PHYSICAL_RESULTS)/6_final.odb ENDS_REPORT=$@
+
+$(GATE_FINAL)/macro_ends_1_4.tsv: $(call stamp,$(GATE_RESULTS)/6_final.odb flow/scripts/macro_ends.tcl)
+	mkdir -p $(@D)
+	$(GATE_ORFS) run RUN_SCRIPT=flow/scripts/macro_ends.tcl RUN_LOG_NAME_STEM=ends_1_4 ECO_HOOKS=$(ECO_HOOKS) \
+	  ENDS_ODB=$(GATE_RESULTS)/6_final.odb ENDS_REPORT=$@
+
+.PHONY: gate-eco-ends
+gate-eco-ends: $(GATE_ENDS)
+	@cat $(GATE_ENDS)
+
 .PHONY: engine-gate-eco engine-gate-eco-timing
 engine-gate-eco: $(GATE_FINAL)/pce_engine.def $(GATE_FINAL)/pce_engine.gds $(GATE_NOTES) engine-gate-eco-timing
 	@cat $(GATE_FINAL)/eco_report.txt
