@@ -10,15 +10,27 @@ specification, The 1.25 GHz grade).  Both levels are new implementations
 from synthesis: the tile from release 1.1's tile RTL, which needs no patch
 at 800 ps, and the engine from release 1.1's RTL with four timing patches
 of its own (run records Work list of the 1.25 GHz grade and Timing patches
-of the 1.25 GHz grade).  Release 1.3 is the layout of commit ``91f3e75``.
+of the 1.25 GHz grade).  The patches, in ``eco/grade_1250/``, choose late
+link inputs last, clone the drain's port gate for each 8 flops and the
+holding buffers' entry gates for each 32, and copy two select registers.
+The outline, pins, layers, pin rectangles and M8/M9 straps are release
+1.2's.  Release 1.3 is the layout of commit ``91f3e75``.
+
+The release closes the grade's section of the specification, the review of
+its plan (design review rows G1 to G5), the work list of release 1.2's
+ends, the four patches with their module proofs, both levels from synthesis
+at 800 ps, their sign-off, every own check on the grade's databases and the
+LEF drop-in check against release 1.2.
 
 Verdicts
 ~~~~~~~~
 
 One uninterrupted ``make signoff`` of commit ``6ca50fd`` in a fresh clone
-with an empty build folder rebuilt all six levels, with every final DEF
-byte-equal to the first clean build's, and signed each off (run record
-Sign-off of release 1.3 from a clean checkout, The uninterrupted run).
+with an empty build folder rebuilt all six levels in 2 h 39 min, with every
+final DEF byte-equal to the first clean build's, and signed each off (run
+record Sign-off of release 1.3 from a clean checkout, The uninterrupted
+run).  Every figure of its six sign-off reports equals the first clean
+build's but the simulator's wall time.
 
 ======================  ============================  ============================
 configuration           ``signoff run``               ``signoff run --release``
@@ -43,7 +55,17 @@ Targets and results
 
 Both grades side by side, each from its own clean build (release 1.2's from
 the clean build of commit ``5c5ca14``, release 1.3's from the clean build of
-run record Sign-off of release 1.3 from a clean checkout).
+run record Sign-off of release 1.3 from a clean checkout).  The own checks
+gave the figures that are not the sign-off's: flat timing (``make
+flat-timing-1-2``, ``make flat-timing-1250``), the idle ratio (``make
+idle-power-1-2``, ``make idle-power-1250``), the SLVT share (``make
+check-slvt-1-2``, ``make check-slvt-1250``), the channels (``make
+check-channels-1-2``, ``make check-channels-1250``), the full scan shift
+(``make scan-shift-1-2``, ``make scan-shift-1250``) and the outline against
+release 1.2's LEF and straps (``make check-lef-dropin-1250``).  The MACs a
+cycle are the bench's, and the same on the final netlists (``make
+netlist-throughput-1-2``, ``make netlist-throughput-1250``).  The latency is
+that of the specification (Pipeline).
 
 ==================================  ==================  ===============  ===============
 target                              required            1.125 GHz        1.25 GHz
@@ -54,7 +76,7 @@ setup at SS, engine                 >= 0                +29.7 ps         +9.9 ps
 hold at FF, engine                  >= 0                +6.8 ps          +6.4 ps
 flat timing, setup at SS            >= 0                +24.3 ps         +12.14 ps
 flat timing, hold at FF             >= 0                +5.85 ps         +6.50 ps
-port skew at SS                     at most 40 ps       11.0 ps          14.4 ps
+port skew at SS (at FF)             at most 40 ps       11.0 (11.9) ps   14.4 (13.0) ps
 clock insertion at SS, engine       none                406 ps           435 ps
 clock insertion at SS, tile         none                232 ps           237 ps
 clock slew at TT                    at most 60 ps       45.4 ps          34.4 ps
@@ -64,7 +86,11 @@ static IR drop of the engine        at most 2.4%        1.86%            2.05%
 cells of the engine, synthesis      at most 36,000      28,469           29,458
 standard-cell area of the engine    none                8,794 um2        9,131 um2
 SLVT share, tile and engine         at most 32%         2.2%, 9.8%       6.0%, 16.8%
-utilization of the tile             58%                 60%              60%
+utilization of the tile             58% at synthesis,   60%              60%
+                                    60% final (1.0)
+engine outline (um)                 226.152 x 246.78    as required      as required
+channels between tiles              at most 10 um       9.724 um         9.724 um
+full scan shift, every chain        passes              2,523 cycles     2,484 cycles
 MACs a cycle, G = 16, 64 and 33     128                 128.0            128.0
 latency, index read to acc. write   at most 10 cycles   7                7
 ==================================  ==================  ===============  ===============
@@ -76,13 +102,28 @@ Listed misses
   (engine 13 in ``pce_sram_1r1w``, 30 in the tile's root enable and 98 in
   the issue gate's reset term; tile 10 and 91), all in RTL that the grade did
   not change and within the bars.  The grade's own checks in
-  ``tests/grade_1250``, bound into the RTL, catch each of them on a copy
-  with the mutant (run record Checks of the 1.25 GHz grade), but cannot run
-  in the sign-off's mutant runs, which simulate a flattened model.
+  ``tests/grade_1250`` catch each of them on a copy with the mutant (run
+  record Checks of the 1.25 GHz grade).  They check the specification's
+  reset, stall and test-mode rules, bound into the RTL, with a short bench
+  for the reset and test-mode states (``make grade-checks``, and ``make
+  grade-checks-probe`` for the mutant copies).  They cannot run in the
+  sign-off's mutant runs, which simulate a flattened model in which the
+  modules that they bind to do not exist, so the sign-off's figures are
+  unchanged.
 * Branch coverage is 99.7%: the drain's held-port alternative of the read
-  select cannot take its pop branch, because a held port has a beat.
+  select (``pce_drain.sv`` line 252 of the grade's copy) cannot take its pop
+  branch, because a held port has a beat.
 * Bump pattern, placed cells and chunkings outside the rule, as for
   release 1.1 below.
+
+Deliverables
+~~~~~~~~~~~~
+
+The grade's hand-off views (``make handoff-1250``, PASS with 15 files of
+the engine), the integration guide's figures of the grade (Bluefin-PCE
+integration guide, Measured figures of the 1.25 GHz grade), the MACs a
+cycle on the final netlists and the release runs were made in the build of
+the uninterrupted run, after its ``make signoff``.
 
 Release 1.2
 -----------
@@ -93,8 +134,11 @@ added, beside their kin and from a tap of their own, replaces the chains of
 hold buffers at the DMA input pins by delay cells that every load of a bit
 shares, and stitches release 1.1's flops into the scan chains as whole runs
 of their gated net (run record Physical ECO of release 1.2).  The RTL and
-testbench are release 1.1's, and the tile is release 1.0's.  Release 1.2 is
-the layout of commit ``bf2bfec``.
+testbench are release 1.1's, locked with the patches in ``eco/``, and the
+tile is release 1.0's.  Release 1.2 is the layout of commit ``bf2bfec``.
+
+The release closes release 1.1's long scan chains, the late clocks of its
+new gates, its DMA hold buffers and its thin flat hold.
 
 Verdicts
 ~~~~~~~~
@@ -107,6 +151,16 @@ configuration       ``signoff run``               ``signoff run --release``
 ``pce_engine_eco``  SIGNOFF PASS, 31 checks       (release 1.1's layout)
 ``pce_engine_1_2``  SIGNOFF PASS, 31 checks       SIGNOFF PASS, 31 checks
 ==================  ============================  ============================
+
+``make signoff`` from a clean checkout with an empty build folder rebuilt
+and signed off the tile, release 1.0's engine, release 1.1 and release 1.2,
+and every own check passed on both ECO databases.  Release 1.2's stage then
+ran again in the same build with its DMA delay cells aimed at a 16 ps margin
+(commit ``bf2bfec``), and passed its sign-off (30 checks with ``--record``)
+and its own checks again (run record Sign-off of release 1.2 from a clean
+checkout).  Releases 1.0 (commit ``3738125``) and 1.1 (commit ``cc22411``)
+still rebuild, because the tile's and both engines' final DEFs of this build
+are byte-equal to those of release 1.1's clean build.
 
 Every own check ran on release 1.2's database and passed: the four-state
 reset check, the SLVT share, the channel widths, router M1 beside the cells'
@@ -148,7 +202,44 @@ of release 1.2 from a clean checkout).  The new gates' offsets of release 1.2
 are read in the layout session with the constraints' mean-arrival helper,
 those of release 1.1 by its run record; the sign-off command reports only
 the port skew.  The bounds of the scan chain and the hold buffers are those
-set for release 1.2 against release 1.1.
+set for release 1.2 against release 1.1.  The longest core chain may be at
+most 2% above the mean chain length of 2,182.8 flops, and release 1.2's is
+1.8% above it.  The MACs a cycle come from the bench runs ``workload``
+(``G = 16``, ``N = 64``), ``g64`` and ``unequal`` (``G = 33`` in chunks of
+17 and 16, ``N = 15``), and are the same on the final netlists (``make
+netlist-throughput-1-2``).
+
+The same clean build gave these figures of release 1.2 and its tile:
+
+==================================  ======================  ===================================
+target                              required                release 1.2
+==================================  ======================  ===================================
+tile setup at SS, hold at FF        >= 0                    +67.0 ps, +9.8 ps
+clock slew of the tile at TT        at most 60 ps           24.5 ps
+static IR drop of the tile          at most 0.5%            0.24%
+DRC                                 no judged marker        none at either level, and no
+                                                            router M1 beside a V0 (``make
+                                                            check-m1-access-1-2``)
+power of tiles and memories, TT     none                    163.8 of the 190.1 mW
+LANES                               3 to 4                  4 (run record First synthesis and
+                                                            the lane count)
+cells after synthesis               tile 24,000 planned,    tile 8,443, engine 28,469
+                                    engine 18,000
+placed cells                        about 210,000 (the      engine 49,646, and eight tiles of
+                                    specification's         10,370
+                                    estimate)
+cells resized by the ECO            none                    0
+engine outline                      at most 56,900 um2      226.15 x 246.78 um, 55,810 um2, as
+                                                            release 1.0
+channels between tiles              at most 10 um           9.724 um (``make check-channels-1-2``)
+SLVT share of the tile              at most 32%             2.2% (``make check-slvt-1-2``)
+coverage, lines and branches        90%                     100% and 100% at both levels
+mutants caught                      85% and 70%             tile 29 of 30 and 19 of 20, engine
+                                                            28 of 30 and 19 of 20
+rebuild repeatability               equal results           release 1.1's and release 1.2's
+                                                            DEFs byte-equal between the
+                                                            working and the clean build
+==================================  ======================  ===================================
 
 Listed misses
 ~~~~~~~~~~~~~
@@ -161,6 +252,30 @@ Listed misses
   the mean.  The bound of the sign-off command is 44.5 ps.
 * Bump pattern, placed cells and chunkings outside the rule, as for
   release 1.1 below.
+
+Weaknesses
+~~~~~~~~~~
+
+These weaknesses of releases 1.0 to 1.2 fail no check:
+
+* Five mutants survive (engine 13, 28 and 95, which release 1.1's draw
+  numbers 13, 28 and 99, and tile 10 and 91).  Each is argued unobservable
+  at the ports (Engine testbench guide, Survivors).
+* The loader's hold on a released bank is reached by no run (design review
+  S2).
+* The memory views are typical only, so memory power, IR drop and memory
+  paths are estimates.
+* The DMA input ports still take a delay at each pin, because their
+  minimum delay is 0 at the mean clock arrival.
+* Release 1.1's flops went as runs to the nearest chains with room, between
+  the runs whose mean row band brackets theirs.  The chains were not
+  restitched as a whole, and the lengths of the new links were not measured.
+* Release 1.2's stage ran again after the clean ``make signoff`` in the same
+  build, not in a second clean run.  The uninterrupted run of release 1.3
+  later rebuilt its layout byte for byte.
+* The equivalence checker of the flow tools guide did not decide the whole
+  engine within 30 minutes, so the proof of the ECO netlists against the
+  patched RTL rests on the sign-off command's ``rtl`` and ``equiv`` checks.
 
 Deliverables
 ~~~~~~~~~~~~
@@ -181,6 +296,10 @@ patches in ``eco/`` over the locked release 1.0 RTL, and the layout is a
 scripted ECO on release 1.0's routed engine (run record Functional ECO of the
 routed engine).  The tile is release 1.0's.  Release 1.1 is the layout of
 commit ``cc22411``.
+
+The release closes the review of the change (design review rows U1 to U8),
+the patches (locked with release 1.0's RTL) and the engine testbench's runs
+(twelve runs, nine directed runs of release 1.1 and the sweep).
 
 Verdicts
 ~~~~~~~~
@@ -256,6 +375,11 @@ checkout of that commit rebuilt both levels from the frozen RTL (commit
 final netlists and the integration figures were made from the same build.
 Later commits change documents and checks only, so every build of them
 gives the same layouts.
+
+The release closes the specification, the interface, the integration guide,
+the design review, the C model and its cases, the RTL (locked), the tile
+testbench (three runs), the constraints by mode, synthesis, and both levels
+from RTL to GDS with scan, clock gating and clock trees.
 
 Verdicts
 ~~~~~~~~
@@ -352,4 +476,4 @@ project key that the sign-off command does not judge.
   each bus in its worst mode (run record Engine Liberty views in shift
   mode).
 
-Weaknesses that do not fail a check are listed in the README.
+Weaknesses that do not fail a check are listed with release 1.2 above.
