@@ -33,7 +33,7 @@ help:
 	@echo "make signoff          both levels to GDS, the sign-off runs and the own checks"
 	@echo "make handoff          after make signoff: the hand-off views of both levels"
 	@echo "make netlist-throughput  after make signoff: MACs a cycle on the final netlists"
-	@echo "make integration-figures after make handoff: the integration guide's tables of release 1.2"
+	@echo "make integration-figures after make handoff: the integration guide's tables of release 1.4"
 	@echo "make eco-sources      release 1.1's RTL and testbench, the patches of eco/ on a copy"
 	@echo "make eco-sweep        every G from 16 to 64 by the chunk rule on release 1.1"
 	@echo "make own-checks-eco   every own check on the ECO's database"
@@ -139,14 +139,14 @@ netlist-throughput-eco: $(NETLIST_THROUGHPUT_CELL_MODELS)
 	  --design designs/pce_engine_eco.json \
 	  --work build/netlist_throughput_eco $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
 
-# Tables of doc/integration_figures.rst, after make handoff and make idle-power-1-2
-# The figures are those of release 1.2's engine with release 1.0's tile.
-INTEGRATION_IDLE_POWER ?= build/idle_power/1_2
+# Tables of doc/integration_figures.rst, after make handoff and make idle-power-1-4
+# The figures are those of release 1.4's engine with release 1.0's tile.
+INTEGRATION_IDLE_POWER ?= build/idle_power/1_4
 integration-figures:
-	python3 scripts/integration_figures.py --engine-final build/pce_engine_1_2/final --tile-final $(TILE_FINAL) \
-	  --tile-views $(TILE_VIEWS_5_route) --engine-lef $(HANDOFF)/pce_engine/pce_engine.lef \
-	  --engine-signoff $(SIGNOFF_RUNS)/pce_engine_1_2 --tile-signoff $(SIGNOFF_RUNS)/pce_tile \
-	  --idle-power $(INTEGRATION_IDLE_POWER)
+	python3 scripts/integration_figures.py --engine-final build/pce_engine_1_4/final --tile-final $(TILE_FINAL) \
+	  --tile-views $(TILE_VIEWS_5_route) --engine-lef $(HANDOFF_1_4)/pce_engine/pce_engine.lef \
+	  --engine-signoff $(SIGNOFF_RUNS)/pce_engine_1_4 --tile-signoff $(SIGNOFF_RUNS)/pce_tile \
+	  --engine-limits signoff/pce_engine_1_4.limits.toml --idle-power $(INTEGRATION_IDLE_POWER)
 
 # The same tables of the 1.25 GHz grade, after make handoff-1250 and make idle-power-1250
 integration-figures-1250:

@@ -779,17 +779,18 @@ def power_section(signoffs, reports, layouts, limits_path, idle_folder, netlists
             fail(f"the idle power run {idle_folder} did not simulate {' or '.join(accepted)}")
     idle, workload = windows["idle"], windows["workload"]
     idle_rows = [[name, f"{window['ns']:.1f}", f"{window['standard']:.2f}", f"{window['top']:.2f}",
-                  f"{window['tiles']:.2f}", f"{window['clock']:.2f}", f"{window['macro']:.1f}"]
+                  f"{window['tiles']:.2f}", f"{window['clock']:.2f}", f"{window['macro']:.1f}",
+                  f"{window['standard'] + window['macro']:.1f}"]
                  for name, window in windows.items()]
     idle_table = table(["window", "length (ns)", "standard cells (mW)", "top (mW)", "tiles (mW)", "clock (mW)",
-                        "memories (mW)"], idle_rows)
+                        "memories (mW)", "total (mW)"], idle_rows)
 
     text = (f"Power at {corner} in mode ``{mode}`` on the bench run ``{run}`` ({figure(engine, 'workload_ns', folder):.1f}"
             " ns), with the extracted parasitics. The sign-off counts each tile with its own run and each memory "
             "with its Liberty view and the power that the limits add.\n\n" + signoff_table
             + f"\n\nThe idle power check simulates the final netlists of the engine and the tiles together at TT "
               f"and times the workload window and an idle window (configured, both clocks running, no layer). The "
-              f"memories are left out of its ratio.\n\n" + idle_table
+              f"memories are left out of its ratio, and counted in the total.\n\n" + idle_table
             + f"\n\nIdle standard-cell power is {100 * idle['standard'] / workload['standard']:.2f}% of the "
               f"workload's.")
     sources = [os.path.join(signoffs[level], "report.json") for level in LEVELS] + [idle_folder, limits_path]
