@@ -349,6 +349,17 @@ $(PICTURES)/pce_engine_1_2.png: $(call stamp,$(PHYSICAL_PICTURE_DEF) $(PHYSICAL_
 	  PICTURE_STEM=$(PICTURES)/pce_engine_1_2
 	test -s $@
 
+# Picture of release 1.4's engine, with the cells that the clock-gate ECO added lit
+GATE_PICTURE_DEF = build/pce_engine_1_4/final/pce_engine.def
+GATE_PICTURE_CHANGES = build/pce_engine_1_4/final/eco_changes.tsv
+$(PICTURES)/pce_engine_1_4.png: $(call stamp,$(GATE_PICTURE_DEF) $(GATE_PICTURE_CHANGES) \
+  flow/scripts/save_eco_picture.tcl)
+	rm -f $@
+	$(PICTURE_MAKE) $(ENGINE_ARGS) run RUN_SCRIPT=flow/scripts/save_eco_picture.tcl RUN_LOG_NAME_STEM=picture_1_4 \
+	  PICTURE_DEF=$(GATE_PICTURE_DEF) PICTURE_CHANGES=$(GATE_PICTURE_CHANGES) \
+	  PICTURE_STEM=$(PICTURES)/pce_engine_1_4
+	test -s $@
+
 .PHONY: tile-floorplan tile-place-gp tile-place tile-cts tile-route tile-final tile-timing tile-lef tile-views
 tile-floorplan: $(TILE_RESULTS)/2_4_floorplan_pdn.odb
 tile-place-gp: $(TILE_RESULTS)/3_3_place_gp.odb
