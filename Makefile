@@ -16,7 +16,7 @@ include tools/eco.mk
 include tools/physical_eco.mk
 include tools/gate_eco.mk
 
-.PHONY: release-1-4-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
+.PHONY: gate-eco-readme-picture release-1-4-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
@@ -71,6 +71,13 @@ physical-eco-readme-picture: build/pictures/pce_engine_1_2.png
 	  --changes build/pce_engine_1_2/final/eco_changes.tsv --picture $< --out build/pictures/pce_engine_1_2_marked.png
 	mkdir -p doc/images
 	convert build/pictures/pce_engine_1_2_marked.png -resize 480x doc/images/pce_engine_1_2_routed.png
+
+# Picture of release 1.4, with the cells that the clock-gate ECO added in yellow
+gate-eco-readme-picture: build/pictures/pce_engine_1_4.png
+	python3 scripts/eco_overlay.py --def build/pce_engine_1_4/final/pce_engine.def \
+	  --changes build/pce_engine_1_4/final/eco_changes.tsv --picture $< --out build/pictures/pce_engine_1_4_marked.png
+	mkdir -p doc/images
+	convert build/pictures/pce_engine_1_4_marked.png -resize 480x doc/images/pce_engine_1_4_routed.png
 
 # Picture of the 1.25 GHz grade's routed engine
 grade-readme-picture: build/pictures/pce_engine_1250_routed.png
