@@ -1,6 +1,93 @@
 Bluefin-PCE releases
 ====================
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.125 GHz product that stops the accumulator register
+files' clocks when they are not accessed, an ECO of release 1.2's routed
+engine with release 1.0's tile.  Its patch (``eco/release_1_4/``) clocks
+each register file wrapper's ``rclk`` and ``wclk`` through a gate behind the
+clock-gate wrapper (Bluefin-PCE specification, Register file gates), and its
+clock-gate ECO replaces each macro pin's leaf buffer with the pin's gate
+(run record Clock-gate ECO of release 1.4).  The outline, pins, layers,
+rectangles, M8 and M9 straps, tiles and function are release 1.2's, and the
+bench logs are equal to release 1.1's (run record Checks of release 1.4's
+sources).  The 1.25 GHz grade is left as released.
+
+Verdicts
+~~~~~~~~
+
+One uninterrupted ``make signoff`` of commit ``d7aabf4`` in a fresh clone
+with an empty build folder rebuilt and signed off all seven levels (run
+record Sign-off of release 1.4 from a clean checkout).  ``pce_engine_1_4``
+gave SIGNOFF PASS with 30 checks, the same as its first sign-off in the
+working build, which wrote the record.  Every own check of release 1.2 ran
+on its database and passed, with the idle check's new bound of 8 mW in
+total, except the macro clock window of P1 and P2 (``make
+check-macro-clocks-1-4``), which is a listed miss.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 beside release 1.2 and the 1.25 GHz grade.  The own checks give
+the figures that are not the sign-off's: ``make idle-power-1-4``, ``make
+flat-timing-1-4``, ``make check-macro-clocks-1-4``, ``make gate-power-1-4``,
+``make netlist-throughput-1-4`` and ``make check-lef-dropin-1-4``.
+
+=======================================  =====================  ===============  ===============  ===============
+target                                   required of 1.4        1.4              1.2              1.3 (1.25 GHz)
+=======================================  =====================  ===============  ===============  ===============
+sign-off                                 SIGNOFF PASS           PASS, 30         PASS, 31         PASS, 28 and 30
+idle power at TT, cells and memories     at most 8 mW           4.84 mW          81.6 mW          92.2 mW
+idle power of standard cells             none                   2.78 mW          5.43 mW          7.45 mW
+idle power ratio at TT                   at most 15%            4.31%            8.42%            10.07%
+power at TT on the workload              at most 190.5 mW       186.3 mW         190.1 mW         213.2 mW
+setup at SS, engine                      >= 0                   +33.7 ps         +29.7 ps         +9.9 ps
+hold at FF, engine                       >= 0                   +2.8 ps          +6.8 ps          +6.4 ps
+flat timing, setup at SS                 >= 0                   +30.5 ps         +24.3 ps         +12.14 ps
+flat timing, hold at FF                  >= 0                   +2.79 ps         +5.85 ps         +6.50 ps
+port skew at FF (at SS)                  at most 11.9 ps at FF  14.4 (23.0) ps   11.9 (11.0) ps   13.0 (14.4) ps
+clock slew at TT                         at most 60 ps          45.4 ps          45.4 ps          34.4 ps
+slew at the register files' clock pins   at most 60 ps          63.0 ps at SS    30.1 ps at SS    none
+register file clock edges against 1.2    no later, at most      -24.9 to         (reference)      none
+                                         5 ps earlier           +14.9 ps
+static IR drop of the engine             at most 2.4%           1.82%            1.86%            2.05%
+cells of the engine, synthesis           at most 36,000         28,252           28,469           29,458
+engine outline (um)                      226.152 x 246.78       as required      as required      as required
+MACs a cycle, G = 16, 64 and 33          128                    128.0            128.0            128.0
+latency, index read to acc. write        7 cycles               7                7                7
+=======================================  =====================  ===============  ===============  ===============
+
+The gates themselves draw 0.437 mW on the workload and their enables
+0.011 uW, and the removed leaf buffers drew 0.546 mW in release 1.2
+(``make gate-power-1-4``).
+
+Listed misses
+~~~~~~~~~~~~~
+
+* Port skew at FF is 14.4 ps against release 1.2's 11.9 ps
+  (``port_skew_1_4``).  A gate that takes its clock above its leaf adds its
+  pin and a wire to a branch net that also clocks port registers.
+* The macro clock window of P1 and P2 is missed
+  (``macro_clock_window_1_4``): 38 violations, edges from -24.9 to +14.9 ps
+  against release 1.2's, and one pin's slew of 63.0 ps at SS.  Sixteen
+  trials of gate place, tap and size are in the run record Clock-gate ECO of
+  release 1.4.  The sign-off's timing, slew and clock checks pass on the
+  same layout.
+* Two mutants of the sign-off's draw survive (the tile root gate's
+  ``rst | idx_valid`` stuck at 0 and the issue gate's ``rst`` stuck at 0),
+  both in RTL that release 1.4 does not change and within the bars.
+* Bump pattern and placed cells, as for release 1.1 below.
+
+Deliverables
+~~~~~~~~~~~~
+
+Release 1.4's hand-off views (``make handoff-1-4``, PASS with 15 files of
+the engine), the LEF drop-in check against release 1.2 and the integration
+guide's figures (Bluefin-PCE integration guide, Measured figures), made in
+the build of the uninterrupted run after its ``make signoff``.
+
 Release 1.3
 -----------
 

@@ -43,3 +43,8 @@ grade_run_1,pce_engine_1250,final,-41.1,-41.1,8.2,,,,,release 1.1's RTL at 800 p
 grade_run_8,pce_engine_1250,final,13.3,0,8.5,,,,,patches 0001 to 0004 and the drain port registers at the pins; pins not yet at release 1.2's rectangles
 grade_run_17,pce_engine_1250,final,-22.3,-156.0,7.9,,,,,pins at release 1.2's rectangles; drn_ready select strung as buffer chains
 grade_run_20,pce_engine_1250,signoff,9.9,0,6.4,0,0,9131.0,51517,32 port gates of 8 flops and every port buffered; clean build of 91f3e75; SIGNOFF PASS 29 checks; recorded; released as 1.3
+gate_trial_1,pce_engine_1_4,eco,19.8,,-16.1,,,,,gate in place of each leaf; taps only past buffers that drive the gate alone; pin shifts -6.7 to +41.3 ps
+gate_trial_10,pce_engine_1_4,signoff,33.7,,-0.2,0,0,,,every gate tried at its leaf's input and up to three levels higher; pin shifts -24.9 to +15.4 ps; SIGNOFF FAIL on hold at FF by 0.2 ps (and the RTL checks)
+gate_trial_12,pce_engine_1_4,eco,19.8,,1.4,,,,,gate beside the pin and the leaf moved up onto nets that clock register files alone; other sinks within 1.2 ps; pin shifts -10.2 to +58.3 ps
+gate_trial_15,pce_engine_1_4,signoff,33.7,0,2.8,0,0,8812.3,49773,trial 10 with delay cells on the last hold misses and a BUFx24 after two gates; SIGNOFF PASS 30 checks; recorded; released as 1.4; port skew 14.4 ps at FF
+gate_trial_16,pce_engine_1_4,eco,19.9,,2.5,,,,,trial 15 with the branch drivers sized again for their other sinks; other sinks still up to 19.6 ps later; not taken

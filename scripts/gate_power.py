@@ -66,7 +66,7 @@ def main():
 
     # Sort the added cells by their part
     gates = [name for name in added if name.endswith("_gate.u_icg")]
-    enables = [name for name in added if name.startswith("eco_")]
+    enables = [name for name in added if name.startswith(("eco_read_clock_enable", "eco_write_clock_enable"))]
     others = [name for name in added if name not in gates and name not in enables]
     if len(gates) != 24:
         fail(f"{len(gates)} register file clock gates among the added cells, not 24")
@@ -76,11 +76,11 @@ def main():
     enable_power = total_mw(after, enables, args.after)
     other_power = total_mw(after, others, args.after)
     removed_power = total_mw(before, removed, args.before)
-    say(f"{len(gates)} gates {gate_power:.3f} mW, {len(enables)} enable cells {enable_power:.3f} mW, "
+    say(f"{len(gates)} gates {gate_power:.3f} mW, {len(enables)} enable cells {enable_power * 1e3:.3f} uW, "
         f"{len(others)} repair and tree cells {other_power:.3f} mW")
     say(f"{len(removed)} removed cells drew {removed_power:.3f} mW in the start release")
     print(f"FIGURE gate_power_mw {gate_power:.3f}")
-    print(f"FIGURE gate_enable_power_mw {enable_power:.3f}")
+    print(f"FIGURE gate_enable_power_uw {enable_power * 1e3:.3f}")
     print(f"FIGURE gate_other_added_power_mw {other_power:.3f}")
     print(f"FIGURE removed_cells_power_mw {removed_power:.3f}")
     print(f"FIGURE gate_eco_net_power_mw {gate_power + enable_power + other_power - removed_power:.3f}")
