@@ -5,7 +5,8 @@ This document gives what you see at the ports and registers of
 ``pce_engine`` and ``pce_tile``.  The numbers here are the ones that the
 testbench and the C model check.  They hold for both speed grades: the
 1.25 GHz grade runs ``clk`` at 800 ps and has the same ports, registers,
-streams and latencies in cycles as the 1.125 GHz grade.
+streams and latencies in cycles as the 1.125 GHz grade.  Release 1.4, which
+gates the register files' clocks, changes nothing that is seen here.
 
 Engine ports
 ------------

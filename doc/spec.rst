@@ -524,6 +524,19 @@ hold at FF, and its early arrival at most 5 ps earlier, for the setup of the
 ports, both at SS and FF.  The clock-gate ECO of release 1.4 (run record
 Clock-gate ECO of release 1.4) gives the figures that were reached.
 
+Configured and idle at TT, in the idle check's window:
+
+=============  ===============  ========  ========  ======================
+release        standard cells   memories  total     idle against workload
+=============  ===============  ========  ========  ======================
+1.2            5.43 mW          76.2 mW   81.6 mW   8.42%
+1.4            2.78 mW          2.06 mW   4.84 mW   4.31%
+=============  ===============  ========  ========  ======================
+
+The total may not exceed 8 mW, and the standard cells stay within 15% of
+the workload's.  The gates are open in nearly every workload cycle, so the
+workload power may rise by their own cost, to at most 190.5 mW.
+
 The interface does not change: no port, timing budget or register of the
 map is added or removed, and what is seen at the ports is release 1.2's.
 
