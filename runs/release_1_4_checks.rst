@@ -106,9 +106,18 @@ run       sources                lock    design  bench  coverage  mutants, all  
           reduction
 3         the same, with         PASS    PASS    PASS   PASS      29 of 30, 96.7%  19 of 20, 95.0%
           ``pce_regfile_tb``
+4         the released patch     PASS    PASS    PASS   PASS      29 of 30, 96.7%  19 of 20, 95.0%
+          (checks inside the
+          assertions), full
+          sign-off of release
+          1.4's layout
 ========  =====================  ======  ======  =====  ========  ===============  ==============
 
-``bench`` passed 16 of 16 items each time.  Coverage is 612 of 612 lines
+Run 4 is the full sign-off of release 1.4's layout (run record Clock-gate
+ECO of release 1.4).  Its draw left survivors 28 (all) and 99 (control),
+and the design's own bench alone catches 93.3% and 95.0%; mutant 12 is
+caught only by ``pce_regfile_tb``.  ``bench`` passed 16 of 16 items each
+time.  Coverage is 612 of 612 lines
 and 255 of 255 branches (100%) in every run, by the design's own bench
 alone.  One mutant of each draw was proved equivalent and replaced
 (``advance`` stuck at 1 for ``unit_e6``, and ``pass_last`` inverted in
