@@ -82,6 +82,9 @@ trial  structure                             pin shift (ps)  slew SS   other    
        over the slew bound
 16     as 15, the branch drivers sized       -23.4 to +16.3  62.2      +19.6     19.9     +2.5
        again for their other sinks
+17     as 15, the gates of each shared       -22.9 to +5.7   66.8      +8.9      22.9     +5.0
+       branch net on a tap buffer of their
+       own beside the net's driver
 =====  ====================================  ==============  ========  ========  =======  ======
 
 The gate is 10 to 40 ps slower than the leaf buffer it replaces, and its
@@ -103,6 +106,18 @@ Trial 16 sized the drivers of the tapped nets again to bring their other
 sinks back, but the worst of them, ``clkbuf_leaf_19_clk``, is already a
 ``BUFx24``, and the loads that four gates add to its net kept its sinks up
 to 19.6 ps late, so it was not taken.
+
+Trial 17 was made after the release's clean run had started, so it is not
+released.  Where gates tap a branch net that also clocks registers, they
+take instead a copy of that net's driver (nine tap buffers), placed beside
+it on its input and sized for its gates, so the net keeps its loads.  Its
+other sinks then move by at most 8.9 ps, the latest pin edge is +5.7 ps,
+hold at FF is +5.0 ps in the session without delay cells, and a partial
+sign-off of its layout (``--only clocks,slack,electrical``) passed with
+port skew 10.0 ps at FF (12.1 at SS), within release 1.2's 11.9 ps.  Its
+worst pin slew, 66.8 ps, is still over 60 ps, and 16 of the 24 pins are
+still outside the arrival window.  It is the fix that a later release
+should take.
 
 Register file ends before and after
 -----------------------------------

@@ -48,3 +48,4 @@ gate_trial_10,pce_engine_1_4,signoff,33.7,,-0.2,0,0,,,every gate tried at its le
 gate_trial_12,pce_engine_1_4,eco,19.8,,1.4,,,,,gate beside the pin and the leaf moved up onto nets that clock register files alone; other sinks within 1.2 ps; pin shifts -10.2 to +58.3 ps
 gate_trial_15,pce_engine_1_4,signoff,33.7,0,2.8,0,0,8812.3,49773,trial 10 with delay cells on the last hold misses and a BUFx24 after two gates; SIGNOFF PASS 30 checks; recorded; released as 1.4; port skew 14.4 ps at FF
 gate_trial_16,pce_engine_1_4,eco,19.9,,2.5,,,,,trial 15 with the branch drivers sized again for their other sinks; other sinks still up to 19.6 ps later; not taken
+gate_trial_17,pce_engine_1_4,signoff,22.9,,5.0,,,,,gates of each shared branch net on a tap buffer of their own; partial sign-off (clocks slack electrical) PASS; port skew 10.0 ps at FF; pin slew 66.8 ps; made after the release run; not released
