@@ -20,12 +20,14 @@ Verdicts
 
 One uninterrupted ``make signoff`` of commit ``d7aabf4`` in a fresh clone
 with an empty build folder rebuilt and signed off all seven levels (run
-record Sign-off of release 1.4 from a clean checkout).  ``pce_engine_1_4``
-gave SIGNOFF PASS with 30 checks, the same as its first sign-off in the
-working build, which wrote the record.  Every own check of release 1.2 ran
-on its database and passed, with the idle check's new bound of 8 mW in
-total, except the macro clock window of P1 and P2 (``make
-check-macro-clocks-1-4``), which is a listed miss.
+record Sign-off of release 1.4 from a clean checkout), in 2 h 28 min, with
+every final DEF byte-equal to the earlier builds'.  ``pce_engine_1_4`` gave
+SIGNOFF PASS with 31 checks, its record compared (its first sign-off in the
+working build, which wrote the record, counted 30).  Every own check of
+release 1.2 ran on its database and passed, with the idle check's new bound
+of 8 mW in total, except the macro clock window of P1 and P2 (``make
+check-macro-clocks-1-4``), which is a listed miss, so ``make signoff``
+exited 2.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
@@ -38,7 +40,7 @@ flat-timing-1-4``, ``make check-macro-clocks-1-4``, ``make gate-power-1-4``,
 =======================================  =====================  ===============  ===============  ===============
 target                                   required of 1.4        1.4              1.2              1.3 (1.25 GHz)
 =======================================  =====================  ===============  ===============  ===============
-sign-off                                 SIGNOFF PASS           PASS, 30         PASS, 31         PASS, 28 and 30
+sign-off                                 SIGNOFF PASS           PASS, 31         PASS, 31         PASS, 28 and 30
 idle power at TT, cells and memories     at most 8 mW           4.84 mW          81.6 mW          92.2 mW
 idle power of standard cells             none                   2.78 mW          5.43 mW          7.45 mW
 idle power ratio at TT                   at most 15%            4.31%            8.42%            10.07%

@@ -35,7 +35,7 @@ figure.
 
 | target | 1.4 requires | 1.4 at 1.125 GHz | 1.2 at 1.125 GHz | 1.3 requires | 1.3 at 1.25 GHz | run |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | SIGNOFF PASS, tile and engine | PASS, 28 and 30 checks, also with `--release` | `signoff run` |
+| sign-off | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | SIGNOFF PASS, tile and engine | PASS, 28 and 30 checks, also with `--release` | `signoff run` |
 | idle power at TT over the idle check's window, standard cells and memories | at most 8 mW | 4.84 mW (cells 2.78, memories 2.06) | 81.6 mW (cells 5.43, memories 76.2) | none | 92.2 mW (cells 7.45, memories 84.7) | `make idle-power-1-4`, `make idle-power-1-2`, `make idle-power-1250` |
 | idle standard-cell power against the workload's | at most 15% | 4.31% | 8.42% | at most 15% | 10.07% | the same |
 | power at TT on the workload | at most 190.5 mW | 186.3 mW | 190.1 mW | none | 213.2 mW | engine sign-off |
