@@ -64,6 +64,16 @@ bench                         ``tests/release_1_4/probes``; a     first window; 
 release 1.4's sweep and       the read-gate probe; ``pce_drain``  ``BENCH FAIL`` with 20 errors;
 reset check                   without the reset of ``reading``    ``drn_valid is unknown``, exit 2
                                                                   each
+macro clock window            release 1.0 against release 1.2,    ``FAIL``, 48 and 44 violations,
+(``macro_clocks.py``)         and release 1.2 against itself      exit 1 each
+                              with a slew bound of 20 ps
+idle power in total           release 1.2's database with         ``FAIL``, idle power of standard
+(``idle_power.py``)           ``--max-total-mw 8``                cells and memories 81.655 mW,
+                                                                  exit 1
+gates' power                  release 1.2's change list, which    ``FAIL``, 0 register file clock
+(``gate_power.py``)           holds no gate                       gates, exit 1
+clock gate models             the buffer macro's model given as   ``FAIL``, the ports ``ce_in``,
+(``icg_models.py``)           the gate's                          ``clk``, ``we_in``, exit 1
 ============================  ==================================  =====================================
 
 The first placed-tile failure was a fault of the check, not of the layout:

@@ -21,6 +21,10 @@ def main():
     if f"module {name} (" not in text:
         print(f"icg models: FAIL {args.model} does not define {name}")
         sys.exit(1)
+    ports = set(re.findall(r"^\s*(?:input|output)\s+logic\s+(\w+)", text, re.M))
+    if ports != {"GCLK", "ENA", "SE", "CLK"}:
+        print(f"icg models: FAIL {args.model} has the ports {', '.join(sorted(ports)) or 'none'}, not a clock gate's")
+        sys.exit(1)
 
     # List every clock gate of the kit that has no model yet
     existing = {os.path.basename(path).removesuffix(".sv") for path in glob.glob(os.path.join(os.path.dirname(args.model), "*.sv"))}
