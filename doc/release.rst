@@ -86,8 +86,9 @@ Deliverables
 ~~~~~~~~~~~~
 
 Release 1.4's hand-off views (``make handoff-1-4``, PASS with 15 files of
-the engine), the LEF drop-in check against release 1.2 and the integration
-guide's figures (Bluefin-PCE integration guide, Measured figures), made in
+the engine), its release run (``--release``, SIGNOFF PASS with 31 checks),
+the LEF drop-in check against release 1.2 and the integration guide's
+figures (Bluefin-PCE integration guide, Measured figures), made in
 the build of the uninterrupted run after its ``make signoff``.
 
 Release 1.3

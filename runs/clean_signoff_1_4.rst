@@ -77,6 +77,12 @@ After the run
 -------------
 
 In the same build: ``make handoff-1-4`` (``handoff: pce_engine: PASS, 15
-files``), and the integration figures of release 1.4, whose tables equal
+files``), the release run of release 1.4's engine (``signoff run
+signoff/pce_engine_1_4.toml --release``, ``SIGNOFF PASS pce_engine_1_4: 31
+passed``), and the integration figures of release 1.4, whose tables equal
 the committed ``doc/integration_figures.rst`` in every figure (only the
 commit named differs).
+
+After the run, ``scripts/icg_models.py`` gained a check that its model has
+a clock gate's ports; the models that it writes are unchanged.  A CI
+rehearsal of commit ``651ecde`` with an empty ``HOME`` passed in 573 s.
