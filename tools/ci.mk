@@ -56,6 +56,12 @@ ci-bench-1-4: build/release_1_4/src/applied
 	$(SIGNOFF_EXE) run signoff/pce_engine_1_4.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_bench_1_4
 
+# Source checks of release 1.5, which keeps release 1.4's patched copy
+.PHONY: ci-bench-1-5
+ci-bench-1-5: build/release_1_4/src/applied
+	$(SIGNOFF_EXE) run signoff/pce_engine_1_5.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_bench_1_5
+
 # Export the grade's tile after global placement
 $(CI_DIR)/pce_tile_1250/pce_tile.def: $(call stamp,$(TILE1250_RESULTS)/3_3_place_gp.odb flow/scripts/gp_checks.tcl $(TILE_SDC))
 	rm -f $@

@@ -219,6 +219,7 @@ HANDOFF_CHECK_ARGS = --corners '$(HANDOFF_CORNERS)' --modes '$(HANDOFF_MODES)' \
 handoff: handoff-tile handoff-engine
 	@echo "handoff: both levels of release 1.2 in $(HANDOFF)"
 	$(MAKE) --no-print-directory handoff-1-4
+	$(MAKE) --no-print-directory handoff-1-5
 
 # The single SDC of earlier hand-offs sourced the sign-off helper, so it is
 # removed before the folder is checked.
@@ -265,5 +266,20 @@ handoff-1-4:
 
 handoff-1-4-lef:
 	$(MAKE) --no-print-directory $(HANDOFF_1_4)/pce_engine/pce_engine.lef $(HANDOFF_1_4_ARGS)
+
+# Hand-off of release 1.5
+# Its clock-gate ECO's engine with release 1.0's tile, in a folder of its own
+HANDOFF_1_5 = build/handoff_1_5
+HANDOFF_1_5_ARGS = HANDOFF=$(HANDOFF_1_5) HANDOFF_WORK=build/handoff_work_1_5 \
+  HANDOFF_ENGINE_FINAL=build/pce_engine_1_5/final HANDOFF_ENGINE_RESULTS=build/pce_engine_1_5/results/asap7/pce_engine/base \
+  HANDOFF_ENGINE_SIGNOFF=$(SIGNOFF_RUNS)/pce_engine_1_5
+
+.PHONY: handoff-1-5 handoff-1-5-lef
+handoff-1-5:
+	$(MAKE) --no-print-directory handoff-tile handoff-engine $(HANDOFF_1_5_ARGS)
+	@echo "handoff: release 1.5's engine and its tile in $(HANDOFF_1_5)"
+
+handoff-1-5-lef:
+	$(MAKE) --no-print-directory $(HANDOFF_1_5)/pce_engine/pce_engine.lef $(HANDOFF_1_5_ARGS)
 
 .DEFAULT_GOAL := $(HANDOFF_SAVED_GOAL)
