@@ -15,7 +15,9 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/physical_eco.mk
 include tools/gate_eco.mk
+include tools/gate_eco_1_5.mk
 
+.PHONY: own-checks-1-5 gate-eco-frozen-1-5 $(OWN_CHECKS_1_5)
 .PHONY: gate-eco-readme-picture release-1-4-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
@@ -96,7 +98,7 @@ segment-windows:
 # The source checks of both levels and the tile's flow run side by side.
 ci: model segment-windows
 	$(MAKE) -j 5 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-bench-eco ci-bench-1250 ci-grade-checks \
-	  ci-bench-1-4 ci-checks-1-4 ci-layout
+	  ci-bench-1-4 ci-bench-1-5 ci-checks-1-4 ci-layout
 	@echo "ci: every check passed"
 
 .PHONY: ci-layout
@@ -311,6 +313,115 @@ $(GATE_FROZEN_TABLE): build/pce_engine_1_4/final/eco_frozen.toml
 
 gate-eco-frozen: $(GATE_FROZEN_TABLE)
 
+# Own checks of release 1.5, on its clock-gate ECO's final engine with release
+# 1.0's tile. Release 1.5 keeps release 1.4's RTL, whose source checks run
+# with release 1.4's own checks.
+GATE15_FINAL_DIR = build/pce_engine_1_5/final
+GATE15_SIGNOFF = build/signoff/pce_engine_1_5
+
+check-slvt-1-5:
+	python3 scripts/check_slvt.py build/pce_tile/final/pce_tile.v $(GATE15_FINAL_DIR)/pce_engine.v
+
+check-channels-1-5:
+	python3 scripts/check_channels.py --def $(GATE15_FINAL_DIR)/pce_engine.def \
+	  --lef build/pce_tile/views_routed/pce_tile.lef
+
+check-m1-access-1-5:
+	$(PYTHON_EXE) scripts/check_m1_access.py $(GATE15_FINAL_DIR)/pce_engine.gds --layouts pce_engine pce_tile
+
+scan-shift-1-5: $(SCAN_CELL_MODELS) $(ICG_MODELS)
+	python3 scripts/scan_shift.py --level pce_engine --netlist $(GATE15_FINAL_DIR)/pce_engine.v \
+	  --tile-netlist $(TILE_FINAL)/pce_tile.v --work build/scan_sim/pce_engine_1_5
+
+idle-power-1-5: $(IDLE_POWER_CELL_MODELS) $(ICG_MODELS)
+	python3 scripts/idle_power.py --design designs/pce_engine_1_4.json --signoff $(GATE15_SIGNOFF) \
+	  --work build/idle_power/1_5 --max-total-mw 8
+
+flat-timing-1-5:
+	python3 scripts/flat_timing.py --engine $(GATE15_SIGNOFF) --out build/flat_timing/1_5 --paths 20
+
+netlist-throughput-1-5: $(NETLIST_THROUGHPUT_CELL_MODELS) $(ICG_MODELS)
+	python3 scripts/netlist_throughput.py --engine-final $(GATE15_FINAL_DIR) --tile-final $(TILE_FINAL) \
+	  --design designs/pce_engine_1_4.json \
+	  --work build/netlist_throughput_1_5 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
+
+# Release 1.5's engine must keep release 1.2's slot: outline, pins and supply straps
+check-lef-dropin-1-5:
+	$(MAKE) --no-print-directory $(HANDOFF)/pce_engine/pce_engine.lef
+	$(MAKE) --no-print-directory handoff-1-5-lef
+	python3 scripts/check_lef_dropin.py --reference $(HANDOFF)/pce_engine/pce_engine.lef \
+	  --candidate $(HANDOFF_1_5)/pce_engine/pce_engine.lef \
+	  --reference-def $(PHYSICAL_FINAL_DIR)/pce_engine.def --candidate-def $(GATE15_FINAL_DIR)/pce_engine.def
+
+# Slews at the register files' clock pins and the gates' clock pins at SS, TT
+# and FF, bounded; every sink below every clock net that the ECO changed or
+# rerouted, and the pins' edges against releases 1.2 and 1.4, as figures
+check-macro-clocks-1-5:
+	python3 scripts/macro_clocks.py --before $(PHYSICAL_SIGNOFF) --after $(GATE15_SIGNOFF) \
+	  --compare $(GATE_SIGNOFF) --changed-nets $(GATE15_FINAL_DIR)/eco_changes.tsv --out build/macro_clocks/1_5
+
+# The same check on release 1.4's database, which it fails on a pin slew of 63 ps
+check-macro-clocks-probe-1-5:
+	! python3 scripts/macro_clocks.py --before $(PHYSICAL_SIGNOFF) --after $(GATE_SIGNOFF) \
+	  --changed-nets $(GATE_FINAL_DIR)/eco_changes.tsv --out build/macro_clocks/probe_1_5
+
+# Write port hold at FF and read cone setup at SS no worse than release 1.2's,
+# and the gates' clock-gating checks met
+check-macro-ends-1-5: $(GATE_FINAL)/macro_ends_1_2.tsv $(GATE15_FINAL)/macro_ends_1_5.tsv
+	python3 scripts/macro_ends_check.py --reference $(GATE_FINAL)/macro_ends_1_2.tsv \
+	  --candidate $(GATE15_FINAL)/macro_ends_1_5.tsv
+
+# The same check seen failing: release 1.2's ends against release 1.4's, which
+# are better and have gates
+check-macro-ends-probe-1-5: $(GATE_FINAL)/macro_ends_1_2.tsv $(GATE_FINAL)/macro_ends_1_4.tsv
+	! python3 scripts/macro_ends_check.py --reference $(GATE_FINAL)/macro_ends_1_4.tsv \
+	  --candidate $(GATE_FINAL)/macro_ends_1_2.tsv
+
+# Power of the gates, their enables and the cells that the ECO removed, at the
+# workload, beside release 1.4's
+gate-power-1-5:
+	python3 scripts/gate_power.py --before $(PHYSICAL_SIGNOFF)/power/instances.tsv \
+	  --after $(GATE15_SIGNOFF)/power/instances.tsv --changes $(GATE15_FINAL_DIR)/eco_changes.tsv
+	python3 scripts/gate_power.py --before $(PHYSICAL_SIGNOFF)/power/instances.tsv \
+	  --after $(GATE_SIGNOFF)/power/instances.tsv --changes $(GATE_FINAL_DIR)/eco_changes.tsv
+
+hold-cells-1-5:
+	mkdir -p build/hold_cells
+	python3 scripts/hold_cells.py --netlist $(GATE15_FINAL_DIR)/pce_engine.v --liberty $(HOLD_LIBERTY) \
+	  --power $(GATE15_SIGNOFF)/power/instances.tsv --baseline $(PHYSICAL_FINAL_DIR)/pce_engine.v \
+	  --out build/hold_cells/release_1_5.json
+
+# The checks that read release 1.4's database or sign-off run go after it
+OWN_CHECKS_1_5_ALONE = check-slvt-1-5 check-channels-1-5 check-m1-access-1-5 scan-shift-1-5 \
+  idle-power-1-5 flat-timing-1-5 check-macro-ends-1-5 hold-cells-1-5 netlist-throughput-1-5 check-lef-dropin-1-5
+OWN_CHECKS_1_5_BESIDE_1_4 = check-macro-clocks-1-5 check-macro-clocks-probe-1-5 check-macro-ends-probe-1-5 \
+  gate-power-1-5
+OWN_CHECKS_1_5 = $(OWN_CHECKS_1_5_ALONE) $(OWN_CHECKS_1_5_BESIDE_1_4)
+
+# $(1) the checks, $(2) their name in the verdict
+define run-own-checks
+	@failed=""; for check in $(1); do \
+	  echo "own check: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(2): FAIL:$$failed"; exit 1; fi; \
+	echo "$(2): PASS"
+endef
+
+.PHONY: own-checks-1-5-alone own-checks-1-5-beside-1-4
+own-checks-1-5:
+	$(call run-own-checks,$(OWN_CHECKS_1_5),own checks of release 1.5)
+own-checks-1-5-alone:
+	$(call run-own-checks,$(OWN_CHECKS_1_5_ALONE),own checks of release 1.5 on its own)
+own-checks-1-5-beside-1-4:
+	$(call run-own-checks,$(OWN_CHECKS_1_5_BESIDE_1_4),own checks of release 1.5 beside release 1.4)
+
+# Release 1.5's clock-gate ECO's [frozen] table, for its sign-off
+GATE15_FROZEN_TABLE = signoff/pce_engine_1_5.frozen.toml
+$(GATE15_FROZEN_TABLE): build/pce_engine_1_5/final/eco_frozen.toml
+	cp $< $@
+
+gate-eco-frozen-1-5: $(GATE15_FROZEN_TABLE)
+
 OWN_CHECKS_1_2 = reset-check-eco check-slvt-1-2 check-channels-1-2 check-m1-access-1-2 scan-shift-1-2 \
   idle-power-1-2 flat-timing-1-2
 
@@ -493,8 +604,8 @@ $(PHYSICAL_FROZEN_TABLE): build/pce_engine_1_2/final/eco_frozen.toml
 physical-eco-frozen: $(PHYSICAL_FROZEN_TABLE)
 
 # Build both levels of release 1.0, the ECO of release 1.1, the physical ECO
-# of release 1.2, the clock-gate ECO of release 1.4 and both levels of the
-# 1.25 GHz grade from the checkout, and sign all seven off
+# of release 1.2, the clock-gate ECOs of releases 1.4 and 1.5 and both levels
+# of the 1.25 GHz grade from the checkout, and sign all eight off
 SIGNOFF_STATUS = build/signoff/status
 signoff:
 	$(MAKE) tile-final
@@ -503,31 +614,45 @@ signoff:
 	$(MAKE) own-checks; own=$$?; \
 	$(MAKE) eco-sources engine-eco eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_eco.toml -j 8; eco=$$?; \
 	$(MAKE) own-checks-eco; own_eco=$$?; \
-	$(MAKE) engine-physical-eco physical-eco-frozen $(HANDOFF)/pce_engine/pce_engine.lef $(ICG_MODELS); physical_layout=$$?; \
+	$(MAKE) engine-physical-eco physical-eco-frozen $(HANDOFF)/pce_engine/pce_engine.lef $(ICG_MODELS) \
+	  release-1-4-sources $(GATE_NETLIST) $(GATE_FINAL)/macro_ends_1_2.tsv; physical_layout=$$?; \
 	rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); \
-	$(MAKE) -j 2 --output-sync=target signoff-releases-1-2-1-4 signoff-grade-1250; \
-	. $(SIGNOFF_STATUS)/releases.sh; . $(SIGNOFF_STATUS)/grade.sh; \
+	$(MAKE) -j 3 --output-sync=target signoff-releases-1-2-1-4 signoff-release-1-5 signoff-grade-1250; \
+	. $(SIGNOFF_STATUS)/releases.sh; . $(SIGNOFF_STATUS)/release_1_5.sh; . $(SIGNOFF_STATUS)/grade.sh; \
 	echo "signoff: tile $$tile, engine $$engine, own checks $$own, eco $$eco, own checks of the eco $$own_eco,\
 	  release 1.2 layout $$physical_layout, release 1.2 $$physical, own checks of release 1.2 $$own_physical,\
-	  release 1.4 $$gate, own checks of release 1.4 $$own_gate, 1.25 GHz tile $$tile_grade,\
+	  release 1.4 $$gate, own checks of release 1.4 $$own_gate, release 1.5 $$gate15,\
+	  own checks of release 1.5 $$own_gate15 and $$own_gate15_beside, 1.25 GHz tile $$tile_grade,\
 	  1.25 GHz engine $$engine_grade, own checks of the 1.25 GHz grade $$own_grade (0 is a pass)"; \
 	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$own_eco -eq 0 -a $$physical_layout -eq 0 \
 	  -a $$physical -eq 0 -a $$own_physical -eq 0 -a $$gate -eq 0 -a $$own_gate -eq 0 \
+	  -a $$gate15 -eq 0 -a $$own_gate15 -eq 0 -a $$own_gate15_beside -eq 0 \
 	  -a $$tile_grade -eq 0 -a $$engine_grade -eq 0 -a $$own_grade -eq 0
 
-# Once release 1.2 is laid out, releases 1.2 and 1.4 and the 1.25 GHz grade
-# are signed off side by side. Each chain writes its verdicts for the
-# signoff target, and a chain that ends early leaves them unset, which fails.
-.PHONY: signoff-releases-1-2-1-4 signoff-grade-1250
+# Once release 1.2 is laid out, releases 1.2 and 1.4, release 1.5 and the
+# 1.25 GHz grade are signed off in three chains side by side, five threads
+# each. Each chain writes its verdicts for the signoff target, and a chain
+# that ends early leaves them unset, which fails.
+SIGNOFF_SIDE_JOBS = 5
+.PHONY: signoff-releases-1-2-1-4 signoff-release-1-5 signoff-grade-1250
 signoff-releases-1-2-1-4:
-	$(SIGNOFF_EXE) run signoff/pce_engine_1_2.toml -j 8; physical=$$?; \
+	$(SIGNOFF_EXE) run signoff/pce_engine_1_2.toml -j $(SIGNOFF_SIDE_JOBS); physical=$$?; \
 	$(MAKE) own-checks-1-2; own_physical=$$?; \
-	$(MAKE) release-1-4-sources engine-gate-eco gate-eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_1_4.toml -j 8; gate=$$?; \
+	$(MAKE) release-1-4-sources engine-gate-eco gate-eco-frozen && $(SIGNOFF_EXE) run signoff/pce_engine_1_4.toml -j $(SIGNOFF_SIDE_JOBS); gate=$$?; \
 	$(MAKE) own-checks-1-4; own_gate=$$?; \
-	echo "physical=$$physical own_physical=$$own_physical gate=$$gate own_gate=$$own_gate" > $(SIGNOFF_STATUS)/releases.sh
+	for wait in $$(seq 360); do [ -e $(SIGNOFF_STATUS)/release_1_5.sh ] && break; sleep 30; done; \
+	$(MAKE) own-checks-1-5-beside-1-4; own_gate15_beside=$$?; \
+	echo "physical=$$physical own_physical=$$own_physical gate=$$gate own_gate=$$own_gate" \
+	  "own_gate15_beside=$$own_gate15_beside" > $(SIGNOFF_STATUS)/releases.sh
+
+signoff-release-1-5:
+	$(MAKE) release-1-4-sources engine-gate-eco-1-5 gate-eco-frozen-1-5 && $(SIGNOFF_EXE) run signoff/pce_engine_1_5.toml -j $(SIGNOFF_SIDE_JOBS); gate15=$$?; \
+	$(MAKE) own-checks-1-5-alone; own_gate15=$$?; \
+	echo "gate15=$$gate15 own_gate15=$$own_gate15" > $(SIGNOFF_STATUS)/release_1_5.sh.$$$$; \
+	mv $(SIGNOFF_STATUS)/release_1_5.sh.$$$$ $(SIGNOFF_STATUS)/release_1_5.sh
 
 signoff-grade-1250:
-	$(MAKE) tile-1250-final && $(SIGNOFF_EXE) run signoff/pce_tile_1250.toml -j 8; tile_grade=$$?; \
-	$(MAKE) engine-1250-final engine-1250-sources && $(SIGNOFF_EXE) run signoff/pce_engine_1250.toml -j 8; engine_grade=$$?; \
+	$(MAKE) tile-1250-final && $(SIGNOFF_EXE) run signoff/pce_tile_1250.toml -j $(SIGNOFF_SIDE_JOBS); tile_grade=$$?; \
+	$(MAKE) engine-1250-final engine-1250-sources && $(SIGNOFF_EXE) run signoff/pce_engine_1250.toml -j $(SIGNOFF_SIDE_JOBS); engine_grade=$$?; \
 	$(MAKE) own-checks-1250; own_grade=$$?; \
 	echo "tile_grade=$$tile_grade engine_grade=$$engine_grade own_grade=$$own_grade" > $(SIGNOFF_STATUS)/grade.sh

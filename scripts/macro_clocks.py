@@ -46,7 +46,7 @@ def stamp(paths):
 
 def read_table(path):
     """Return the arrivals, slews, drivers and loads that a session wrote."""
-    result = {"pins": {}, "drivers": {}, "loads": {}, "missing": []}
+    result = {"pins": {}, "drivers": {}, "loads": {}, "missing": [], "below": {}, "gates": []}
     ended = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -59,6 +59,10 @@ def read_table(path):
                 result["drivers"][fields[1]] = (fields[2], fields[3])
             elif fields[0] == "load" and len(fields) == 3:
                 result["loads"].setdefault(fields[1], []).append(fields[2])
+            elif fields[0] == "below" and len(fields) == 3:
+                result["below"].setdefault(fields[1], []).append(fields[2])
+            elif fields[0] == "gate" and len(fields) == 2:
+                result["gates"].append(fields[1])
             elif fields[0] == "missing" and len(fields) == 3:
                 result["missing"].append(f"{fields[1]} ({fields[2]})")
             elif fields == ["done"]:
@@ -80,6 +84,8 @@ def run_session(timer, job):
     with open(listing, "w") as handle:
         handle.write("".join(f"macro\t{pin}\n" for pin in MACRO_PINS))
         handle.write("".join(f"sink\t{pin}\n" for pin in job["sinks"]))
+        handle.write("".join(f"below\t{net}\n" for net in job.get("below", [])))
+        handle.write("".join(f"gates\t{pattern}\n" for pattern in job.get("gates", [])))
     environment = dict(os.environ)
     environment.update({f"MACRO_CLOCKS_{name}": value for name, value in job["settings"].items()})
     environment.update({"MACRO_CLOCKS_PINS": os.path.abspath(listing),
@@ -122,6 +128,14 @@ def main():
     parser.add_argument("--max-earlier", type=float, default=5.0, help="largest earliness of a macro pin (ps)")
     parser.add_argument("--max-sink-shift", type=float, default=2.0,
                         help="largest shift of another sink of a former leaf driver (ps)")
+    parser.add_argument("--changed-nets", default="",
+                        help="an ECO's changes table: judge the slews at the macro pins and at the gates' clock "
+                             "pins at SS, TT and FF, and give as figures the shifts of every sink below every "
+                             "changed or rerouted clock net and of the pins' edges")
+    parser.add_argument("--gates", default="u_accum.*_gate.u_icg",
+                        help="cells whose clock pins' slews are judged with --changed-nets")
+    parser.add_argument("--compare", default="",
+                        help="with --changed-nets, a third release's sign-off run whose pin edges are given beside")
     args = parser.parse_args()
 
     # Take the timer and the link step from the tool settings
@@ -131,6 +145,8 @@ def main():
     link_hooks = os.environ.get("LINK_HOOKS", "")
     if not link_hooks or not os.path.isfile(link_hooks):
         fail(f"no file with link_level ({link_hooks or 'LINK_HOOKS unset'}), see tools/checks.mk")
+    if args.changed_nets:
+        return branches(args, timer, link_hooks)
     say(f"timer {' '.join(timer)}, {args.threads} threads a session, two sessions at a time")
     say(f"before {args.before}")
     say(f"after {args.after}")
@@ -285,6 +301,162 @@ def main():
     else:
         say(f"FIGURE worst other-sink shift none, the {len(sinks)} former leaf drivers have no other sinks")
 
+    for entry in unread:
+        say(f"unread {entry}")
+    for entry in violations:
+        say(f"violation {entry}")
+    if unread or violations:
+        fail(f"{len(violations)} violations, {len(unread)} pins unread")
+    say("PASS")
+    return 0
+
+
+def changed_clock_nets(path):
+    """Return the clock nets that an ECO changed or rerouted, from its changes table."""
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        fail(f"changes table {path} is missing or empty")
+    nets = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                fail(f"{path}:{number} is an unparsed line: {line.rstrip()}")
+            kind, name = fields
+            if kind in ("changed_net", "rerouted") and name.startswith("clknet_"):
+                nets.add(name)
+    if not nets:
+        fail(f"{path} names no changed clock net")
+    return sorted(nets)
+
+
+def branches(args, timer, link_hooks):
+    """Judge the gates' branches of a release against an earlier one at SS, TT and FF."""
+    corners = SLEW_CORNERS
+    nets = changed_clock_nets(args.changed_nets)
+    say(f"timer {' '.join(timer)}, {args.threads} threads a session, two sessions at a time")
+    say(f"before {args.before}, after {args.after}, {len(nets)} changed clock nets")
+    runs = {"before": args.before, "after": args.after}
+    if args.compare:
+        runs["compare"] = args.compare
+    releases = {name: inputs_of(path, args.tile, corners) for name, path in runs.items()}
+    if not os.path.isfile(args.sdc):
+        fail(f"input {args.sdc} is missing")
+    watched = [args.sdc] + [path for files in releases.values() for path in files.values()]
+    stamps = stamp(watched)
+    corner_libraries = {corner: libraries(corner, os.path.join(args.out, "liberty")) for corner in corners}
+
+    def job(release, corner, sinks=(), below=(), gates=()):
+        files = releases[release]
+        return {"name": f"{release}_{corner}", "folder": os.path.join(args.out, f"{release}_{corner}"),
+                "threads": args.threads, "sinks": list(sinks), "below": list(below), "gates": list(gates),
+                "settings": {"CORNER": corner, "MODE": "func", "LIBS": " ".join(corner_libraries[corner]),
+                             "ENGINE_NETLIST": os.path.abspath(files["engine.v"]),
+                             "TILE_NETLIST": os.path.abspath(files["tile.v"]),
+                             "ENGINE_SPEF": os.path.abspath(files[f"engine_{corner}.spef"]),
+                             "TILE_SPEF": os.path.abspath(files[f"tile_{corner}.spef"]),
+                             "SDC": os.path.abspath(args.sdc), "LINK_HOOKS": os.path.abspath(link_hooks)}}
+
+    # The later release names the sinks below its changed nets
+    say("sessions of the later release")
+    results = run_wave(timer, [job("after", corner, below=nets, gates=[args.gates]) for corner in corners])
+    below = results["after_SS"]["below"]
+    for corner in corners[1:]:
+        if results[f"after_{corner}"]["below"] != below:
+            fail("the later release's corners disagree on the sinks below the changed nets")
+    unread = [f"{net} (no sinks below)" for net in nets if not below.get(net)]
+    # The macro pins and the gates' clock pins are judged on their own
+    sink_pins = sorted({pin for pins in below.values() for pin in pins
+                        if pin not in MACRO_PINS and "_gate.u_icg/" not in pin})
+    gate_pins = results["after_SS"]["gates"]
+    if len(gate_pins) != len(MACRO_PINS):
+        fail(f"{len(gate_pins)} gates' clock pins match {args.gates}, not {len(MACRO_PINS)}")
+    say(f"{len(sink_pins)} other sinks below the changed nets, {len(gate_pins)} gates")
+
+    say("sessions of the earlier releases")
+    jobs = [job("before", corner, sinks=sink_pins) for corner in corners]
+    if args.compare:
+        jobs += [job("compare", corner) for corner in corners]
+    results.update(run_wave(timer, jobs))
+    if stamp(watched) != stamps:
+        fail("an input changed during the run")
+
+    for name, result in results.items():
+        unread += [f"{name}: {entry}" for entry in result["missing"]]
+        needed = MACRO_PINS + (gate_pins + sink_pins if name.startswith("after") else [])
+        needed += sink_pins if name.startswith("before") else []
+        unread += [f"{name}: {pin} (not reported)" for pin in needed if pin not in result["pins"]]
+
+    violations = []
+    rows = []
+    for pin in MACRO_PINS + gate_pins:
+        row = {"pin": pin}
+        for corner in corners:
+            after = results[f"after_{corner}"]["pins"].get(pin)
+            if after is None:
+                continue
+            row[f"slew_{corner}"] = after["slew"]
+            if after["slew"] > args.max_slew:
+                violations.append(f"{pin} {corner} slew {after['slew']:.3f} ps over {args.max_slew:g} ps")
+            for release in ("before", "compare"):
+                other = results.get(f"{release}_{corner}", {"pins": {}})["pins"].get(pin)
+                if other is not None and pin in MACRO_PINS:
+                    row[f"{release}_{corner}"] = (round(after["early"] - other["early"], 3),
+                                                  round(after["late"] - other["late"], 3))
+        rows.append(row)
+    sink_rows = []
+    for pin in sink_pins:
+        row = {"pin": pin}
+        for corner in corners:
+            before = results[f"before_{corner}"]["pins"].get(pin)
+            after = results[f"after_{corner}"]["pins"].get(pin)
+            if before is not None and after is not None:
+                row[corner] = round(after["mean"] - before["mean"], 3)
+        sink_rows.append(row)
+
+    with open(os.path.join(args.out, "branch_pins.tsv"), "w") as handle:
+        head = ["pin"] + [f"slew_{corner}" for corner in corners]
+        for release in ("before", "compare"):
+            head += [f"{release}_{corner}_{edge}" for corner in corners for edge in ("early", "late")]
+        handle.write("\t".join(head) + "\n")
+        for row in rows:
+            cells = [row["pin"]] + [f"{row[f'slew_{corner}']:.3f}" if f"slew_{corner}" in row else "-"
+                                    for corner in corners]
+            for release in ("before", "compare"):
+                for corner in corners:
+                    value = row.get(f"{release}_{corner}")
+                    cells += [f"{value[0]:.3f}", f"{value[1]:.3f}"] if value else ["-", "-"]
+            handle.write("\t".join(cells) + "\n")
+    with open(os.path.join(args.out, "branch_sinks.tsv"), "w") as handle:
+        handle.write("\t".join(["pin"] + [f"shift_{corner}" for corner in corners]) + "\n")
+        for row in sink_rows:
+            handle.write("\t".join([row["pin"]] + [f"{row[corner]:.3f}" if corner in row else "-"
+                                                    for corner in corners]) + "\n")
+    say(f"tables in {args.out}: branch_pins.tsv, branch_sinks.tsv")
+
+    for kind, pins in (("macro pin", MACRO_PINS), ("gate clock pin", gate_pins)):
+        slews = [(row[f"slew_{corner}"], row["pin"], corner) for row in rows if row["pin"] in pins
+                 for corner in corners if f"slew_{corner}" in row]
+        if slews:
+            value, pin, corner = max(slews)
+            say(f"FIGURE worst {kind} slew {value:.3f} ps ({pin}, {corner}), bound {args.max_slew:g} ps")
+    for release in ("before", "compare"):
+        edges = [(value, row["pin"], corner) for row in rows for corner in corners
+                 if f"{release}_{corner}" in row for value in row[f"{release}_{corner}"]]
+        if edges:
+            low, high = min(edges), max(edges)
+            say(f"FIGURE pin edges against {runs[release]} {low[0] + 0.0:+.3f} ps ({low[1]}, {low[2]}) to "
+                f"{high[0] + 0.0:+.3f} ps ({high[1]}, {high[2]})")
+    shifts = [(abs(row[corner]), row[corner], row["pin"], corner) for row in sink_rows
+              for corner in corners if corner in row]
+    if shifts:
+        _, value, pin, corner = max(shifts)
+        say(f"FIGURE worst other-sink shift {value + 0.0:+.3f} ps ({pin}, {corner}) over {len(sink_rows)} sinks")
+        for corner in corners:
+            values = [row[corner] for row in sink_rows if corner in row]
+            say(f"FIGURE other sinks at {corner}: {sum(abs(v) <= 2.0 for v in values)} of {len(values)} "
+                f"within 2 ps, {min(values) + 0.0:+.3f} to {max(values) + 0.0:+.3f} ps")
+    else:
+        say("FIGURE worst other-sink shift none: no other sink below the changed nets")
     for entry in unread:
         say(f"unread {entry}")
     for entry in violations:

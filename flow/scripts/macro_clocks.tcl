@@ -56,6 +56,27 @@ proc net_pins {net} {
   return [list $drivers $loads]
 }
 
+# The clock pins that a net reaches through buffers
+proc sinks_below {net} {
+  set found {}
+  lassign [net_pins $net] drivers loads
+  foreach load $loads {
+    set cell [get_cells -of_objects [get_pins $load]]
+    if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      set out [get_pins -quiet "[get_full_name $cell]/Y"]
+      if {[llength $out] == 1} {
+        set next [get_nets -quiet -of_objects $out]
+        if {[llength $next] == 1} {
+          set found [concat $found [sinks_below $next]]
+        }
+      }
+    } else {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
 # Write the rising clock arrival and the slews of a pin
 proc report_pin {pin_name} {
   set pin [get_pins -quiet $pin_name]
@@ -178,6 +199,34 @@ if {[catch {
           if {![report_pin $load]} { incr missing }
         }
       }
+    } elseif {$kind eq "below"} {
+      # Every clock sink below a net, through buffers, reported in turn
+      set net [get_nets -quiet $pin_name]
+      if {[llength $net] != 1} {
+        puts $::table "missing\t$pin_name\tno such net"
+        incr missing
+        continue
+      }
+      set sinks [sinks_below $net]
+      foreach sink $sinks {
+        puts $::table "below\t$pin_name\t$sink"
+        if {![report_pin $sink]} { incr missing }
+      }
+      continue
+    } elseif {$kind eq "gates"} {
+      # The clock pins of the cells that match a pattern
+      set cells [get_cells -quiet $pin_name]
+      if {[llength $cells] == 0} {
+        puts $::table "missing\t$pin_name\tno such cells"
+        incr missing
+        continue
+      }
+      foreach cell $cells {
+        set clock_pin "[get_full_name $cell]/CLK"
+        puts $::table "gate\t$clock_pin"
+        if {![report_pin $clock_pin]} { incr missing }
+      }
+      continue
     } elseif {$kind ne "sink"} {
       error "unknown line in [file tail $pin_list]: $line"
     }
