@@ -132,7 +132,7 @@ def main():
                         help="an ECO's changes table: judge the slews at the macro pins and at the gates' clock "
                              "pins at SS, TT and FF, and give as figures the shifts of every sink below every "
                              "changed or rerouted clock net and of the pins' edges")
-    parser.add_argument("--gates", default="u_accum.*_gate.u_icg",
+    parser.add_argument("--gates", default="u_accum.*.g_macros.*_gate.u_icg",
                         help="cells whose clock pins' slews are judged with --changed-nets")
     parser.add_argument("--compare", default="",
                         help="with --changed-nets, a third release's sign-off run whose pin edges are given beside")

@@ -12,6 +12,9 @@ GATE15_ECO_SIZES = ICGx8DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t
 # cells aside
 GATE15_ECO_SLOT_RADIUS = 10
 GATE15_ECO_DISPLACE_WIDTH = 4
+# A cell pushed aside needs this much setup and hold slack in ps
+GATE15_ECO_DISPLACE_SETUP = 80
+GATE15_ECO_DISPLACE_HOLD = 20
 
 # Slew bound in the session at a register file clock pin and at a gate's clock
 # pin, in ps, below the 60 ps limit, and the leaf buffer of the same input
@@ -24,13 +27,17 @@ GATE15_ECO_LEAF_SIZES = BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # Nets above a leaf's input that its branch may tap, the radius in um around
 # the leaf of the nets beside its chain that it may tap, and the routed rounds
-# that move taps
+# that try assignments of taps
 GATE15_ECO_TAP_LEVELS = 5
 GATE15_ECO_TAP_RADIUS = 80
-# Time in ps that a tap loses for each um from its net's driver to the leaf,
-# beyond a tenth of the radius, when taps are ranked
-GATE15_ECO_TAP_WIRE_PS = 0.4
-GATE15_ECO_TAP_ROUNDS = 8
+GATE15_ECO_TAP_ROUNDS = 6
+# Predicted time in ps that a tap loses for each um by which its net's driver
+# lies farther from the leaf than the leaf's own input net's driver, the
+# taps a pin's search tries, and the time in ps a pin may come earlier than
+# it needs before that counts against an assignment
+GATE15_ECO_TAP_WIRE_PS = 0.8
+GATE15_ECO_TAP_OPTIONS = 5
+GATE15_ECO_EARLY_ALLOWANCE = 10
 
 # Each branch aims its register file's ends this far in ps above release
 # 1.2's worst write port hold at FF and read cone setup at SS

@@ -376,7 +376,7 @@ proc row_gaps_build { } {
 }
 
 # A start cell that may make room for a gate: logic off the clock nets, placed
-# by the flow
+# by the flow, on paths with time to spare
 proc displaceable { inst } {
   if { $inst == "" } {
     return 0
@@ -391,6 +391,23 @@ proc displaceable { inst } {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if { $net != "NULL" && [string match clknet_* [$net getName]] } {
+      return 0
+    }
+  }
+  # A cell on a path with little slack stays, since its new wires would cost
+  # that path time
+  foreach term [$inst getITerms] {
+    if { ![$term isOutputSignal] || [$term getNet] == "NULL" } {
+      continue
+    }
+    set pin [get_pins -quiet "$name/[[$term getMTerm] getName]"]
+    if { [llength $pin] != 1 } {
+      return 0
+    }
+    set late [get_property $pin slack_max]
+    set early [get_property $pin slack_min]
+    if { ([string is double -strict $late] && $late < $::env(ECO_DISPLACE_SETUP))
+         || ([string is double -strict $early] && $early < $::env(ECO_DISPLACE_HOLD)) } {
       return 0
     }
   }
@@ -633,11 +650,15 @@ proc set_tap { name net_name } {
 # A branch may take its leaf's input from its leaf's own input net, or from a
 # net that clocks register files only: up its chain, or beside it within the
 # tap radius. Each such net gains at most one leaf, and the top net of each
-# chain keeps at least one leaf, so that no net above it loses its load. A pin
-# whose ends miss their goal takes the latest free net whose start arrival
-# lies early enough by the miss (late FF for a write pin, late SS for a read
-# pin); each round is routed and timed before the next, and a pin still short
-# takes the next earlier free net.
+# chain keeps at least one leaf, so that no net above it loses its load.
+# The taps are chosen together, on the ends' slack with common-path credit:
+# each pin's miss at its own input net is measured, a tap's effect is first
+# predicted from the start arrival of its net (late FF for a write pin, late
+# SS for a read pin) and the distance to it, and then measured once tried.
+# Read pins count first, because a read cone's setup has no other cure, then
+# write pins, whose hold a delay cell can mend, then the time by which a pin
+# comes earlier than it needs. Each assignment is routed and timed, and the
+# best one measured is kept.
 proc chain_top { net_name } {
   set net [[ord::get_db_block] findNet $net_name]
   while { 1 } {
@@ -686,8 +707,6 @@ foreach net [$block getNets] {
 puts "gate eco 1.5: [dict size $pool] nets clock register files only"
 
 set taps [dict create]
-set top_count [dict create]
-set claimed [dict create]
 set movable [dict create]
 foreach iterm $macro_pins {
   set name [pin_name $iterm]
@@ -695,26 +714,33 @@ foreach iterm $macro_pins {
   dict set taps $name $parent
   if { [dict exists $pool $parent] } {
     dict set movable $name 1
-    dict incr top_count [lindex [dict get $pool $parent] 0]
   }
 }
+set start_parent $taps
+set iterm_of [dict create]
+foreach iterm $macro_pins {
+  dict set iterm_of [pin_name $iterm] $iterm
+}
 
-proc tap_candidates { name } {
+# Late arrival that a pin's end follows: FF for a write pin, SS for a read pin
+proc pin_corner_index { name } {
+  return [expr { [string match */wclk $name] ? 3 : 1 }]
+}
+
+proc leaf_distance { name net } {
   set leaf [dict get $::leaves $name]
-  set here [eco_centre $leaf]
-  set radius [expr { $::env(ECO_TAP_RADIUS) * $::dbu }]
-  set current [dict get $::taps $name]
-  set found {}
+  return [expr { [eco_distance [eco_centre $leaf] [lindex [dict get $::pool $net] 2]] / double($::dbu) }]
+}
+
+# The nets each pin may tap, its own input net first
+proc tap_candidates { name } {
+  set parent [dict get $::start_parent $name]
+  set found [list $parent]
   dict for {net entry} $::pool {
-    lassign $entry top arrival centre
-    if { $net == $current || [dict exists $::claimed $net] } {
+    if { $net == $parent } {
       continue
     }
-    if { [lsearch -exact [dict get $::chains $name] $net] < 0 && [eco_distance $here $centre] > $radius } {
-      continue
-    }
-    set old_top [lindex [dict get $::pool $current] 0]
-    if { $top != $old_top && [dict get $::top_count $old_top] < 2 } {
+    if { [lsearch -exact [dict get $::chains $name] $net] < 0 && [leaf_distance $name $net] > $::env(ECO_TAP_RADIUS) } {
       continue
     }
     lappend found $net
@@ -722,157 +748,205 @@ proc tap_candidates { name } {
   return $found
 }
 
-# Late arrival that a pin's end follows: FF for a write pin, SS for a read pin
-proc pin_corner_index { iterm } {
-  return [expr { [[$iterm getMTerm] getName] == "wclk" ? 3 : 1 }]
+# Predicted miss of a pin on a net: measured where tried, else its miss on its
+# own input net less the earlier arrival, plus the wire beyond its own
+proc predicted_need { name net } {
+  if { [dict exists $::measured "$name $net"] } {
+    return [dict get $::measured "$name $net"]
+  }
+  set parent [dict get $::start_parent $name]
+  set index [pin_corner_index $name]
+  set gain [expr { [lindex [dict get $::pool $parent] 1 $index] - [lindex [dict get $::pool $net] 1 $index] }]
+  set wire [expr { max(0.0, [leaf_distance $name $net] - [leaf_distance $name $parent]) }]
+  return [expr { [dict get $::need0 $name] - $gain + $::env(ECO_TAP_WIRE_PS) * $wire }]
 }
 
-proc move_tap { name net } {
-  set current [dict get $::taps $name]
-  dict unset ::claimed $current
-  dict set ::claimed $net $name
-  set old_top [lindex [dict get $::pool $current] 0]
-  set new_top [lindex [dict get $::pool $net] 0]
-  dict incr ::top_count $old_top -1
-  dict incr ::top_count $new_top
-  dict set ::taps $name $net
-  set_tap $name $net
+# Score of a set of misses: read pins short, their sum, write pins short,
+# their sum, and the time beyond the margin by which pins come early
+proc score_needs { entries } {
+  set score {0 0.0 0 0.0 0.0}
+  foreach { name need } $entries {
+    lassign $score read_count read_sum write_count write_sum early
+    if { $need > 0 } {
+      if { [string match */rclk $name] } {
+        incr read_count
+        set read_sum [expr { $read_sum + $need }]
+      } else {
+        incr write_count
+        set write_sum [expr { $write_sum + $need }]
+      }
+    }
+    set early [expr { $early + max(0.0, -$need - $::env(ECO_EARLY_ALLOWANCE)) }]
+    set score [list $read_count $read_sum $write_count $write_sum $early]
+  }
+  return $score
+}
+
+proc score_less { a b } {
+  foreach x $a y $b {
+    if { $x < $y - 0.05 } {
+      return 1
+    }
+    if { $x > $y + 0.05 } {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Each top keeps at least one leaf below it
+proc tops_kept { assignment } {
+  set count [dict create]
+  dict for {name net} $assignment {
+    if { [dict exists $::pool $net] } {
+      dict incr count [lindex [dict get $::pool $net] 0]
+    }
+  }
+  foreach top $::tops {
+    if { ![dict exists $count $top] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Depth-first search over the pins that miss, with the others on their own
+# input nets; a partial score already no better than the best is cut
+proc solve_taps { } {
+  set ::best_assignment ""
+  set ::best_score ""
+  set order [lsort -command { apply { { a b } {
+    set ra [string match */rclk $a]
+    set rb [string match */rclk $b]
+    if { $ra != $rb } { return [expr { $rb - $ra }] }
+    expr { [dict get $::need0 $b] > [dict get $::need0 $a] ? 1 : -1 } } } } $::needy]
+  set base [dict create]
+  dict for {name parent} $::start_parent {
+    dict set base $name $parent
+  }
+  solve_step $order $base [dict create] {}
+  return $::best_assignment
+}
+
+proc solve_step { order assignment gained entries } {
+  if { [llength $order] == 0 } {
+    if { ![tops_kept $assignment] } {
+      return
+    }
+    set score [score_needs $entries]
+    if { $::best_score == "" || [score_less $score $::best_score] } {
+      set ::best_score $score
+      set ::best_assignment $assignment
+    }
+    return
+  }
+  if { $::best_score != "" && ![score_less [score_needs $entries] $::best_score] } {
+    return
+  }
+  set name [lindex $order 0]
+  set options {}
+  foreach net [tap_candidates $name] {
+    if { [dict exists $gained $net] } {
+      continue
+    }
+    lappend options [list $net [predicted_need $name $net]]
+  }
+  set options [lrange [lsort -real -index 1 $options] 0 [expr { $::env(ECO_TAP_OPTIONS) - 1 }]]
+  if { [lsearch -exact -index 0 $options [dict get $::start_parent $name]] < 0 } {
+    lappend options [list [dict get $::start_parent $name] [predicted_need $name [dict get $::start_parent $name]]]
+  }
+  foreach option $options {
+    lassign $option net need
+    set next_gained $gained
+    if { $net != [dict get $::start_parent $name] } {
+      dict set next_gained $net 1
+    }
+    solve_step [lrange $order 1 end] [dict replace $assignment $name $net] $next_gained [concat $entries [list $name $need]]
+  }
 }
 
 foreach pair $gates {
   size_gate {*}$pair
 }
-set tap_rounds 0
-set start_parent [dict create]
-foreach iterm $macro_pins {
-  dict set start_parent [pin_name $iterm] [dict get $taps [pin_name $iterm]]
+set tops [lsort -unique [lmap name [dict keys $movable] { lindex [dict get $pool [dict get $start_parent $name]] 0 }]]
+set measured [dict create]
+set need0 [dict create]
+set needy {}
+foreach pair $gates {
+  lassign $pair gate iterm
+  set name [pin_name $iterm]
+  lassign [pin_need $iterm] need value
+  dict set need0 $name $need
+  if { [dict exists $movable $name] } {
+    dict set measured "$name [dict get $start_parent $name]" $need
+    if { $need > 0 } {
+      lappend needy $name
+    }
+  }
+  puts "gate eco 1.5: $name on its own input net [dict get $start_parent $name], end [format %.1f $value] ps,\
+    [format %.1f $need] ps under its goal[expr { [dict exists $movable $name] ? {} : {, held: its net clocks registers} }]"
 }
+set best_measured_score [score_needs [concat {*}[lmap name [dict keys $need0] { list $name [dict get $need0 $name] }]]]
+set best_measured $start_parent
+set tap_rounds 0
 set removed_tree {}
-set refused [dict create]
-set last_moves [dict create]
-for { set round 1 } { $round <= $::env(ECO_TAP_ROUNDS) } { incr round } {
-  set needs [dict create]
-  foreach pair $gates {
-    lassign $pair gate iterm
-    lassign [pin_need $iterm] need value
-    dict set needs [pin_name $iterm] $need
-    puts "gate eco 1.5: round $round, [pin_name $iterm] on [dict get $taps [pin_name $iterm]], end\
-      [format %.1f $value] ps, [format %.1f $need] ps under its goal"
+for { set round 1 } { $round <= $::env(ECO_TAP_ROUNDS) && [llength $needy] > 0 } { incr round } {
+  set assignment [solve_taps]
+  if { $assignment == "" } {
+    break
   }
-  # A move of the last round that left its pin further under its goal goes
-  # back, and that net is not tried again for that pin
   set moves {}
-  dict for {name move} $last_moves {
-    lassign $move old_net old_need
-    if { [dict get $needs $name] > $old_need + 0.5 } {
-      dict lappend refused $name [dict get $taps $name]
-      lappend moves "$name back to $old_net ([format %.1f [dict get $needs $name]] ps short, was [format %.1f $old_need])"
-      move_tap $name $old_net
-      dict set needs $name $old_need
+  dict for {name net} $assignment {
+    if { [dict get $taps $name] != $net } {
+      lappend moves "$name to $net (predicted [format %.1f [predicted_need $name $net]] ps)"
     }
-  }
-  set last_moves [dict create]
-  # Read pins go first: a read cone's setup has no other cure, where a write
-  # port's hold can take a delay cell
-  set order [lsort -command { apply { { a b } {
-    set ra [string match */rclk $a]
-    set rb [string match */rclk $b]
-    if { $ra != $rb } { return [expr { $rb - $ra }] }
-    expr { [dict get $::needs $b] > [dict get $::needs $a] ? 1 : -1 } } } } [dict keys $needs]]
-  foreach name $order {
-    set need [dict get $needs $name]
-    if { $need <= 0 || ![dict exists $movable $name] } {
-      continue
-    }
-    set iterm [lindex [lsearch -inline -index 0 [lmap p $macro_pins { list [pin_name $p] $p }] $name] 1]
-    set index [pin_corner_index $iterm]
-    set now [lindex [dict get $pool [dict get $taps $name]] 1 $index]
-    set best ""
-    set earliest ""
-    foreach net [tap_candidates $name] {
-      if { [dict exists $refused $name] && [lsearch -exact [dict get $refused $name] $net] >= 0 } {
-        continue
-      }
-      # A net farther than the tap radius's tenth from the leaf loses time on
-      # the wire to it
-      set far [expr { max(0.0, [eco_distance [eco_centre [dict get $leaves $name]] [lindex [dict get $pool $net] 2]] \
-        / double($dbu) - $::env(ECO_TAP_RADIUS) / 10.0) }]
-      set gain [expr { $now - [lindex [dict get $pool $net] 1 $index] - $::env(ECO_TAP_WIRE_PS) * $far }]
-      if { $gain <= 0 } {
-        continue
-      }
-      if { $gain >= $need + $::env(ECO_END_MARGIN) && ($best == "" || $gain < $best_gain) } {
-        set best $net
-        set best_gain $gain
-      }
-      if { $earliest == "" || $gain > $earliest_gain } {
-        set earliest $net
-        set earliest_gain $gain
-      }
-    }
-    if { $best == "" } {
-      # Trade taps with a pin of the same chain that has time to spare
-      set trade ""
-      dict for {net owner} $claimed {
-        # A read pin may take the tap of a write pin, whose hold a delay cell
-        # can mend; otherwise the owner must have the time to spare
-        set owner_write [string match */wclk $owner]
-        set own_read [string match */rclk $name]
-        if { $owner == $name || ![dict exists $needs $owner] || ([dict get $needs $owner] >= 0 && !($own_read && $owner_write)) } {
-          continue
-        }
-        if { [lindex [dict get $pool $net] 0] != [lindex [dict get $pool [dict get $taps $name]] 0] } {
-          continue
-        }
-        set gain [expr { $now - [lindex [dict get $pool $net] 1 $index] }]
-        set owner_iterm [lindex [lsearch -inline -index 0 [lmap p $macro_pins { list [pin_name $p] $p }] $owner] 1]
-        set owner_index [pin_corner_index $owner_iterm]
-        set loss [expr { [lindex [dict get $pool [dict get $taps $name]] 1 $owner_index] \
-          - [lindex [dict get $pool $net] 1 $owner_index] }]
-        # The smallest gain that covers the need wins, else the largest
-        if { $gain > ($earliest == "" ? 0 : $earliest_gain)
-             && ($loss < -[dict get $needs $owner] - $::env(ECO_END_MARGIN) || ($own_read && $owner_write)) } {
-          set covers [expr { $gain >= $need + $::env(ECO_END_MARGIN) }]
-          if { $trade == "" || ($covers && (![lindex $trade 3] || $gain < [lindex $trade 1]))
-               || (!$covers && ![lindex $trade 3] && $gain > [lindex $trade 1]) } {
-            set trade [list $net $gain $owner $covers]
-          }
-        }
-      }
-      if { $trade != "" } {
-        lassign $trade net gain owner covers
-        # Both nets lie in one chain, so the counts of its top stay
-        set mine [dict get $taps $name]
-        dict set claimed $net $name
-        dict set claimed $mine $owner
-        dict set taps $name $net
-        dict set taps $owner $mine
-        set_tap $name $net
-        set_tap $owner $mine
-        lappend moves "$name to $net, trading with $owner ([format %.1f $gain] ps earlier)"
-        continue
-      }
-      set best $earliest
-      set best_gain [expr { $earliest == "" ? 0 : $earliest_gain }]
-    }
-    if { $best == "" } {
-      continue
-    }
-    dict set last_moves $name [list [dict get $taps $name] $need]
-    move_tap $name $best
-    lappend moves "$name to $best ([format %.1f $best_gain] ps earlier)"
   }
   if { [llength $moves] == 0 } {
+    puts "gate eco 1.5: round $round keeps the taps"
     break
   }
   incr tap_rounds
-  puts "gate eco 1.5: round $round moves [llength $moves] taps: [join $moves {; }]"
-  set removed_tree [concat $removed_tree [remove_dead_buffers]]
+  puts "gate eco 1.5: round $round, [llength $moves] taps: [join $moves {; }]"
+  dict for {name net} $assignment {
+    set_tap $name $net
+  }
+  set taps $assignment
   place_and_route "taps_$round"
   foreach pair $gates {
     size_gate {*}$pair
   }
+  set entries {}
+  foreach pair $gates {
+    lassign $pair gate iterm
+    set name [pin_name $iterm]
+    lassign [pin_need $iterm] need value
+    lappend entries $name $need
+    if { [dict exists $movable $name] } {
+      dict set measured "$name [dict get $taps $name]" $need
+    }
+    puts "gate eco 1.5: round $round, $name on [dict get $taps $name], end [format %.1f $value] ps, [format %.1f $need] ps under its goal"
+  }
+  set score [score_needs $entries]
+  puts "gate eco 1.5: round $round scores [join [lmap v $score { format %.1f $v }] /] (read pins short, their sum,\
+    write pins short, their sum, time early)"
+  if { [score_less $score $best_measured_score] } {
+    set best_measured_score $score
+    set best_measured $taps
+  }
 }
+if { $best_measured != $taps } {
+  puts "gate eco 1.5: back to the best measured taps, scoring [join [lmap v $best_measured_score { format %.1f $v }] /]"
+  dict for {name net} $best_measured {
+    set_tap $name $net
+  }
+  set taps $best_measured
+}
+set removed_tree [concat $removed_tree [remove_dead_buffers]]
+place_and_route taps
+foreach pair $gates {
+  size_gate {*}$pair
+}
+
 # A pin still short whose leaf hangs on a net that clocks register files only
 # takes a stronger leaf of the same input load, where that helps
 set leaves_strengthened {}
