@@ -1386,13 +1386,12 @@ foreach pair $gates {
   lappend except [string map {\\ {}} [$gate getName]]
   lappend except [string map {\\ {}} [[$iterm getInst] getName]]
 }
-foreach name $hold_cell_insts {
-  lappend except [string map {\\ {}} $name]
-}
-foreach row $repair_cells {
-  lassign $row name cell ends starts
-  if { [llength [lsearch -all -glob $ends *u_macro/w*]] > 0 } {
-    lappend except [string map {\\ {}} $name]
+# The leaves whose input moved change the clock tree. New data-path cells
+# change neither placement nor the tree, so the table cannot name them; the
+# repair cells are listed in eco_repair_cells.tsv.
+dict for {name net} $taps {
+  if { $net != [dict get $start_parent $name] } {
+    lappend except [string map {\\ {}} [[dict get $leaves $name] getName]]
   }
 }
 set frozen [open $::env(ECO_FROZEN) w]
@@ -1411,7 +1410,7 @@ inputs to nets that clock register files only ([llength $removed_tree] tree buff
 repairs the nets it changed; it removes [llength [lindex [eco_split $removed] 0]], resizes\
 [llength [lindex [eco_split $resized] 0]] and moves [llength [lindex [eco_split $moved] 0]] start cells, adds\
 [llength $hold_cell_insts] delay cells and [llength $repair_cells] repair cells, $macro_ends_buffered of them on register file\
-write ports that no tap could clock early enough\""
+write ports that no tap could clock early enough (eco_repair_cells.tsv)\""
 close $frozen
 
 puts "gate eco 1.5: cells added [llength $added], removed [llength $removed], resized [llength $resized],\
