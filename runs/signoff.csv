@@ -87,6 +87,28 @@ pce_engine_1_4,setup_slack_ns,0.033749
 pce_engine_1_4,synth_cells,28252
 pce_engine_1_4,timed_endpoints,62708
 pce_engine_1_4,wire_length_um,578752
+pce_engine_1_5,bench_idle_end_ns,1932.24
+pce_engine_1_5,bench_idle_start_ns,154.242
+pce_engine_1_5,bench_lanes,4
+pce_engine_1_5,bench_macs_per_cycle,128
+pce_engine_1_5,bench_macs_per_cycle_g64,128
+pce_engine_1_5,bench_macs_per_cycle_unequal,128
+pce_engine_1_5,bench_workload_end_ns,7684.96
+pce_engine_1_5,bench_workload_start_ns,2222.95
+pce_engine_1_5,cell_area_um2,8835.52
+pce_engine_1_5,core_area_um2,21681.9
+pce_engine_1_5,die_area_um2,55809.8
+pce_engine_1_5,excepted_endpoints,194
+pce_engine_1_5,exceptions,10
+pce_engine_1_5,hold_slack_ns,0.008128
+pce_engine_1_5,macs_per_cycle_per_lane,32
+pce_engine_1_5,max_delays_ns,15.889
+pce_engine_1_5,period_ns,0.889
+pce_engine_1_5,power_mw,186.605
+pce_engine_1_5,setup_slack_ns,0.028821
+pce_engine_1_5,synth_cells,28252
+pce_engine_1_5,timed_endpoints,62708
+pce_engine_1_5,wire_length_um,579867
 pce_engine_eco,bench_idle_end_ns,1932.24
 pce_engine_eco,bench_idle_start_ns,154.242
 pce_engine_eco,bench_lanes,4
