@@ -73,6 +73,17 @@ $(GATE15_FINAL)/macro_ends_1_5.tsv: $(call stamp,$(GATE15_RESULTS)/6_final.odb f
 	$(GATE15_ORFS) run RUN_SCRIPT=flow/scripts/macro_ends.tcl RUN_LOG_NAME_STEM=ends_1_5 ECO_HOOKS=$(ECO_HOOKS) \
 	  ENDS_ODB=$(GATE15_RESULTS)/6_final.odb ENDS_REPORT=$@
 
+# Picture of release 1.5's engine, with the cells that the ECO changed lit
+GATE15_PICTURE_DEF = $(GATE15_FINAL)/pce_engine.def
+GATE15_PICTURE_CHANGES = $(GATE15_FINAL)/eco_changes.tsv
+$(PICTURES)/pce_engine_1_5.png: $(call stamp,$(GATE15_PICTURE_DEF) $(GATE15_PICTURE_CHANGES) \
+  flow/scripts/save_eco_picture.tcl)
+	rm -f $@
+	$(PICTURE_MAKE) $(ENGINE_ARGS) run RUN_SCRIPT=flow/scripts/save_eco_picture.tcl RUN_LOG_NAME_STEM=picture_1_5 \
+	  PICTURE_DEF=$(GATE15_PICTURE_DEF) PICTURE_CHANGES=$(GATE15_PICTURE_CHANGES) \
+	  PICTURE_STEM=$(PICTURES)/pce_engine_1_5
+	test -s $@
+
 .PHONY: engine-gate-eco-1-5 engine-gate-eco-1-5-timing gate-eco-ends-1-5
 gate-eco-ends-1-5: $(GATE_FINAL)/macro_ends_1_2.tsv $(GATE15_FINAL)/macro_ends_1_5.tsv
 	@cat $^
