@@ -17,7 +17,7 @@ include tools/physical_eco.mk
 include tools/gate_eco.mk
 include tools/gate_eco_1_5.mk
 
-.PHONY: own-checks-1-5 gate-eco-frozen-1-5 $(OWN_CHECKS_1_5)
+.PHONY: own-checks-1-5 gate-eco-frozen-1-5 gate-eco-readme-picture-1-5 $(OWN_CHECKS_1_5)
 .PHONY: gate-eco-readme-picture release-1-4-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
@@ -35,7 +35,7 @@ help:
 	@echo "make signoff          both levels to GDS, the sign-off runs and the own checks"
 	@echo "make handoff          after make signoff: the hand-off views of both levels"
 	@echo "make netlist-throughput  after make signoff: MACs a cycle on the final netlists"
-	@echo "make integration-figures after make handoff: the integration guide's tables of release 1.4"
+	@echo "make integration-figures after make handoff: the integration guide's tables of release 1.5"
 	@echo "make eco-sources      release 1.1's RTL and testbench, the patches of eco/ on a copy"
 	@echo "make eco-sweep        every G from 16 to 64 by the chunk rule on release 1.1"
 	@echo "make own-checks-eco   every own check on the ECO's database"
@@ -44,6 +44,8 @@ help:
 	@echo "make own-checks-1-2   every own check on release 1.2's database"
 	@echo "make engine-gate-eco  clock-gate ECO of release 1.2's engine to build/pce_engine_1_4/final"
 	@echo "make own-checks-1-4   every own check on release 1.4's database"
+	@echo "make engine-gate-eco-1-5  release 1.5's clock-gate ECO of release 1.2's engine to build/pce_engine_1_5/final"
+	@echo "make own-checks-1-5   every own check on release 1.5's database"
 	@echo "make bench-1-4        the 21 bench runs on release 1.4's RTL (bench-compare-1-4: against release 1.1)"
 	@echo "make gate-check-probe-1-4  the register files' gate checks seen failing on their probes"
 	@echo "make hold-cells       after make signoff: hold buffers by class in releases 1.0, 1.1 and 1.2"
@@ -80,6 +82,13 @@ gate-eco-readme-picture: build/pictures/pce_engine_1_4.png
 	  --changes build/pce_engine_1_4/final/eco_changes.tsv --picture $< --out build/pictures/pce_engine_1_4_marked.png
 	mkdir -p doc/images
 	convert build/pictures/pce_engine_1_4_marked.png -resize 480x doc/images/pce_engine_1_4_routed.png
+
+# Picture of release 1.5, with the cells that its clock-gate ECO added in yellow
+gate-eco-readme-picture-1-5: build/pictures/pce_engine_1_5.png
+	python3 scripts/eco_overlay.py --def build/pce_engine_1_5/final/pce_engine.def \
+	  --changes build/pce_engine_1_5/final/eco_changes.tsv --picture $< --out build/pictures/pce_engine_1_5_marked.png
+	mkdir -p doc/images
+	convert build/pictures/pce_engine_1_5_marked.png -resize 480x doc/images/pce_engine_1_5_routed.png
 
 # Picture of the 1.25 GHz grade's routed engine
 grade-readme-picture: build/pictures/pce_engine_1250_routed.png
@@ -150,12 +159,12 @@ netlist-throughput-eco: $(NETLIST_THROUGHPUT_CELL_MODELS)
 
 # Tables of doc/integration_figures.rst, after make handoff and make idle-power-1-4
 # The figures are those of release 1.4's engine with release 1.0's tile.
-INTEGRATION_IDLE_POWER ?= build/idle_power/1_4
+INTEGRATION_IDLE_POWER ?= build/idle_power/1_5
 integration-figures:
-	python3 scripts/integration_figures.py --engine-final build/pce_engine_1_4/final --tile-final $(TILE_FINAL) \
-	  --tile-views $(TILE_VIEWS_5_route) --engine-lef $(HANDOFF_1_4)/pce_engine/pce_engine.lef \
-	  --engine-signoff $(SIGNOFF_RUNS)/pce_engine_1_4 --tile-signoff $(SIGNOFF_RUNS)/pce_tile \
-	  --engine-limits signoff/pce_engine_1_4.limits.toml --idle-power $(INTEGRATION_IDLE_POWER)
+	python3 scripts/integration_figures.py --engine-final build/pce_engine_1_5/final --tile-final $(TILE_FINAL) \
+	  --tile-views $(TILE_VIEWS_5_route) --engine-lef $(HANDOFF_1_5)/pce_engine/pce_engine.lef \
+	  --engine-signoff $(SIGNOFF_RUNS)/pce_engine_1_5 --tile-signoff $(SIGNOFF_RUNS)/pce_tile \
+	  --engine-limits signoff/pce_engine_1_5.limits.toml --idle-power $(INTEGRATION_IDLE_POWER)
 
 # The same tables of the 1.25 GHz grade, after make handoff-1250 and make idle-power-1250
 integration-figures-1250:

@@ -12,19 +12,20 @@ timing budgets in the Bluefin-PCE specification.
 
 The layout figures that you need are generated from the final layouts and
 the sign-off runs into ``doc/integration_figures.rst``, which is included at
-the end of this guide (Measured figures), for release 1.4.  Each of its
+the end of this guide (Measured figures), for release 1.5.  Each of its
 tables names the run and the commit it came from.  ``make
 integration-figures`` writes it again after ``make signoff``, ``make
-handoff`` and ``make idle-power-1-4``.
+handoff`` and ``make idle-power-1-5``.
 
 Views
 -----
 
-``make handoff`` writes the views of release 1.4 into
-``build/handoff_1_4/pce_engine/`` (and those of release 1.2 into
-``build/handoff/pce_engine/``) and checks each of them against the netlist's
-ports.  Release 1.4's outline, pins and supply straps are release 1.2's,
-which ``make check-lef-dropin-1-4`` confirms on the two LEFs.
+``make handoff`` writes the views of release 1.5 into
+``build/handoff_1_5/pce_engine/`` (and those of releases 1.2 and 1.4 into
+``build/handoff/pce_engine/`` and ``build/handoff_1_4/pce_engine/``) and
+checks each of them against the netlist's ports.  Release 1.5's outline,
+pins and supply straps are release 1.2's, which ``make check-lef-dropin-1-5``
+confirms on the two LEFs.
 
 ============  ================================  ==============================================
 view          file                              content
@@ -167,13 +168,14 @@ writes the feed points of the sign-off's IR drop check (``make
 engine-sources``).  The NPU's package drawing was not available.  If your
 bumps differ, the drop must be checked again with feed points at your bumps.
 
-The engine's sign-off run of release 1.4 measured 186.3 mW at TT on the
+The engine's sign-off run of release 1.5 measured 186.6 mW at TT on the
 workload (``test=workload``, mode ``func``), of which 160.4 mW are in
 macros, the eight tiles and the sixteen memories.  The Power at TT table
 splits these figures.  Configured and idle, with both clocks running, the
-engine draws 4.8 mW at TT in standard cells and memories together, because
+engine draws 5.1 mW at TT in standard cells and memories together, because
 from release 1.4 the register files' clocks run only while a layer is in
-progress (release 1.2: 81.6 mW, of which 76.2 mW in the memories).  The
+progress (release 1.2: 81.6 mW, of which 76.2 mW in the memories; release
+1.4: 4.8 mW).  The
 static drop at the workload's power is in the IR drop table, within the
 engine's share of 2.4% and the tile's of 0.5%.
 
