@@ -10,7 +10,9 @@ segments), which worked cases through a cycle model of the loader, the
 link, the issue and the drain.  G1 to G5 came from the plan review of the
 1.25 GHz grade, which worked release 1.0's worst paths down to 800 ps, and
 P1 to P3 from the plan review of release 1.4, which worked the register
-files' clock gates through release 1.2's routed clock tree.
+files' clock gates through release 1.2's routed clock tree, and B1 to B5
+from the plan review of release 1.5, which worked the gates' branches
+through the same tree.
 Each row
 names the fix, or the reason for none, and the run that covers it.  Runs are
 those of the testbench (Bluefin-PCE testbench guide) unless they name a
@@ -361,3 +363,63 @@ layout or sign-off run.
      - the sign-off's ``power`` and ``goals`` of ``pce_engine_1_4``, ``make
        gate-power-1-4`` (power of the gates and of the removed cells), and
        ``make idle-power-1-4``
+   * - B1
+     - Release 1.4's trial 17, with copies of the tapped nets' drivers,
+       moved other sinks by up to 8.9 ps: a leaf removed from a
+       ``BUFx12f`` net of about 20 fF clocks the other sinks about 2.9 ps
+       earlier at SS, and a rerouted tapped net made release 1.2's
+       registers 3 to 5 ps late.
+     - high
+     - Each pin's leaf stays where it is, on its own input, as the first
+       buffer of its gate's branch, so that net keeps its load; a branch
+       that taps higher moves only a leaf off a net that clocks register
+       files only, each such net gaining at most one leaf, and no dummy
+       load is added.  Every sink below every changed or rerouted clock net
+       is read at SS, TT and FF against release 1.2.  The router still
+       rerouted three clock nets that the ECO did not change
+       (``clknet_5_1_0_clk`` and two leaves behind column gates), and kept
+       no changed net's old wires; that is listed, not fixed.
+     - ``make check-macro-clocks-1-5`` (sinks below the changed nets, a
+       figure), the sign-off's ``clocks`` of ``pce_engine_1_5``, and the
+       run record Clock-gate ECO of release 1.5
+   * - B2
+     - Release 1.2's port skew leaves 0.9, 0.3 and 0.0 ps under 11.9 ps at
+       SS, TT and FF, and trial 17 read 12.1 ps at SS.
+     - high
+     - No net whose subtree holds a register gains or loses a load, and
+       each trial's partial sign-off reads port skew at all three corners;
+       trial 3 read 12.00 ps at FF from the coupling of new wires beside
+       the trunk and was not taken.
+     - the sign-off's ``clocks`` of ``pce_engine_1_5``, and the run record
+       Clock-gate ECO of release 1.5 (trials 3 and 5)
+   * - B3
+     - A tap above the node that a register file shares with its data
+       registers costs 2.2 to 3 ps of hold at FF under 5% OCV, so the
+       arrival window does not protect the write port's 50 ps hold.
+     - medium
+     - The taps are chosen on each register file's ends with common-path
+       credit, bounded by release 1.2's write port hold at FF and read cone
+       setup at SS, and the pins' edges are figures.  Delay cells on write
+       ports stand only where no free tap was early enough; each is listed
+       with its ends and the start of their worst hold path
+       (``eco_repair_cells.tsv``) and excepted in the ``[frozen]`` table.
+     - ``make check-macro-ends-1-5`` (seen failing with ``make
+       check-macro-ends-probe-1-5``), the sign-off's ``slack`` and
+       ``frozen`` of ``pce_engine_1_5``
+   * - B4
+     - The macro clock check takes as other sinks the loads of each pin's
+       release 1.2 leaf, which drove its pin alone, so it reads none and
+       could not fail on them.
+     - medium
+     - Release 1.5's check reads every sink below every clock net that the
+       ECO changed or that was rerouted, from the ECO's changes table.
+     - ``make check-macro-clocks-1-5``, seen failing on release 1.4's
+       database with ``make check-macro-clocks-probe-1-5``
+   * - B5
+     - Into 25 fF at SS an ``ICGx5p33DC_L`` gives 58.3 ps of slew and
+       smaller gates 76 to 101 ps, so gate size cannot tune arrival.
+     - low
+     - The gates are ``ICGx8DC`` or ``ICGx6p67DC``, no buffer follows a
+       gate, and the arrival is set by the tap and the leaf.
+     - ``make check-macro-clocks-1-5`` (slews at the pins and the gates'
+       clock pins at SS, TT and FF, bounded at 60 ps)

@@ -1,6 +1,88 @@
 Bluefin-PCE releases
 ====================
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.125 GHz product that closes release 1.4's two listed
+misses, port skew and the register files' clock pins, with release 1.4's
+RTL, netlist and function.  It rebuilds only the register files' clock
+gates, again as an ECO of release 1.2's routed engine with release 1.0's
+tile: each gate stands within 10 um of its pin on a branch of its own
+behind release 1.2's leaf buffer, and a branch that needs an earlier clock
+takes its leaf's input from a net that clocks register files only, so no
+net that clocks a register gains or loses a load (Bluefin-PCE
+specification, Register file gates; run record Clock-gate ECO of release
+1.5).  The outline, pins, layers, straps, tiles and function are release
+1.2's.  Releases 1.0 to 1.4 keep rebuilding byte for byte, and the 1.25 GHz
+grade is left as released.
+
+Verdicts
+~~~~~~~~
+
+``pce_engine_1_5`` gives SIGNOFF PASS with 30 checks in the working build,
+whose run wrote its record (run record Clock-gate ECO of release 1.5), and
+every own check of release 1.5 passes.  The uninterrupted clean run of all
+eight levels is recorded in the run record Sign-off of release 1.5 from a
+clean checkout.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 beside releases 1.4 and 1.2.  The figures not of the sign-off
+come from ``make check-macro-clocks-1-5``, ``make check-macro-ends-1-5`` and
+``make gate-eco-ends``, ``make idle-power-1-5``, ``make flat-timing-1-5``
+and ``make netlist-throughput-1-5``.
+
+=======================================  =====================  ===============  ===============  ===============
+target                                   required of 1.5        1.5              1.4              1.2
+=======================================  =====================  ===============  ===============  ===============
+sign-off                                 SIGNOFF PASS           PASS, 30         PASS, 31         PASS, 31
+port skew at SS, TT, FF                  at most 11.9 ps each   10.9, 11.6,      23.0, 17.1,      11.0, 11.6,
+                                                                11.9 ps          14.4 ps          11.9 ps
+slew at the 24 register file clock pins  at most 60 ps          35.3 ps at SS    63.0 ps at SS    30.1 ps at SS
+slew at the gates' clock pins            at most 60 ps          19.5 ps at SS    107.0 ps at SS   none
+write port hold at FF                    no worse than 1.2's    +10.3 ps         +10.6 ps         +7.7 ps
+read cone setup at SS                    no worse than 1.2's    +38.1 ps         +37.1 ps         +36.7 ps
+gates' clock-gating setup / hold         met                    +228.5 / +87.3   +164.5 / +103.9  none
+hold at FF, engine                       at least +5 ps         +8.1 ps          +2.8 ps          +6.8 ps
+setup at SS, engine                      >= 0                   +28.8 ps         +33.7 ps         +29.7 ps
+idle power at TT, cells and memories     at most 8 mW           5.09 mW          4.84 mW          81.6 mW
+idle power ratio at TT                   at most 15%            4.67%            4.31%            8.42%
+power at TT on the workload              at most 190.5 mW       186.6 mW         186.3 mW         190.1 mW
+flat timing, setup at SS / hold at FF    >= 0                   +24.8 / +6.20    +30.5 / +2.79    +24.3 / +5.85
+static IR drop of the engine             at most 2.4%           1.82%            1.82%            1.86%
+clock slew at TT                         at most 60 ps          45.4 ps          45.4 ps          45.4 ps
+engine outline (um)                      226.152 x 246.78       as required      as required      as required
+MACs a cycle, G = 16, 64 and 33          128                    128.0            128.0            128.0
+latency, index read to acc. write        7 cycles               7                7                7
+=======================================  =====================  ===============  ===============  ===============
+
+The gates draw 0.452 mW on the workload, and the 312 repair cells
+0.282 mW; 187 of those delay the data of the write ports whose clock no
+free tap could bring early enough (``eco_repair_cells.tsv``).  The sinks
+below every changed clock net moved by +0.13 to +0.87 ps against release
+1.2, and the pins' edges by -39.2 to +32.5 ps, as figures.
+
+Open
+~~~~
+
+* The router routed every net that the ECO changed again, and three clock
+  nets that it did not change, where the ECO asked to keep their wires
+  (``changed_net_wires_1_5``).
+* Release 1.4's two listed misses stay with release 1.4
+  (``port_skew_1_4``, ``macro_clock_window_1_4``).
+* The sign-off's draw leaves release 1.4's two mutant survivors (28 and
+  99, within the bars), since release 1.5 has its RTL.
+* Bump pattern and placed cells, as for release 1.1 below.
+
+Deliverables
+~~~~~~~~~~~~
+
+``make handoff-1-5`` (PASS, 15 files of the engine), the LEF drop-in check
+against release 1.2 and the integration guide's figures (Bluefin-PCE
+integration guide, Measured figures) are of release 1.5.
+
 Release 1.4
 -----------
 

@@ -524,6 +524,44 @@ hold at FF, and its early arrival at most 5 ps earlier, for the setup of the
 ports, both at SS and FF.  The clock-gate ECO of release 1.4 (run record
 Clock-gate ECO of release 1.4) gives the figures that were reached.
 
+Release 1.5 keeps release 1.4's RTL, netlist and enables, and builds each
+gate's clock branch anew from release 1.2's routed tree.  In release 1.4 a
+gate stood where its pin's leaf buffer had stood, 3 to 37 um from the pin,
+and drove the pin over the leaf's wire; being slower and weaker than the
+leaf, it came late and slow (63.0 ps at one pin at SS), and a gate that
+tapped higher put its pin and wire on branch nets that also clock port
+registers, which moved them.  In release 1.5:
+
+* the leaf buffer stays where it is, on its own input, as the first buffer
+  of the branch, so the net it hangs on keeps its load, and the gate
+  (``ICGx8DC`` or ``ICGx6p67DC``) stands within 10 um of its pin and drives
+  it alone, with no buffer after it;
+* a branch whose register file's ends need an earlier clock takes the
+  leaf's input from a net that clocks register files only, up its chain or
+  beside it, each such net gaining at most one leaf; a leaf whose net also
+  clocks registers does not move, and a net whose subtree holds a register
+  gains or loses no load;
+* the taps are chosen on the ends' slack with common-path credit, read
+  cones first, since nothing else mends their setup; a write port whose
+  clock no free tap brings early enough takes delay cells on its data.
+
+=================================  ============  ============  ============
+figure                             release 1.2   release 1.4   release 1.5
+=================================  ============  ============  ============
+slew at the 24 clock pins, SS      30.1 ps       63.0 ps       35.3 ps
+slew at the gates' clock pins, SS  none          107.0 ps      19.5 ps
+port skew at SS, TT, FF            11.0, 11.6,   23.0, 17.1,   10.9, 11.6,
+                                   11.9 ps       14.4 ps       11.9 ps
+write port hold at FF              +7.7 ps       +10.6 ps      +10.3 ps
+read cone setup at SS              +36.7 ps      +37.1 ps      +38.1 ps
+engine hold at FF                  +6.8 ps       +2.8 ps       +8.1 ps
+=================================  ============  ============  ============
+
+The figures are those of each release's sign-off, ``make gate-eco-ends``
+and ``make gate-eco-ends-1-5`` (the ends), and ``make
+check-macro-clocks-1-5`` (the slews, at each release's final layout; run
+record Clock-gate ECO of release 1.5).
+
 Configured and idle at TT, in the idle check's window:
 
 =============  ===============  ========  ========  ======================
@@ -531,14 +569,16 @@ release        standard cells   memories  total     idle against workload
 =============  ===============  ========  ========  ======================
 1.2            5.43 mW          76.2 mW   81.6 mW   8.42%
 1.4            2.78 mW          2.06 mW   4.84 mW   4.31%
+1.5            3.03 mW          2.06 mW   5.09 mW   4.67%
 =============  ===============  ========  ========  ======================
 
 The total may not exceed 8 mW, and the standard cells stay within 15% of
 the workload's.  The gates are open in nearly every workload cycle, so the
 workload power may rise by their own cost, to at most 190.5 mW.
 
-The interface does not change: no port, timing budget or register of the
-map is added or removed, and what is seen at the ports is release 1.2's.
+The interface does not change in release 1.4 or 1.5: no port, timing
+budget or register of the map is added or removed, and what is seen at the
+ports is release 1.2's.
 
 Scan
 ----

@@ -49,3 +49,9 @@ gate_trial_12,pce_engine_1_4,eco,19.8,,1.4,,,,,gate beside the pin and the leaf 
 gate_trial_15,pce_engine_1_4,signoff,33.7,0,2.8,0,0,8812.3,49773,trial 10 with delay cells on the last hold misses and a BUFx24 after two gates; SIGNOFF PASS 30 checks; recorded; released as 1.4; port skew 14.4 ps at FF
 gate_trial_16,pce_engine_1_4,eco,19.9,,2.5,,,,,trial 15 with the branch drivers sized again for their other sinks; other sinks still up to 19.6 ps later; not taken
 gate_trial_17,pce_engine_1_4,signoff,22.9,,5.0,,,,,gates of each shared branch net on a tap buffer of their own; partial sign-off (clocks slack electrical) PASS; port skew 10.0 ps at FF; pin slew 66.8 ps; made after the release run; not released
+gate15_trial_1,pce_engine_1_5,eco,23.2,,6.2,,0,,,gate behind the leaf in the nearest free gap (up to 26.7 um from its pin); taps up chains that clock register files only; read cone setup 34.4 ps; 408 repair cells; not taken
+gate15_trial_2,pce_engine_1_5,eco,21.4,,6.2,,0,,,gates within 10 um with logic pushed aside; taps up or beside by each pin's miss; a BUFx4f tap 46 um away came 40 ps late; read cone setup 28.7 to 29.9 ps; not taken
+gate15_trial_3,pce_engine_1_5,signoff,28.4,,8.1,,0,,,read pins first with trades; read setup 42.8 ps; partial sign-off port skew 11.10/11.71/12.00 ps at SS/TT/FF (1.2: 11.00/11.65/11.94); coupling of new wires beside the trunk; not taken
+gate15_trial_4,pce_engine_1_5,eco,21.1,,6.2,,0,,,taps chosen together; cells pushed aside on acc0's read cone cut its setup to 19.0 ps; 446 repair cells; not taken
+gate15_trial_5,pce_engine_1_5,signoff,28.8,0,8.1,0,0,8835.5,49985,pushing aside only cells with slack; SIGNOFF PASS 30 checks; recorded; port skew 10.94/11.62/11.94 ps; write hold FF +10.3 and read setup SS +38.1 ps; released as 1.5
+gate15_trial_6,pce_engine_1_5,eco,23.1,,6.2,,0,,,trial 5 with the tapped nets' wires kept in the session; the router routed them again with the same segments; not taken
