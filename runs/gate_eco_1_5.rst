@@ -129,6 +129,44 @@ lose 1, 6 and 2 of their 59, 199 and 256 segments.  Trial 6 was not taken,
 and the nets' wires are listed as open (``changed_net_wires_1_5`` in
 ``signoff/pending``); their sinks are read instead (below).
 
+The pins
+--------
+
+Each pin's tap, its gate's distance, and its late edges and slew on
+release 1.5's final layout, read by ``make check-macro-clocks-1-5`` in the
+working build (``build/macro_clocks/1_5/branch_pins.tsv``; the edges are
+against release 1.2, figures without a bound; the level counts nets up the
+pin's own chain, and ``beside`` is a net of another chain):
+
+=====================  =========================  ================  ============  ============  ============
+pin                    tap net (level)            gate to pin (um)  late SS (ps)  late FF (ps)  slew SS (ps)
+=====================  =========================  ================  ============  ============  ============
+u_slice0.u_acc0/rclk   clknet_10_0__f_clk (own)   5.9               +31.9         +16.9         31.2
+u_slice0.u_acc0/wclk   clknet_9_0__f_clk (own)    6.2               +31.7         +16.5         31.5
+u_slice0.u_acc1/rclk   clknet_9_1__f_clk (own)    4.4               +19.4         +11.9         30.9
+u_slice0.u_acc1/wclk   clknet_6_0_0_clk (3)       7.6               -37.4         -21.4         33.7
+u_slice0.u_acc2/rclk   clknet_9_1__f_clk (own)    7.4               +21.4         +13.6         32.7
+u_slice0.u_acc2/wclk   clknet_leaf_19_clk (own)   3.5               +18.2         +10.9         30.8
+u_slice1.u_acc3/rclk   clknet_7_0_0_clk (3)       5.0               -39.2         -23.0         30.6
+u_slice1.u_acc3/wclk   clknet_9_0__f_clk (own)    5.4               +32.5         +17.3         31.0
+u_slice1.u_acc4/rclk   clknet_8_0_0_clk (beside)  9.6               -11.2         -5.6          33.6
+u_slice1.u_acc4/wclk   clknet_leaf_19_clk (own)   7.5               +20.2         +12.5         32.6
+u_slice1.u_acc5/rclk   clknet_9_2__f_clk (own)    8.7               +14.6         +10.2         33.7
+u_slice1.u_acc5/wclk   clknet_leaf_19_clk (own)   9.1               +23.2         +15.4         35.3
+u_slice2.u_acc6/rclk   clknet_10_19__f_clk (own)  8.4               +25.4         +15.5         33.5
+u_slice2.u_acc6/wclk   clknet_9_6__f_clk (own)    8.9               +26.3         +16.1         34.0
+u_slice2.u_acc7/rclk   clknet_10_17__f_clk (own)  8.3               +20.1         +12.6         32.8
+u_slice2.u_acc7/wclk   clknet_9_5__f_clk (own)    8.4               +21.6         +13.8         34.0
+u_slice2.u_acc8/rclk   clknet_10_16__f_clk (own)  4.8               +18.1         +10.9         30.8
+u_slice2.u_acc8/wclk   clknet_9_5__f_clk (own)    6.5               +19.4         +11.9         32.2
+u_slice3.u_acc10/rclk  clknet_10_18__f_clk (own)  6.8               +19.5         +12.1         32.8
+u_slice3.u_acc10/wclk  clknet_9_5__f_clk (own)    7.1               +19.5         +12.1         32.8
+u_slice3.u_acc11/rclk  clknet_10_18__f_clk (own)  6.1               +19.5         +11.9         31.3
+u_slice3.u_acc11/wclk  clknet_9_5__f_clk (own)    8.5               +20.8         +13.0         32.6
+u_slice3.u_acc9/rclk   clknet_10_20__f_clk (own)  6.1               +27.4         +14.8         31.5
+u_slice3.u_acc9/wclk   clknet_8_5_0_clk (1)       6.2               +3.1          +2.6          31.9
+=====================  =========================  ================  ============  ============  ============
+
 Where the delay cells are
 -------------------------
 
@@ -192,5 +230,7 @@ The ends check was seen failing with ``make check-macro-ends-probe-1-5``
 (release 1.2's ends against release 1.4's: write hold and read setup
 worse, and no gating lines), and the macro clock check with ``make
 check-macro-clocks-probe-1-5`` on release 1.4's database (21 violations).
-Flat timing's setup at SS is release 1.2's path (``drn_ready`` to
+Release 1.4's source checks, which release 1.5 shares with its RTL, run
+with release 1.4's own checks and are not repeated.  Flat timing's setup at
+SS is release 1.2's path (``drn_ready`` to
 ``u_drain.count[3]``), 0.5 ps better than release 1.2's +24.33 ps.
