@@ -74,6 +74,11 @@ gates' power                  release 1.2's change list, which    ``FAIL``, 0 re
 (``gate_power.py``)           holds no gate                       gates, exit 1
 clock gate models             the buffer macro's model given as   ``FAIL``, the ports ``ce_in``,
 (``icg_models.py``)           the gate's                          ``clk``, ``we_in``, exit 1
+macro clock branches          release 1.4's database against      ``FAIL``, 21 violations: pin slew
+(``macro_clocks.py``,         release 1.2, by the target's probe  63.0 ps, gate clock pin slew
+``--changed-nets``)           (``-probe-1-5``)                    107.0 ps at SS; exit 1
+register file ends            release 1.2's ends against release  ``FAIL``, write hold and read setup
+(``macro_ends_check.py``)     1.4's, by the target's probe        worse, no gating lines; exit 1
 ============================  ==================================  =====================================
 
 The first placed-tile failure was a fault of the check, not of the layout:
