@@ -22,7 +22,8 @@ Verdicts
 
 ``pce_engine_1_5`` gives SIGNOFF PASS with 30 checks in the working build,
 whose run wrote its record (run record Clock-gate ECO of release 1.5), and
-every own check of release 1.5 passes.  The uninterrupted clean run of all
+with 31 under ``--release`` on the same layout, its record compared; every
+own check of release 1.5 passes.  The uninterrupted clean run of all
 eight levels is recorded in the run record Sign-off of release 1.5 from a
 clean checkout.
 

@@ -226,6 +226,12 @@ hand-off views                     ``make handoff-1-5``: PASS, 15  ``make handof
                                    files
 =================================  ==============================  ==========================
 
+The macro clock check follows each changed or rerouted clock net through
+buffers to its sinks: register clock pins, tile clock pins and the clock
+pins of the design's own clock gates, each of which stands for the
+registers behind it (505 sinks; the register file pins and the new gates'
+clock pins are judged apart).
+
 The ends check was seen failing with ``make check-macro-ends-probe-1-5``
 (release 1.2's ends against release 1.4's: write hold and read setup
 worse, and no gating lines), and the macro clock check with ``make
