@@ -20,12 +20,15 @@ grade is left as released.
 Verdicts
 ~~~~~~~~
 
-``pce_engine_1_5`` gives SIGNOFF PASS with 30 checks in the working build,
-whose run wrote its record (run record Clock-gate ECO of release 1.5), and
-with 31 under ``--release`` on the same layout, its record compared; every
-own check of release 1.5 passes.  The uninterrupted clean run of all
-eight levels is recorded in the run record Sign-off of release 1.5 from a
-clean checkout.
+One uninterrupted ``make signoff`` of commit ``42573f7`` in a fresh clone
+with an empty build folder rebuilt and signed off all eight levels in
+2 h 56 min (run record Sign-off of release 1.5 from a clean checkout), with
+every final DEF byte-equal to the earlier builds'.  ``pce_engine_1_5`` gave
+SIGNOFF PASS with 31 checks, its record compared with the row that its
+first sign-off in the working build wrote (run record Clock-gate ECO of
+release 1.5), and also 31 under ``--release`` on the same layout.  Every
+own check of release 1.5 passed; release 1.4's macro clock window stays a
+listed miss, so ``make signoff`` exited 2.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~

@@ -28,15 +28,15 @@ It closes release 1.4's port skew and clock-pin misses. Release 1.3 is the
 release 1.1's function and four timing patches of its own in
 `eco/grade_1250/`.
 
-Release 1.5's figures come from its sign-off with `--record` and its own
-checks in the working build, on the layout of commit `42573f7` (final DEF
-`36e26e38`); release 1.3's and 1.4's from the uninterrupted `make signoff`
-of commit `d7aabf4` (run record Sign-off of release 1.4 from a clean
-checkout). The last column names the step that gave the figure.
+The figures come from one uninterrupted `make signoff` of commit `42573f7`
+in a fresh clone with an empty build folder, which rebuilt and signed off
+all eight levels in 2 h 56 min with every final DEF byte-equal to the
+earlier builds' (run record Sign-off of release 1.5 from a clean checkout).
+The last column names the step that gave the figure.
 
 | target | 1.5 requires | 1.5 at 1.125 GHz | 1.4 at 1.125 GHz | 1.3 requires | 1.3 at 1.25 GHz | run |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | SIGNOFF PASS, tile and engine | PASS, 28 and 30 checks, also with `--release` | `signoff run` |
+| sign-off | SIGNOFF PASS | PASS, 31 checks, also with `--release` | PASS, 31 checks | SIGNOFF PASS, tile and engine | PASS, 28 and 30 checks, also with `--release` | `signoff run` |
 | port skew at the registers, SS, TT, FF | at most 11.9 ps each | 10.9, 11.6, 11.9 ps | 23.0, 17.1, 14.4 ps | at most 40 ps at SS | 14.4 ps at SS | engine sign-off `clocks` |
 | slew at the 24 register file clock pins and the gates' clock pins, SS, TT, FF | at most 60 ps | 35.3 ps and 19.5 ps | 63.0 ps and 107.0 ps | none | none | `make check-macro-clocks-1-5` (and its probe on 1.4) |
 | write port hold at FF, read cone setup at SS | no worse than 1.2's +7.7, +36.7 ps | +10.3 ps, +38.1 ps | +10.6 ps, +37.1 ps | none | none | `make check-macro-ends-1-5`, `make gate-eco-ends` |
