@@ -167,6 +167,18 @@ u_slice3.u_acc9/rclk   clknet_10_20__f_clk (own)  6.1               +27.4       
 u_slice3.u_acc9/wclk   clknet_8_5_0_clk (1)       6.2               +3.1          +2.6          31.9
 =====================  =========================  ================  ============  ============  ============
 
+The change
+----------
+
+Trial 5's report (``eco_report.txt``): 340 logic cells added (24 gates,
+four enable cells and 312 repair cells) and 143 fillers, one tree buffer
+removed, no cell resized, 21 logic cells moved (those pushed aside for a
+gate), 4 leaves' inputs moved, 415 nets rerouted in the session's count and
+340 new.  The sign-off's ``goals`` read the same cells (``cells_added`` 340,
+``cells_removed`` 1, ``cells_resized`` 0, ``cells_moved`` 21) and 804
+rerouted nets, counting every net whose wires differ from release 1.2's
+final DEF.
+
 Where the delay cells are
 -------------------------
 
