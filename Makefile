@@ -16,9 +16,10 @@ include tools/eco.mk
 include tools/physical_eco.mk
 include tools/gate_eco.mk
 include tools/gate_eco_1_5.mk
+include tools/release_1_6.mk
 
 .PHONY: own-checks-1-5 gate-eco-frozen-1-5 gate-eco-readme-picture-1-5 $(OWN_CHECKS_1_5)
-.PHONY: gate-eco-readme-picture release-1-4-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
+.PHONY: gate-eco-readme-picture release-1-4-sources release-1-6-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
@@ -597,6 +598,28 @@ $(RELEASE_1_4_SRC)/applied: $(ECO_SRC)/applied $(call stamp,$(RELEASE_1_4_PATCHE
 	touch $@
 
 release-1-4-sources: $(RELEASE_1_4_SRC)/applied
+
+# Sources of release 1.6
+# Release 1.4's patches are applied in order to a copy of the 1.25 GHz
+# grade's patched sources, and then release 1.6's own timing patches
+# (eco/release_1_6/), if any. The grade's and release 1.4's copies stay as
+# they are.
+RELEASE_1_6_SRC = build/release_1_6/src
+RELEASE_1_6_PATCHES = $(sort $(wildcard eco/release_1_6/*.patch))
+
+$(RELEASE_1_6_SRC)/applied: $(GRADE_SRC)/applied \
+  $(call stamp,$(RELEASE_1_6_PATCHES) $(RELEASE_1_4_PATCHES) $(GRADE_PATCHES) $(ECO_PATCHES) $(ECO_BASE)) \
+  $(call value-stamp,RELEASE_1_6_PATCHES) $(call value-stamp,RELEASE_1_4_PATCHES) $(call value-stamp,GRADE_PATCHES)
+	rm -rf $(RELEASE_1_6_SRC)
+	mkdir -p $(RELEASE_1_6_SRC)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(RELEASE_1_6_SRC)/
+	for file in $(RELEASE_1_4_PATCHES) $(RELEASE_1_6_PATCHES); do \
+	  echo "release 1.6: applying $$file"; \
+	  patch -d $(RELEASE_1_6_SRC) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	touch $@
+
+release-1-6-sources: $(RELEASE_1_6_SRC)/applied
 
 # The ECO's [frozen] table, with the cells that it changed, for its sign-off
 ECO_FROZEN_TABLE = signoff/pce_engine_eco.frozen.toml
