@@ -114,6 +114,23 @@ ENGINE1250_ARGS = DESIGN_CONFIG=$(ENGINE1250_CONFIG) WORK_HOME=$(ENGINE1250_WORK
 ENGINE1250_ORFS = $(FLOW_MAKE) $(ENGINE1250_ARGS) NUM_CORES=$(ENGINE_THREADS) CTS_ARGS='$(ENGINE_CTS_ARGS)'
 ENGINE1250_CORNERS = $(TILE_CORNERS)
 
+# Release 1.6, the grade's engine with release 1.4's register file gates,
+# laid out from its own synthesis on the grade's settings and tiles
+ENGINE16_WORK = build/pce_engine_1250_1_6
+ENGINE16_RESULTS = $(ENGINE16_WORK)/results/asap7/pce_engine/base
+ENGINE16_REPORTS = $(ENGINE16_WORK)/reports/asap7/pce_engine/base
+ENGINE16_FINAL = $(ENGINE16_WORK)/final
+ENGINE16_CONFIG = flow/pce_engine_1250_1_6/config.mk
+ENGINE16_CONFIG_FILES = $(ENGINE16_CONFIG) $(ENGINE1250_CONFIG_FILES)
+ENGINE16_NETLIST = build/synth/pce_engine_1250_1_6/pce_engine.v
+ENGINE16_SDC = $(ENGINE1250_SDC)
+ENGINE16_TILE_VIEWS = $(ENGINE1250_TILE_VIEWS)
+ENGINE16_TILE_GDS = $(ENGINE1250_TILE_GDS)
+ENGINE16_ARGS = DESIGN_CONFIG=$(ENGINE16_CONFIG) WORK_HOME=$(ENGINE16_WORK) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  SYNTH_NETLIST_FILES=$(ENGINE16_NETLIST) SDC_FILE=$(ENGINE16_SDC) TILE_VIEWS=$(ENGINE16_TILE_VIEWS)
+ENGINE16_ORFS = $(FLOW_MAKE) $(ENGINE16_ARGS) NUM_CORES=$(ENGINE_THREADS) CTS_ARGS='$(ENGINE_CTS_ARGS)'
+ENGINE16_CORNERS = $(TILE_CORNERS)
+
 # Content stamps
 # Stages depend on the stamps of their inputs, not on the inputs themselves.
 # A stamp is rewritten only when the checksum of its file changes, so files
@@ -284,6 +301,10 @@ ENGINE_TILE_GDS = $(TILE_FINAL)/pce_tile.gds
 ENGINE1250_PLACE_SCRIPTS = flow/scripts/engine_port_region.tcl flow/scripts/engine_port_region_end.tcl \
   flow/scripts/engine_pins_copy.tcl flow/scripts/engine_port_buffers.tcl build/pce_engine_1_2/final/pce_engine.def
 ENGINE1250_TILE_INPUTS = $(ENGINE1250_TILE_VIEWS)/pce_tile.lef $(TILE1250_VIEW_LIBS_5_route)
+ENGINE16_PLACE_SCRIPTS = $(ENGINE1250_PLACE_SCRIPTS)
+ENGINE16_TILE_INPUTS = $(ENGINE1250_TILE_INPUTS)
+ENGINE16_TAPCELL_SCRIPTS = flow/scripts/engine_gate_place.tcl
+ENGINE16_CTS_SCRIPTS = flow/scripts/engine_pre_cts_gates.tcl flow/scripts/engine_cts_budgets_gates.tcl
 ENGINE_CTS_SCRIPTS = flow/scripts/engine_cts_budgets.tcl flow/scripts/engine_clock_report.tcl flow/scripts/engine_pre_cts.tcl $(LAYOUT_HOOKS) \
   flow/scripts/cts_budgets.tcl flow/scripts/cts_wire_rc.tcl
 
@@ -292,14 +313,14 @@ define engine-stages
 $$(eval $$(call layout-import,$(1),$$($(1)_TILE_INPUTS)))
 $$(eval $$(call layout-stage,$(1),2_1_floorplan,1_synth,flow/scripts/scan_swap.tcl flow/scripts/engine_outline.py,do-2_1_floorplan))
 $$(eval $$(call layout-stage,$(1),2_2_floorplan_macro,2_1_floorplan,flow/scripts/engine_floorplan.tcl,do-2_2_floorplan_macro))
-$$(eval $$(call layout-stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro,,do-2_3_floorplan_tapcell))
+$$(eval $$(call layout-stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro,$$($(1)_TAPCELL_SCRIPTS),do-2_3_floorplan_tapcell))
 $$(eval $$(call layout-stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/engine_pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $$(eval $$(call layout-stage,$(1),3_1_place_gp_skip_io,2_4_floorplan_pdn,,do-3_1_place_gp_skip_io))
 $$(eval $$(call layout-stage,$(1),3_2_place_iop,3_1_place_gp_skip_io,flow/scripts/engine_pins.tcl,do-3_2_place_iop))
 $$(eval $$(call layout-stage,$(1),3_3_place_gp,3_2_place_iop,flow/scripts/engine_scan_branch.tcl flow/scripts/engine_scan_stitch.tcl $$($(1)_PLACE_SCRIPTS),do-3_3_place_gp))
 $$(eval $$(call layout-stage,$(1),3_4_place_resized,3_3_place_gp,,do-3_4_place_resized))
 $$(eval $$(call layout-stage,$(1),3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
-$$(eval $$(call layout-stage,$(1),4_1_cts,3_5_place_dp,$$(ENGINE_CTS_SCRIPTS) $$(call value-stamp,ENGINE_CTS_ARGS),do-4_1_cts do-4_cts))
+$$(eval $$(call layout-stage,$(1),4_1_cts,3_5_place_dp,$$(ENGINE_CTS_SCRIPTS) $$($(1)_CTS_SCRIPTS) $$(call value-stamp,ENGINE_CTS_ARGS),do-4_1_cts do-4_cts))
 $$(eval $$(call layout-stage,$(1),5_1_grt,4_1_cts,$$(LAYOUT_HOOKS),do-5_1_grt))
 $$(eval $$(call layout-stage,$(1),5_2_route,5_1_grt,,do-5_2_route))
 $$(eval $$(call layout-stage,$(1),5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
@@ -309,7 +330,7 @@ $$(eval $$(call layout-final-timings,$(1)))
 $$(eval $$(call layout-placed,$(1)))
 endef
 
-$(foreach level,ENGINE ENGINE1250,$(eval $(call engine-stages,$(level))))
+$(foreach level,ENGINE ENGINE1250 ENGINE16,$(eval $(call engine-stages,$(level))))
 
 # Feed points of the engine's supply at the bumps, read from the final DEF
 ENGINE_SOURCES = signoff/pce_engine.power.toml
@@ -321,6 +342,12 @@ $(ENGINE_SOURCES): $(call stamp,$(ENGINE_FINAL)/pce_engine.def flow/scripts/bump
 ENGINE1250_SOURCES = signoff/pce_engine_1250.power.toml
 $(ENGINE1250_SOURCES): $(call stamp,$(ENGINE1250_FINAL)/pce_engine.def flow/scripts/bump_sources.py)
 	python3 flow/scripts/bump_sources.py $(ENGINE1250_FINAL)/pce_engine.def -o $@
+	test -s $@
+
+# The same for release 1.6
+ENGINE16_SOURCES = signoff/pce_engine_1250_1_6.power.toml
+$(ENGINE16_SOURCES): $(call stamp,$(ENGINE16_FINAL)/pce_engine.def flow/scripts/bump_sources.py)
+	python3 flow/scripts/bump_sources.py $(ENGINE16_FINAL)/pce_engine.def -o $@
 	test -s $@
 
 # Pictures of the placed levels and the routed engine
@@ -395,6 +422,17 @@ engine-1250-route: $(ENGINE1250_RESULTS)/5_3_fillcell.odb
 engine-1250-final: $(ENGINE1250_FINAL)/pce_engine.def $(ENGINE1250_FINAL)/pce_engine.gds engine-1250-timing
 engine-1250-timing: $(ENGINE1250_FINAL_TIMING)
 engine-1250-sources: $(ENGINE1250_SOURCES)
+
+.PHONY: engine-1250-1-6-floorplan engine-1250-1-6-place engine-1250-1-6-cts engine-1250-1-6-grt engine-1250-1-6-route \
+  engine-1250-1-6-final engine-1250-1-6-timing engine-1250-1-6-sources
+engine-1250-1-6-floorplan: $(ENGINE16_RESULTS)/2_4_floorplan_pdn.odb
+engine-1250-1-6-place: $(ENGINE16_WORK)/placed.def
+engine-1250-1-6-cts: $(ENGINE16_RESULTS)/4_1_cts.odb
+engine-1250-1-6-grt: $(ENGINE16_RESULTS)/5_1_grt.odb
+engine-1250-1-6-route: $(ENGINE16_RESULTS)/5_3_fillcell.odb
+engine-1250-1-6-final: $(ENGINE16_FINAL)/pce_engine.def $(ENGINE16_FINAL)/pce_engine.gds engine-1250-1-6-timing
+engine-1250-1-6-timing: $(ENGINE16_FINAL_TIMING)
+engine-1250-1-6-sources: $(ENGINE16_SOURCES)
 
 .PHONY: pictures engine-picture engine-1250-picture eco-picture physical-eco-picture
 eco-picture: $(PICTURES)/pce_engine_eco.png

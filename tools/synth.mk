@@ -75,6 +75,22 @@ endef
 $(eval $(call synth-grade,pce_tile,$(GRADE_TILE_DESIGN),build/grade/src/rtl/pce_pkg.sv build/grade/src/rtl/pce_clock_gate.sv build/grade/src/rtl/pce_tile.sv,))
 $(eval $(call synth-grade,pce_engine,$(GRADE_ENGINE_DESIGN),$(GRADE_RTL) $(GRADE_ENGINE_TILE_LIB),TILE_LIB=$(GRADE_ENGINE_TILE_LIB)))
 
+# Synthesize release 1.6, the grade's sources with release 1.4's register
+# file gates, on the grade's settings and against the grade's placed tile
+RELEASE_1_6_DESIGN = designs/pce_engine_1250_1_6.json
+RELEASE_1_6_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_6_DESIGN)"))["files"]))')
+RELEASE_1_6_NETLIST = $(SYNTH_DIR)/pce_engine_1250_1_6/pce_engine.v
+$(RELEASE_1_6_RTL): build/release_1_6/src/applied
+	@test -f $@
+
+$(RELEASE_1_6_NETLIST): $(call stamp,$(RELEASE_1_6_DESIGN) flow/sdc/pce_engine.sdc flow/sdc/pce_grade_1250.sdc tools/synth.tcl \
+  $(RELEASE_1_6_RTL) $(GRADE_ENGINE_TILE_LIB))
+	mkdir -p $(@D)
+	@echo "synth: pce_engine of release 1.6, log in $(@D)/synth.log"
+	PCE_GRADE=1250 TILE_LIB=$(GRADE_ENGINE_TILE_LIB) $(SYNTH_EXE) tools/synth.tcl pce_engine $(RELEASE_1_6_DESIGN) $(@D) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep "^synth:" $(@D)/synth.log | tail -3
+
 # Prove each module that the grade's patches change equal to release 1.1's
 # The drain's cloned port gates are paired with release 1.1's gate, and its
 # copies of the read-back flag are compared once the registers have settled.
@@ -94,7 +110,7 @@ $(SYNTH_DIR)/pce_tile/equivalence.pass: $(SYNTH_DIR)/pce_tile/pce_tile.v tools/e
 	python3 tools/eqcheck_job.py pce_tile
 	touch $@
 
-.PHONY: synth-tile synth-engine synth-engine-eco synth-engine-1-4 eqcheck-tile synth-tile-1250 synth-engine-1250
+.PHONY: synth-tile synth-engine synth-engine-eco synth-engine-1-4 synth-engine-1250-1-6 eqcheck-tile synth-tile-1250 synth-engine-1250
 synth-engine-eco: $(SYNTH_DIR)/pce_engine_eco/pce_engine.v
 synth-engine-1-4: $(SYNTH_DIR)/pce_engine_1_4/pce_engine.v
 synth-tile: $(SYNTH_DIR)/pce_tile/pce_tile.v
@@ -102,5 +118,6 @@ synth-engine: $(SYNTH_DIR)/pce_engine/pce_engine.v
 eqcheck-tile: $(SYNTH_DIR)/pce_tile/equivalence.pass
 synth-tile-1250: $(SYNTH_DIR)/pce_tile_1250/pce_tile.v
 synth-engine-1250: $(SYNTH_DIR)/pce_engine_1250/pce_engine.v
+synth-engine-1250-1-6: $(RELEASE_1_6_NETLIST)
 
 .DEFAULT_GOAL := $(SYNTH_SAVED_GOAL)
