@@ -40,8 +40,10 @@ module pce_tile_window_check (
 endmodule
 
 // Every functional clock gate of the core is open while the synchronized
-// core reset is asserted. The buffer macros' gates are not functional gates:
-// their clock serves only the macro, whose contents a reset leaves undefined.
+// core reset is asserted. The macros' gates are not functional gates: their
+// clock serves only the macro, whose contents a reset leaves undefined. These
+// are the buffer macros' gates and, where the register files are gated, the
+// read and write gates of each register file wrapper.
 module pce_gate_reset_check (
   input logic clk,
   input logic enable,
@@ -68,6 +70,10 @@ module pce_gate_reset_check (
       if (parts[k] == "u_grade_gate_check" && parts[k - 1] == "u_gate") begin
         macro_gate = (parts[k - 2] == "u_ibuf0" || parts[k - 2] == "u_ibuf1" ||
                       parts[k - 2] == "u_abuf0" || parts[k - 2] == "u_abuf1");
+      end
+      if (parts[k] == "u_grade_gate_check" && (parts[k - 1] == "u_read_gate" || parts[k - 1] == "u_write_gate") &&
+          parts[k - 2].substr(0, 4) == "u_acc") begin
+        macro_gate = 1'b1;
       end
     end
   end
