@@ -10,6 +10,7 @@ export BENCH_FOUR_STATE_SIM = $(FOUR_STATE_SIM)
 .PHONY: bench bench-four-state print-four-state-sim reset-check reset-check-eco reset-check-1250 eco-sweep grade-sweep \
   grade-checks grade-checks-probe grade-bench-compare bench-1-4 sweep-1-4 bench-compare-1-4 gate-check-probe-1-4 \
   reset-check-1-4 regfile-bench-1-4 regfile-bench-probe-1-4
+.PHONY: reset-check-1-6 bench-1-6 bench-1250-1-6 regfile-bench-1250-1-6 grade-checks-1-6 gate-bench-1-6 gate-bench-probe-1-6
 
 bench:
 	tb/run_bench.sh
@@ -44,6 +45,15 @@ reset-check-1250: build/grade/src/applied
 	  $(RESET_CHECK_GRADE_FILES) > build/reset_check/1250/run.log 2>&1; status=$$?; cat build/reset_check/1250/run.log; \
 	  test $$status -eq 0 && tail -1 build/reset_check/1250/run.log | grep -qx "BENCH PASS"
 
+# The same check on release 1.6's patched copy
+RESET_CHECK_1_6_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pce_engine_1250_1_6.json"))["files"]))') \
+  tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv build/release_1_6/src/tb/pce_reset_x_tb.sv
+reset-check-1-6: build/release_1_6/src/applied
+	mkdir -p build/reset_check/1_6
+	poppy sim --timescale 1ns/1ps --threads 1 --cache build/reset_check/1_6/cache --top pce_reset_x_tb \
+	  $(RESET_CHECK_1_6_FILES) > build/reset_check/1_6/run.log 2>&1; status=$$?; cat build/reset_check/1_6/run.log; \
+	  test $$status -eq 0 && tail -1 build/reset_check/1_6/run.log | grep -qx "BENCH PASS"
+
 # Sweep every G from 16 to 64 by the chunk rule on release 1.1, outside the bench
 ECO_BENCH_FILES = $(RESET_CHECK_ECO_FILES:build/eco/src/tb/pce_reset_x_tb.sv=) build/eco/src/tb/pce_tb_pkg.sv \
   build/eco/src/tb/pce_engine_tb.sv
@@ -74,17 +84,19 @@ GRADE_CHECKS_TILE = $(shell python3 -c 'import json; print(" ".join(json.load(op
 GRADE_CHECKS_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 GRADE_CHECKS_RUNS = pce_grade_tb:reset_gates pce_grade_tb:test_mode pce_engine_tb:stall_points pce_tile_tb:random
 
-# $(1) top, $(2) folder of the RTL
+# $(1) top, $(2) folder of the RTL, $(3) folder of the locked benches (the grade's if empty)
 grade_checks_files = $(if $(filter pce_tile_tb,$(1)),\
   $(subst build/grade/src/rtl/,$(2)/,$(GRADE_CHECKS_TILE)) tb/cells/ICGx1_ASAP7_75t_L.sv \
-    tests/grade_1250/pce_grade_checks.sv build/grade/src/tb/pce_tile_tb.sv,\
+    tests/grade_1250/pce_grade_checks.sv $(or $(3),build/grade/src/tb)/pce_tile_tb.sv,\
   $(subst build/grade/src/rtl/,$(2)/,$(GRADE_CHECKS_DESIGN)) $(GRADE_CHECKS_MODELS) \
     tests/grade_1250/pce_grade_checks.sv tests/grade_1250/pce_grade_engine_checks.sv \
-    $(if $(filter pce_grade_tb,$(1)),tests/grade_1250/pce_grade_tb.sv,build/grade/src/tb/pce_tb_pkg.sv build/grade/src/tb/pce_engine_tb.sv))
+    $(if $(filter pce_grade_tb,$(1)),tests/grade_1250/pce_grade_tb.sv,\
+      $(or $(3),build/grade/src/tb)/pce_tb_pkg.sv $(or $(3),build/grade/src/tb)/pce_engine_tb.sv))
 
-# $(1) top, $(2) test, $(3) output folder, $(4) folder of the RTL; true only for BENCH PASS
+# $(1) top, $(2) test, $(3) output folder, $(4) folder of the RTL, $(5) folder of the
+# locked benches (the grade's if empty); true only for BENCH PASS
 define grade-checks-run
-poppy sim --timescale 1ns/1ps --threads 1 --cache $(3)/cache_$(1) --top $(1) $(call grade_checks_files,$(1),$(4)) \
+poppy sim --timescale 1ns/1ps --threads 1 --cache $(3)/cache_$(1) --top $(1) $(call grade_checks_files,$(1),$(4),$(5)) \
   +test=$(2) +seed=1 +period_ns=0.8 > $(3)/$(1)_$(2).log 2>&1; status=$$?; \
   if [ $$status -eq 0 ] && tail -1 $(3)/$(1)_$(2).log | grep -qx "BENCH PASS"; then echo "$(1) $(2): BENCH PASS"; \
   else echo "$(1) $(2): FAIL, $$(grep -m1 -E "ERROR|Error|FAIL" $(3)/$(1)_$(2).log | cut -c1-200)"; false; fi
@@ -153,12 +165,13 @@ RELEASE_1_4_BENCH = build/release_1_4/src/tb/pce_tb_pkg.sv build/release_1_4/src
 # $(1) folder of the RTL
 release_1_4_files = $(subst build/release_1_4/src/rtl/,$(1)/,$(RELEASE_1_4_DESIGN_FILES)) $(GRADE_CHECKS_MODELS)
 
-# $(1) sources, $(2) folder of the logs; true only if every run ends in BENCH PASS
+# $(1) sources, $(2) folder of the logs, $(3) period (release 1.4's if empty); true
+# only if every run ends in BENCH PASS
 define bench-runs-1-4
 mkdir -p $(2); fail=0; \
 for run in $(RELEASE_1_4_BENCH_RUNS); do test=$${run%%:*}; seed=$${run#*:}; log=$(2)/$$test.$$seed.log; \
   poppy sim --timescale 1ns/1ps --threads 1 --cache $(2)/cache --top pce_engine_tb $(1) \
-    +test=$$test +seed=$$seed +period_ns=$(RELEASE_1_4_PERIOD) > $$log 2>&1; status=$$?; \
+    +test=$$test +seed=$$seed +period_ns=$(or $(3),$(RELEASE_1_4_PERIOD)) > $$log 2>&1; status=$$?; \
   if [ $$status -eq 0 ] && tail -1 $$log | grep -qx "BENCH PASS"; then echo "$$test seed $$seed: BENCH PASS"; \
   else echo "$$test seed $$seed: FAIL, $$(grep -m1 -E "ERROR|Error|FAIL" $$log | cut -c1-160)"; fail=1; fi; \
 done; test $$fail -eq 0
@@ -223,13 +236,14 @@ REGFILE_BENCH_FILES = build/release_1_4/src/tb/pce_tb_pkg.sv tests/release_1_4/p
 REGFILE_BENCH_RUNS = write_in_test_mode:1
 REGFILE_PROBES = mutant_12
 
-# $(1) folder of the RTL, $(2) folder of the logs; true only if every run ends in BENCH PASS
+# $(1) folder of the RTL, $(2) folder of the logs, $(3) sources and $(4) period (release
+# 1.4's if empty); true only if every run ends in BENCH PASS
 define regfile-bench
 mkdir -p $(2); fail=0; \
 for run in $(REGFILE_BENCH_RUNS); do test=$${run%%:*}; seed=$${run#*:}; log=$(2)/$$test.$$seed.log; \
   poppy sim --timescale 1ns/1ps --threads 1 --cache $(2)/cache --top pce_regfile_tb \
-    $(call release_1_4_files,$(1)) $(REGFILE_BENCH_FILES) +test=$$test +seed=$$seed +period_ns=$(RELEASE_1_4_PERIOD) \
-    > $$log 2>&1; status=$$?; grep -E "window|fell after" $$log | sed 's/^/  /'; \
+    $(or $(3),$(call release_1_4_files,$(1)) $(REGFILE_BENCH_FILES)) +test=$$test +seed=$$seed \
+    +period_ns=$(or $(4),$(RELEASE_1_4_PERIOD)) > $$log 2>&1; status=$$?; grep -E "window|fell after" $$log | sed 's/^/  /'; \
   if [ $$status -eq 0 ] && tail -1 $$log | grep -qx "BENCH PASS"; then echo "$$test seed $$seed: BENCH PASS"; \
   else echo "$$test seed $$seed: FAIL, $$(grep -m1 -E "ERROR|Error|FAIL" $$log | cut -c1-160)"; fail=1; fi; \
 done; test $$fail -eq 0
@@ -256,6 +270,95 @@ reset-check-1-4: build/release_1_4/src/applied
 	  $(RESET_CHECK_1_4_FILES) > $(RELEASE_1_4_RUNS_DIR)/reset_check/run.log 2>&1; status=$$?; \
 	  cat $(RELEASE_1_4_RUNS_DIR)/reset_check/run.log; \
 	  test $$status -eq 0 && tail -1 $(RELEASE_1_4_RUNS_DIR)/reset_check/run.log | grep -qx "BENCH PASS"
+
+# Release 1.6's bench runs
+# The grade's RTL with release 1.4's register file gates, at the grade's
+# period. Give RELEASE_1_6_RTL_DIR to run them on another copy of release
+# 1.6's RTL, and RELEASE_1_6_RUNS_DIR to keep its logs apart.
+RELEASE_1_6_RTL_DIR ?= build/release_1_6/src/rtl
+RELEASE_1_6_RUNS_DIR ?= build/release_1_6
+RELEASE_1_6_PERIOD = 0.8
+RELEASE_1_6_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pce_engine_1250_1_6.json"))["files"]))')
+RELEASE_1_6_TB = build/release_1_6/src/tb
+RELEASE_1_6_BENCH = $(RELEASE_1_6_TB)/pce_tb_pkg.sv $(RELEASE_1_6_TB)/pce_engine_tb.sv
+
+# $(1) folder of the RTL
+release_1_6_files = $(subst build/release_1_6/src/rtl/,$(1)/,$(RELEASE_1_6_DESIGN_FILES)) $(GRADE_CHECKS_MODELS)
+
+# The locked bench's twelve runs and release 1.1's nine directed runs
+bench-1250-1-6: build/release_1_6/src/applied
+	@echo "bench of release 1.6 on $(RELEASE_1_6_RTL_DIR)"
+	@$(call bench-runs-1-4,$(call release_1_6_files,$(RELEASE_1_6_RTL_DIR)) $(RELEASE_1_6_BENCH),$(RELEASE_1_6_RUNS_DIR)/bench,$(RELEASE_1_6_PERIOD))
+
+# Release 1.4's register file bench, with its own window offsets
+regfile-bench-1250-1-6: build/release_1_6/src/applied
+	@$(call regfile-bench,,$(RELEASE_1_6_RUNS_DIR)/regfile,$(call release_1_6_files,$(RELEASE_1_6_RTL_DIR)) \
+	  $(RELEASE_1_6_TB)/pce_tb_pkg.sv tests/release_1_4/pce_regfile_tb.sv,$(RELEASE_1_6_PERIOD))
+
+# The grade's bound checks, with release 1.6's copies of the locked benches
+grade-checks-1-6: build/release_1_6/src/applied
+	@mkdir -p $(RELEASE_1_6_RUNS_DIR)/grade_checks
+	@fail=0; \
+	$(foreach run,$(GRADE_CHECKS_RUNS),{ $(call grade-checks-run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(RELEASE_1_6_RUNS_DIR)/grade_checks,$(RELEASE_1_6_RTL_DIR),$(RELEASE_1_6_TB)); } || fail=1; ) \
+	test $$fail -eq 0
+
+# Release 1.6's gate bench (tests/release_1_6)
+GATE_BENCH_FILES = $(RELEASE_1_6_TB)/pce_tb_pkg.sv tests/release_1_6/pce_gate_tb.sv
+GATE_BENCH_RUNS = pass_ends:1 layer_ends:1 readback_g10:1 readback_g64:1
+
+# $(1) folder of the RTL, $(2) folder of the logs. A run passes only if it
+# ends in BENCH PASS and the wrapper's check stays silent, because the bench
+# itself cannot see that check.
+define gate-bench
+mkdir -p $(2); fail=0; \
+for run in $(GATE_BENCH_RUNS); do test=$${run%%:*}; seed=$${run#*:}; log=$(2)/$$test.$$seed.log; \
+  poppy sim --timescale 1ns/1ps --threads 1 --cache $(2)/cache --top pce_gate_tb \
+    $(call release_1_6_files,$(1)) $(GATE_BENCH_FILES) +test=$$test +seed=$$seed +period_ns=$(RELEASE_1_6_PERIOD) \
+    > $$log 2>&1; status=$$?; flagged=$$(grep -c "pce_sram_1r1w:" $$log); \
+  if [ $$status -eq 0 ] && [ $$flagged -eq 0 ] && tail -1 $$log | grep -qx "BENCH PASS"; then \
+    echo "$$test seed $$seed: BENCH PASS, $$(grep -c ' drained: ' $$log) layers drained"; \
+  else echo "$$test seed $$seed: FAIL, $$flagged gate messages, $$(grep -m1 -E "ERROR|Error|FAIL" $$log | cut -c1-160)"; fail=1; fi; \
+done; test $$fail -eq 0
+endef
+
+gate-bench-1-6: build/release_1_6/src/applied
+	@echo "gate bench of release 1.6 on $(RELEASE_1_6_RTL_DIR)"
+	@$(call gate-bench,$(RELEASE_1_6_RTL_DIR),$(RELEASE_1_6_RUNS_DIR)/gate)
+
+# See each gate bench run fail: every probe in tests/release_1_6/probes is
+# applied to a copy of release 1.6's RTL, and each run named beside it must
+# log the wrapper's message for the port named.
+GATE_PROBES = write_gate_early:write:pass_ends+layer_ends read_gate_without_drain:read:readback_g10+readback_g64 \
+  write_gate_early_mid_unit:write:pass_ends
+
+# $(1) probe, $(2) port, $(3) runs that must catch it, joined by +
+define gate-probe
+d=build/release_1_6/probes/$(1); rm -rf $$d; mkdir -p $$d; cp -r build/release_1_6/src/rtl $$d/rtl; \
+message="pce_sram_1r1w: $(2) with the $(2) clock gated off"; \
+if ! ( cd $$d && patch -s -p1 < $(CURDIR)/tests/release_1_6/probes/$(1).patch ); then \
+  echo "probe $(1): FAIL, the patch does not apply"; fail=1; \
+else ( $(call gate-bench,$$d/rtl,$$d/bench) ) > $$d/bench.txt; \
+  for test in $(subst +, ,$(3)); do log=$$d/bench/$$test.1.log; \
+    if grep -qF "$$message" $$log; then echo "probe $(1): caught by $$test, $$(grep -cF "$$message" $$log) times '$$message'"; \
+    else echo "probe $(1): NOT CAUGHT by $$test, $$(grep "^$$test " $$d/bench.txt)"; fail=1; fi; \
+  done; \
+  echo "probe $(1): $$(grep -lF "$$message" $$d/bench/*.log | wc -l) of $(words $(GATE_BENCH_RUNS)) runs log '$$message'"; \
+fi;
+endef
+
+gate-bench-probe-1-6: build/release_1_6/src/applied
+	@fail=0; \
+	$(foreach probe,$(GATE_PROBES),$(call gate-probe,$(word 1,$(subst :, ,$(probe))),$(word 2,$(subst :, ,$(probe))),$(word 3,$(subst :, ,$(probe))))) \
+	test $$fail -eq 0
+
+# All of release 1.6's bench checks; every target runs, and any failure fails the whole
+RELEASE_1_6_CHECKS = reset-check-1-6 bench-1250-1-6 regfile-bench-1250-1-6 grade-checks-1-6 gate-bench-1-6 gate-bench-probe-1-6
+bench-1-6:
+	@fail=0; \
+	for target in $(RELEASE_1_6_CHECKS); do start=$$(date +%s); echo "== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then verdict=pass; else verdict=FAIL; fail=1; fi; \
+	  echo "== $$target: $$verdict, $$(( $$(date +%s) - start )) s"; \
+	done; test $$fail -eq 0
 
 print-four-state-sim:
 	@echo $(FOUR_STATE_SIM)
