@@ -108,7 +108,7 @@ segment-windows:
 # The source checks of both levels and the tile's flow run side by side.
 ci: model segment-windows
 	$(MAKE) -j 5 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-bench-eco ci-bench-1250 ci-grade-checks \
-	  ci-bench-1-4 ci-bench-1-5 ci-checks-1-4 ci-layout
+	  ci-bench-1-4 ci-bench-1-5 ci-bench-1-6 ci-checks-1-4 bench-1-6 ci-layout
 	@echo "ci: every check passed"
 
 .PHONY: ci-layout
@@ -119,6 +119,7 @@ ci-layout:
 	$(MAKE) tile-views
 	$(MAKE) ci-early-engine
 	$(MAKE) ci-early-1250
+	$(MAKE) ci-early-1-6
 
 # Own checks of the final layouts
 check-slvt:
@@ -506,6 +507,83 @@ own-checks-1250:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of the 1.25 GHz grade: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks of the 1.25 GHz grade: PASS"
+
+# Own checks of release 1.6, on its final engine with the grade's tile
+# Each runs with the grade selected.
+RELEASE16_FINAL = build/pce_engine_1250_1_6/final
+RELEASE16_SIGNOFF = build/signoff/pce_engine_1250_1_6
+REGFILE_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+GATE_CELL_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+check-slvt-1-6:
+	python3 scripts/check_slvt.py $(GRADE_TILE_FINAL)/pce_tile.v $(RELEASE16_FINAL)/pce_engine.v
+
+check-channels-1-6:
+	python3 scripts/check_channels.py --def $(RELEASE16_FINAL)/pce_engine.def \
+	  --lef build/pce_tile_1250/views_routed/pce_tile.lef
+
+check-m1-access-1-6:
+	$(PYTHON_EXE) scripts/check_m1_access.py $(RELEASE16_FINAL)/pce_engine.gds --layouts pce_engine pce_tile
+
+scan-shift-1-6: $(SCAN_CELL_MODELS) $(ICG_MODELS)
+	python3 scripts/scan_shift.py --level pce_engine --netlist $(RELEASE16_FINAL)/pce_engine.v \
+	  --tile-netlist $(GRADE_TILE_FINAL)/pce_tile.v --work build/scan_sim/pce_engine_1250_1_6
+
+idle-power-1-6: $(IDLE_POWER_CELL_MODELS) $(ICG_MODELS)
+	$(GRADE_ENV) python3 scripts/idle_power.py --design designs/pce_engine_1250_1_6.json --signoff $(RELEASE16_SIGNOFF) \
+	  --tile-signoff $(GRADE_TILE_SIGNOFF) --work build/idle_power/1_6 --max-total-mw 9
+
+flat-timing-1-6:
+	$(GRADE_ENV) python3 scripts/flat_timing.py --engine $(RELEASE16_SIGNOFF) --tile $(GRADE_TILE_SIGNOFF) \
+	  --out build/flat_timing/1_6 --paths 20
+
+netlist-throughput-1-6: $(NETLIST_THROUGHPUT_CELL_MODELS) $(ICG_MODELS)
+	python3 scripts/netlist_throughput.py --engine-final $(RELEASE16_FINAL) --tile-final $(GRADE_TILE_FINAL) \
+	  --design designs/pce_engine_1250_1_6.json \
+	  --work build/netlist_throughput_1_6 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
+
+# Release 1.6's engine must drop into release 1.2's slot: outline, pins and supply straps
+check-lef-dropin-1-6:
+	$(MAKE) --no-print-directory $(HANDOFF)/pce_engine/pce_engine.lef
+	$(MAKE) --no-print-directory handoff-1250-1-6-lef
+	python3 scripts/check_lef_dropin.py --reference $(HANDOFF)/pce_engine/pce_engine.lef \
+	  --candidate $(HANDOFF_1_6)/pce_engine/pce_engine.lef \
+	  --reference-def $(PHYSICAL_FINAL_DIR)/pce_engine.def --candidate-def $(RELEASE16_FINAL)/pce_engine.def
+
+# Slews at the register files' clock pins and the gates' clock pins at SS, TT
+# and FF, each gate alone on its pin within 10 um, and no gate on a clock net
+# that clocks a port register; the pins' edges against release 1.3 as figures
+check-macro-clocks-1-6:
+	$(GRADE_ENV) python3 scripts/macro_clocks.py --rebuilt --before $(GRADE_ENGINE_SIGNOFF) --after $(RELEASE16_SIGNOFF) \
+	  --tile $(GRADE_TILE_SIGNOFF) --def $(RELEASE16_FINAL)/pce_engine.def --lef $(REGFILE_LEF) $(GATE_CELL_LEF) \
+	  --out build/macro_clocks/1_6
+
+# The same check on release 1.4's database, whose gates hang on port
+# registers' nets with a pin slew of 63 ps
+check-macro-clocks-probe-1-6:
+	! python3 scripts/macro_clocks.py --rebuilt --before $(PHYSICAL_SIGNOFF) --after $(GATE_SIGNOFF) \
+	  --def $(GATE_FINAL_DIR)/pce_engine.def --lef $(REGFILE_LEF) $(GATE_CELL_LEF) --out build/macro_clocks/probe_1_6
+
+# Write port hold at FF and read cone setup at SS no worse than release 1.3's,
+# and the gates' clock-gating checks met
+check-macro-ends-1-6: $(RELEASE16_ENDS_1_3) $(RELEASE16_ENDS_1_6)
+	python3 scripts/macro_ends_check.py --reference $(RELEASE16_ENDS_1_3) --candidate $(RELEASE16_ENDS_1_6)
+
+# The same check seen failing: release 1.3's ends against release 1.6's,
+# whose write port hold is better and which have gates
+check-macro-ends-probe-1-6: $(RELEASE16_ENDS_1_3) $(RELEASE16_ENDS_1_6)
+	! python3 scripts/macro_ends_check.py --reference $(RELEASE16_ENDS_1_6) --candidate $(RELEASE16_ENDS_1_3)
+
+# Power of the gates at the workload, and the register files' beside release 1.3's
+gate-power-1-6:
+	python3 scripts/gate_power.py --before $(GRADE_ENGINE_SIGNOFF)/power/instances.tsv \
+	  --after $(RELEASE16_SIGNOFF)/power/instances.tsv --changes ""
+
+OWN_CHECKS_1_6 = check-slvt-1-6 check-channels-1-6 check-m1-access-1-6 scan-shift-1-6 idle-power-1-6 \
+  flat-timing-1-6 netlist-throughput-1-6 check-lef-dropin-1-6 check-macro-clocks-1-6 check-macro-clocks-probe-1-6 \
+  check-macro-ends-1-6 check-macro-ends-probe-1-6 gate-power-1-6
+.PHONY: own-checks-1-6 $(OWN_CHECKS_1_6)
+own-checks-1-6:
+	$(call run-own-checks,$(OWN_CHECKS_1_6),own checks of release 1.6)
 
 # Release 1.4's source checks: the bench logs against release 1.1's, the
 # chunk-rule sweep, the gate checks seen failing on their probes, the reset

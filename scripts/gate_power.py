@@ -53,11 +53,14 @@ def main():
                         help="instance power of the start release")
     parser.add_argument("--after", default="build/signoff/pce_engine_1_4/power/instances.tsv",
                         help="instance power of the ECO's release")
-    parser.add_argument("--changes", default="build/pce_engine_1_4/final/eco_changes.tsv")
+    parser.add_argument("--changes", default="build/pce_engine_1_4/final/eco_changes.tsv",
+                        help="the ECO's changes table; empty for a release laid out anew")
     args = parser.parse_args()
 
     before = read_instances(args.before)
     after = read_instances(args.after)
+    if not args.changes:
+        return rebuilt(before, after, args)
     changes = read_changes(args.changes)
     removed = [name for name in changes.get("removed", []) if not name.startswith("FILLER")]
     added = [name for name in changes.get("added", []) if not name.startswith("FILLER")]
@@ -84,6 +87,28 @@ def main():
     print(f"FIGURE gate_other_added_power_mw {other_power:.3f}")
     print(f"FIGURE removed_cells_power_mw {removed_power:.3f}")
     print(f"FIGURE gate_eco_net_power_mw {gate_power + enable_power + other_power - removed_power:.3f}")
+    say("PASS")
+
+
+def rebuilt(before, after, args):
+    """Give the gates' power of a release laid out anew, and the register files' beside the start's."""
+    gates = [name for name in after if name.endswith("_gate.u_icg") and ".g_macros." in name]
+    if len(gates) != 24:
+        fail(f"{len(gates)} register file clock gates in {args.after}, not 24")
+    gate_power = total_mw(after, gates, args.after)
+    macros = {release: [name for name, row in rows.items() if row["cell"] == "fakeregfile_128x64"]
+              for release, rows in (("before", before), ("after", after))}
+    for release, names in macros.items():
+        if len(names) != 12:
+            fail(f"{len(names)} register files in the {release} table, not 12")
+    macro_before = total_mw(before, macros["before"], args.before)
+    macro_after = total_mw(after, macros["after"], args.after)
+    cells = [name for name, row in after.items() if row["cell"].startswith("ICGx8DC") or row["cell"].startswith("ICGx6p67DC")]
+    say(f"{len(gates)} gates ({len(cells)} of the gate cells) {gate_power:.3f} mW at the workload")
+    say(f"12 register files {macro_before:.3f} mW in the start release, {macro_after:.3f} mW here")
+    print(f"FIGURE gate_power_mw {gate_power:.3f}")
+    print(f"FIGURE register_file_power_before_mw {macro_before:.3f}")
+    print(f"FIGURE register_file_power_after_mw {macro_after:.3f}")
     say("PASS")
 
 

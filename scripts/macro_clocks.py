@@ -3,7 +3,9 @@
 
 import argparse
 import concurrent.futures
+import math
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -46,7 +48,7 @@ def stamp(paths):
 
 def read_table(path):
     """Return the arrivals, slews, drivers and loads that a session wrote."""
-    result = {"pins": {}, "drivers": {}, "loads": {}, "missing": [], "below": {}, "gates": []}
+    result = {"pins": {}, "drivers": {}, "loads": {}, "missing": [], "below": {}, "gates": [], "branches": {}}
     ended = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -61,6 +63,9 @@ def read_table(path):
                 result["loads"].setdefault(fields[1], []).append(fields[2])
             elif fields[0] == "below" and len(fields) == 3:
                 result["below"].setdefault(fields[1], []).append(fields[2])
+            elif fields[0] == "branch" and len(fields) == 7:
+                result["branches"][fields[1]] = {"driver": fields[2], "net": fields[3], "registers": int(fields[4]),
+                                                 "port_registers": int(fields[5]), "examples": fields[6]}
             elif fields[0] == "gate" and len(fields) == 2:
                 result["gates"].append(fields[1])
             elif fields[0] == "missing" and len(fields) == 3:
@@ -86,6 +91,7 @@ def run_session(timer, job):
         handle.write("".join(f"sink\t{pin}\n" for pin in job["sinks"]))
         handle.write("".join(f"below\t{net}\n" for net in job.get("below", [])))
         handle.write("".join(f"gates\t{pattern}\n" for pattern in job.get("gates", [])))
+        handle.write("".join(f"branches\t{pattern}\n" for pattern in job.get("branches", [])))
     environment = dict(os.environ)
     environment.update({f"MACRO_CLOCKS_{name}": value for name, value in job["settings"].items()})
     environment.update({"MACRO_CLOCKS_PINS": os.path.abspath(listing),
@@ -136,6 +142,15 @@ def main():
                         help="cells whose clock pins' slews are judged with --changed-nets")
     parser.add_argument("--compare", default="",
                         help="with --changed-nets, a third release's sign-off run whose pin edges are given beside")
+    parser.add_argument("--rebuilt", action="store_true",
+                        help="a release laid out anew with its gates: judge the slews at the macro pins and at the "
+                             "gates' clock pins at SS, TT and FF, that each gate drives its pin alone from within "
+                             "--max-distance of it (read from --def and --lef), and that no gate's clock net clocks "
+                             "a register on a port path; give the pins' edges against --before as figures")
+    parser.add_argument("--def", dest="def_file", default="", help="with --rebuilt, the later release's final DEF")
+    parser.add_argument("--lef", nargs="+", default=[], help="with --rebuilt, the register files' LEF and the gates' cell LEF")
+    parser.add_argument("--max-distance", type=float, default=10.0,
+                        help="with --rebuilt, largest distance in um from a gate's centre to its pin")
     args = parser.parse_args()
 
     # Take the timer and the link step from the tool settings
@@ -145,6 +160,8 @@ def main():
     link_hooks = os.environ.get("LINK_HOOKS", "")
     if not link_hooks or not os.path.isfile(link_hooks):
         fail(f"no file with link_level ({link_hooks or 'LINK_HOOKS unset'}), see tools/checks.mk")
+    if args.rebuilt:
+        return rebuilt(args, timer, link_hooks)
     if args.changed_nets:
         return branches(args, timer, link_hooks)
     say(f"timer {' '.join(timer)}, {args.threads} threads a session, two sessions at a time")
@@ -457,6 +474,222 @@ def branches(args, timer, link_hooks):
                 f"within 2 ps, {min(values) + 0.0:+.3f} to {max(values) + 0.0:+.3f} ps")
     else:
         say("FIGURE worst other-sink shift none: no other sink below the changed nets")
+    for entry in unread:
+        say(f"unread {entry}")
+    for entry in violations:
+        say(f"violation {entry}")
+    if unread or violations:
+        fail(f"{len(violations)} violations, {len(unread)} pins unread")
+    say("PASS")
+    return 0
+
+
+def lef_shapes(paths):
+    """Return the size of every macro in some LEF files, and the first box of each of its pins, in um."""
+    sizes = {}
+    pins = {}
+    for path in paths:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+        macro = pin = None
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro, pin = words[1], None
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif macro and pin and words[:1] == ["RECT"]:
+                pins.setdefault((macro, pin), tuple(float(value) for value in words[1:5]))
+            elif macro and words[:2] == ["END", macro]:
+                macro = None
+    return sizes, pins
+
+
+def placed_centres(path, lefs, macro):
+    """Return the centre of every register file gate and every register file clock pin in a DEF, in um."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        fail(f"{path} has no units or components")
+    scale = float(units.group(1))
+    sizes, pins = lef_shapes(lefs)
+    if macro not in sizes or (macro, "rclk") not in pins or (macro, "wclk") not in pins:
+        fail(f"no LEF of {', '.join(lefs)} gives the size and clock pins of {macro}")
+    width, height = sizes[macro]
+    centres = {}
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                         entry, re.S)
+        if not match:
+            continue
+        name, master, x, y, orient = match.groups()
+        name = name.replace("\\", "")
+        x, y = int(x) / scale, int(y) / scale
+        if master == macro:
+            if orient not in ("N", "FN", "FS", "S"):
+                fail(f"{name} stands in orientation {orient}")
+            for pin in ("rclk", "wclk"):
+                left, bottom, right, top = pins[(macro, pin)]
+                px, py = (left + right) / 2, (bottom + top) / 2
+                if orient in ("FN", "S"):
+                    px = width - px
+                if orient in ("FS", "S"):
+                    py = height - py
+                centres[f"{name}/{pin}"] = (x + px, y + py)
+        elif "_gate.u_icg" in name and ".g_macros." in name:
+            if master not in sizes:
+                fail(f"no LEF of {', '.join(lefs)} gives the size of {master}")
+            centres[name] = (x + sizes[master][0] / 2, y + sizes[master][1] / 2, master)
+    return centres
+
+
+def rebuilt(args, timer, link_hooks):
+    """Judge the gates' branches of a release laid out anew, against an earlier one at SS, TT and FF."""
+    corners = SLEW_CORNERS
+    say(f"timer {' '.join(timer)}, {args.threads} threads a session, two sessions at a time")
+    say(f"before {args.before}, after {args.after}")
+    runs = {"before": args.before, "after": args.after}
+    releases = {name: inputs_of(path, args.tile, corners) for name, path in runs.items()}
+    for path in [args.sdc, args.def_file] + (args.lef or [""]):
+        if not path or not os.path.isfile(path):
+            fail(f"input {path or '(none given)'} is missing")
+    watched = [args.sdc, args.def_file] + [path for files in releases.values() for path in files.values()]
+    stamps = stamp(watched)
+    corner_libraries = {corner: libraries(corner, os.path.join(args.out, "liberty")) for corner in corners}
+
+    def job(release, corner, gates=(), branches=()):
+        files = releases[release]
+        return {"name": f"{release}_{corner}", "folder": os.path.join(args.out, f"{release}_{corner}"),
+                "threads": args.threads, "sinks": [], "gates": list(gates), "branches": list(branches),
+                "settings": {"CORNER": corner, "MODE": "func", "LIBS": " ".join(corner_libraries[corner]),
+                             "ENGINE_NETLIST": os.path.abspath(files["engine.v"]),
+                             "TILE_NETLIST": os.path.abspath(files["tile.v"]),
+                             "ENGINE_SPEF": os.path.abspath(files[f"engine_{corner}.spef"]),
+                             "TILE_SPEF": os.path.abspath(files[f"tile_{corner}.spef"]),
+                             "SDC": os.path.abspath(args.sdc), "LINK_HOOKS": os.path.abspath(link_hooks)}}
+
+    say("sessions of the later release")
+    results = run_wave(timer, [job("after", corner, gates=[args.gates], branches=[args.gates] if corner == "SS" else [])
+                               for corner in corners])
+    say("sessions of the earlier release")
+    results.update(run_wave(timer, [job("before", corner) for corner in corners]))
+    if stamp(watched) != stamps:
+        fail("an input changed during the run")
+
+    unread = []
+    violations = []
+    gate_pins = results["after_SS"]["gates"]
+    if len(gate_pins) != len(MACRO_PINS):
+        fail(f"{len(gate_pins)} gates' clock pins match {args.gates}, not {len(MACRO_PINS)}")
+    for name, result in results.items():
+        unread += [f"{name}: {entry}" for entry in result["missing"]]
+        needed = MACRO_PINS + (gate_pins if name.startswith("after") else [])
+        unread += [f"{name}: {pin} (not reported)" for pin in needed if pin not in result["pins"]]
+
+    # Each gate drives its pin alone
+    after = results["after_SS"]
+    gate_of = {}
+    for pin in MACRO_PINS:
+        driver = after["drivers"].get(pin)
+        others = after["loads"].get(pin, [])
+        if driver is None:
+            unread.append(f"{pin} (no driver reported)")
+            continue
+        gate = driver[0].rsplit("/", 1)[0]
+        gate_of[pin] = gate
+        if not driver[0].endswith("/GCLK") or f"{gate}/CLK" not in gate_pins:
+            violations.append(f"{pin} is driven by {driver[0]} ({driver[1]}), not by a register file gate")
+        if others:
+            violations.append(f"{pin} shares its gated net with {', '.join(others[:3])}")
+
+    # Each gate stands within the distance of its pin
+    centres = placed_centres(args.def_file, args.lef, "fakeregfile_128x64")
+    distances = {}
+    for pin, gate in gate_of.items():
+        if gate not in centres or pin not in centres:
+            unread.append(f"{gate} or {pin} (not placed in {args.def_file})")
+            continue
+        x, y, master = centres[gate]
+        distance = math.hypot(x - centres[pin][0], y - centres[pin][1])
+        distances[pin] = (distance, master)
+        if distance > args.max_distance:
+            violations.append(f"{gate} stands {distance:.2f} um from {pin}, over {args.max_distance:g} um")
+
+    # No gate's clock net clocks a port register
+    branches_read = after["branches"]
+    for pin in gate_pins:
+        branch = branches_read.get(pin)
+        if branch is None:
+            unread.append(f"after_SS: {pin} (no branch reported)")
+        elif branch["port_registers"]:
+            violations.append(f"{pin} hangs on {branch['net']}, which clocks {branch['port_registers']} "
+                              f"registers on port paths ({branch['examples']})")
+
+    rows = []
+    for pin in MACRO_PINS + gate_pins:
+        row = {"pin": pin}
+        for corner in corners:
+            now = results[f"after_{corner}"]["pins"].get(pin)
+            if now is None:
+                continue
+            row[f"slew_{corner}"] = now["slew"]
+            if now["slew"] > args.max_slew:
+                violations.append(f"{pin} {corner} slew {now['slew']:.3f} ps over {args.max_slew:g} ps")
+            earlier = results[f"before_{corner}"]["pins"].get(pin)
+            if earlier is not None and pin in MACRO_PINS:
+                row[f"before_{corner}"] = (round(now["early"] - earlier["early"], 3),
+                                           round(now["late"] - earlier["late"], 3))
+        rows.append(row)
+
+    with open(os.path.join(args.out, "rebuilt_pins.tsv"), "w") as handle:
+        head = ["pin"] + [f"slew_{corner}" for corner in corners]
+        head += [f"before_{corner}_{edge}" for corner in corners for edge in ("early", "late")]
+        head += ["gate_distance_um", "gate_cell", "branch_net", "branch_registers", "branch_port_registers"]
+        handle.write("\t".join(head) + "\n")
+        for row in rows:
+            cells = [row["pin"]] + [f"{row[f'slew_{corner}']:.3f}" if f"slew_{corner}" in row else "-"
+                                    for corner in corners]
+            for corner in corners:
+                value = row.get(f"before_{corner}")
+                cells += [f"{value[0]:.3f}", f"{value[1]:.3f}"] if value else ["-", "-"]
+            distance = distances.get(row["pin"])
+            cells += [f"{distance[0]:.2f}", distance[1]] if distance else ["-", "-"]
+            branch = branches_read.get(row["pin"])
+            cells += [branch["net"], str(branch["registers"]), str(branch["port_registers"])] if branch else ["-"] * 3
+            handle.write("\t".join(cells) + "\n")
+    say(f"table in {args.out}: rebuilt_pins.tsv")
+
+    for kind, pins in (("macro pin", MACRO_PINS), ("gate clock pin", gate_pins)):
+        slews = [(row[f"slew_{corner}"], row["pin"], corner) for row in rows if row["pin"] in pins
+                 for corner in corners if f"slew_{corner}" in row]
+        if slews:
+            value, pin, corner = max(slews)
+            say(f"FIGURE worst {kind} slew {value:.3f} ps ({pin}, {corner}), bound {args.max_slew:g} ps")
+    if distances:
+        pin, (distance, master) = max(distances.items(), key=lambda item: item[1][0])
+        say(f"FIGURE farthest gate {distance:.2f} um from {pin} ({master}), bound {args.max_distance:g} um")
+    if branches_read:
+        registers = [branch["registers"] for branch in branches_read.values()]
+        say(f"FIGURE gates' clock nets clock {min(registers)} to {max(registers)} registers, "
+            f"{sum(branch['port_registers'] for branch in branches_read.values())} of them on port paths")
+    edges = [(value, row["pin"], corner) for row in rows for corner in corners
+             if f"before_{corner}" in row for value in row[f"before_{corner}"]]
+    if edges:
+        low, high = min(edges), max(edges)
+        say(f"FIGURE pin edges against {args.before} {low[0] + 0.0:+.3f} ps ({low[1]}, {low[2]}) to "
+            f"{high[0] + 0.0:+.3f} ps ({high[1]}, {high[2]})")
+        for corner in corners:
+            values = [value for row in rows if f"before_{corner}" in row for value in row[f"before_{corner}"]]
+            if values:
+                say(f"FIGURE pin edges at {corner}: {min(values) + 0.0:+.3f} to {max(values) + 0.0:+.3f} ps")
     for entry in unread:
         say(f"unread {entry}")
     for entry in violations:

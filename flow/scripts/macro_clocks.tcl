@@ -78,6 +78,52 @@ proc sinks_below {net} {
 }
 
 # Write the rising clock arrival and the slews of a pin
+# Registers whose data comes from an input port or goes to an output port,
+# leaving out the clocks, resets and test ports
+proc port_registers {} {
+  set skipped {clk pclk rst_n presetn scan_en test_mode scan_in*}
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set skip 0
+    foreach pattern $skipped {
+      if {[string match $pattern $name]} { set skip 1 }
+    }
+    if {!$skip} { lappend inputs $port }
+  }
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_out*]
+  set found [dict create]
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+                  [get_fanin -to [get_ports $outputs] -startpoints_only -flat -only_cells]] {
+    if {[get_full_name $cell] ne "" && [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      dict set found [get_full_name $cell] 1
+    }
+  }
+  return $found
+}
+
+# The same through the design's clock gates
+proc sinks_through_gates {net} {
+  set found {}
+  lassign [net_pins $net] drivers loads
+  foreach load $loads {
+    set cell [get_cells -of_objects [get_pins $load]]
+    set out ""
+    if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      set out [get_pins -quiet "[get_full_name $cell]/Y"]
+    } elseif {[string match ICG* [get_property $cell ref_name]]} {
+      set out [get_pins -quiet "[get_full_name $cell]/GCLK"]
+    }
+    set next [expr {[llength $out] == 1 ? [get_nets -quiet -of_objects $out] : ""}]
+    if {[llength $next] == 1} {
+      set found [concat $found [sinks_through_gates $next]]
+    } else {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
 proc report_pin {pin_name} {
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] != 1} {
@@ -225,6 +271,43 @@ if {[catch {
         set clock_pin "[get_full_name $cell]/CLK"
         puts $::table "gate\t$clock_pin"
         if {![report_pin $clock_pin]} { incr missing }
+      }
+      continue
+    } elseif {$kind eq "branches"} {
+      # Each gate's clock net, its driver, and the registers below it, with
+      # those on port paths counted apart
+      if {![info exists port_registers]} {
+        set port_registers [port_registers]
+        say "[dict size $port_registers] registers on port paths"
+      }
+      set cells [get_cells -quiet $pin_name]
+      if {[llength $cells] == 0} {
+        puts $::table "missing\t$pin_name\tno such cells"
+        incr missing
+        continue
+      }
+      foreach cell $cells {
+        set clock_pin "[get_full_name $cell]/CLK"
+        set net [get_nets -quiet -of_objects [get_pins $clock_pin]]
+        lassign [net_pins $net] drivers loads
+        if {[llength $drivers] != 1} {
+          puts $::table "missing\t$clock_pin\t[llength $drivers] drivers"
+          incr missing
+          continue
+        }
+        set registers 0
+        set on_ports {}
+        foreach sink [sinks_through_gates $net] {
+          set sink_cell [get_cells -of_objects [get_pins $sink]]
+          if {![get_property [get_lib_cells -of_objects $sink_cell] is_sequential] || \
+              [regexp {^(ICG|fake)} [get_property $sink_cell ref_name]]} continue
+          incr registers
+          if {[dict exists $port_registers [get_full_name $sink_cell]]} {
+            lappend on_ports [get_full_name $sink_cell]
+          }
+        }
+        puts $::table [join [list branch $clock_pin [lindex $drivers 0 0] [get_full_name $net] $registers \
+          [llength $on_ports] [join [lrange $on_ports 0 4] ,]] \t]
       }
       continue
     } elseif {$kind ne "sink"} {
