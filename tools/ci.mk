@@ -62,6 +62,12 @@ ci-bench-1-5: build/release_1_4/src/applied
 	$(SIGNOFF_EXE) run signoff/pce_engine_1_5.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_bench_1_5
 
+# Source checks of release 1.6 on its patched copy
+.PHONY: ci-bench-1-6
+ci-bench-1-6: build/release_1_6/src/applied
+	$(SIGNOFF_EXE) run signoff/pce_engine_1250_1_6.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_bench_1_6
+
 # Export the grade's tile after global placement
 $(CI_DIR)/pce_tile_1250/pce_tile.def: $(call stamp,$(TILE1250_RESULTS)/3_3_place_gp.odb flow/scripts/gp_checks.tcl $(TILE_SDC))
 	rm -f $@
@@ -77,6 +83,12 @@ ci-early-1250: $(CI_DIR)/pce_tile_1250/pce_tile.def $(SYNTH_DIR)/pce_engine_1250
 	  --out build/signoff/ci_early_pce_tile_1250
 	$(SIGNOFF_EXE) run signoff/pce_engine_1250.toml --early $(SYNTH_DIR)/pce_engine_1250/pce_engine.v \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci_early_pce_engine_1250
+
+# Early constraint checks of release 1.6 on its synthesized netlist
+.PHONY: ci-early-1-6
+ci-early-1-6: $(RELEASE_1_6_NETLIST)
+	$(SIGNOFF_EXE) run signoff/pce_engine_1250_1_6.toml --early $(RELEASE_1_6_NETLIST) -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_early_pce_engine_1250_1_6
 
 # Early constraint checks: the tile on its placement, the engine on its netlist
 .PHONY: ci-early-tile ci-early-engine

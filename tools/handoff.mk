@@ -282,4 +282,21 @@ handoff-1-5:
 handoff-1-5-lef:
 	$(MAKE) --no-print-directory $(HANDOFF_1_5)/pce_engine/pce_engine.lef $(HANDOFF_1_5_ARGS)
 
+# Hand-off of release 1.6
+# Its engine with the grade's tile, in a folder of its own, with the grade
+# selected for every constraint that they read
+HANDOFF_1_6 = build/handoff_1250_1_6
+HANDOFF_1_6_ARGS = HANDOFF=$(HANDOFF_1_6) HANDOFF_WORK=build/handoff_work_1250_1_6 \
+  HANDOFF_TILE_FINAL=$(TILE1250_FINAL) HANDOFF_TILE_VIEWS=$(TILE1250_VIEWS_5_route) \
+  HANDOFF_TILE_SIGNOFF=$(SIGNOFF_RUNS)/pce_tile_1250 HANDOFF_ENGINE_FINAL=$(ENGINE16_FINAL) \
+  HANDOFF_ENGINE_RESULTS=$(ENGINE16_RESULTS) HANDOFF_ENGINE_SIGNOFF=$(SIGNOFF_RUNS)/pce_engine_1250_1_6
+
+.PHONY: handoff-1250-1-6 handoff-1250-1-6-lef
+handoff-1250-1-6:
+	PCE_GRADE=1250 $(MAKE) --no-print-directory handoff-tile handoff-engine $(HANDOFF_1_6_ARGS)
+	@echo "handoff: release 1.6's engine and the grade's tile in $(HANDOFF_1_6)"
+
+handoff-1250-1-6-lef:
+	PCE_GRADE=1250 $(MAKE) --no-print-directory $(HANDOFF_1_6)/pce_engine/pce_engine.lef $(HANDOFF_1_6_ARGS)
+
 .DEFAULT_GOAL := $(HANDOFF_SAVED_GOAL)
