@@ -578,12 +578,19 @@ gate-power-1-6:
 	python3 scripts/gate_power.py --before $(GRADE_ENGINE_SIGNOFF)/power/instances.tsv \
 	  --after $(RELEASE16_SIGNOFF)/power/instances.tsv --changes ""
 
-OWN_CHECKS_1_6 = check-slvt-1-6 check-channels-1-6 check-m1-access-1-6 scan-shift-1-6 idle-power-1-6 \
-  flat-timing-1-6 netlist-throughput-1-6 check-lef-dropin-1-6 check-macro-clocks-1-6 check-macro-clocks-probe-1-6 \
-  check-macro-ends-1-6 check-macro-ends-probe-1-6 gate-power-1-6
-.PHONY: own-checks-1-6 $(OWN_CHECKS_1_6)
+# The probe that reads release 1.4's sign-off run goes after it
+OWN_CHECKS_1_6_ALONE = check-slvt-1-6 check-channels-1-6 check-m1-access-1-6 scan-shift-1-6 idle-power-1-6 \
+  flat-timing-1-6 netlist-throughput-1-6 check-lef-dropin-1-6 check-macro-clocks-1-6 check-macro-ends-1-6 \
+  check-macro-ends-probe-1-6 gate-power-1-6 bench-1-6
+OWN_CHECKS_1_6_BESIDE_1_4 = check-macro-clocks-probe-1-6
+OWN_CHECKS_1_6 = $(OWN_CHECKS_1_6_ALONE) $(OWN_CHECKS_1_6_BESIDE_1_4)
+.PHONY: own-checks-1-6 own-checks-1-6-alone own-checks-1-6-beside-1-4 $(OWN_CHECKS_1_6)
 own-checks-1-6:
 	$(call run-own-checks,$(OWN_CHECKS_1_6),own checks of release 1.6)
+own-checks-1-6-alone:
+	$(call run-own-checks,$(OWN_CHECKS_1_6_ALONE),own checks of release 1.6 on its own)
+own-checks-1-6-beside-1-4:
+	$(call run-own-checks,$(OWN_CHECKS_1_6_BESIDE_1_4),own checks of release 1.6 beside release 1.4)
 
 # Release 1.4's source checks: the bench logs against release 1.1's, the
 # chunk-rule sweep, the gate checks seen failing on their probes, the reset
@@ -714,8 +721,9 @@ $(PHYSICAL_FROZEN_TABLE): build/pce_engine_1_2/final/eco_frozen.toml
 physical-eco-frozen: $(PHYSICAL_FROZEN_TABLE)
 
 # Build both levels of release 1.0, the ECO of release 1.1, the physical ECO
-# of release 1.2, the clock-gate ECOs of releases 1.4 and 1.5 and both levels
-# of the 1.25 GHz grade from the checkout, and sign all eight off
+# of release 1.2, the clock-gate ECOs of releases 1.4 and 1.5, both levels of
+# the 1.25 GHz grade and release 1.6's engine from the checkout, and sign all
+# nine off
 SIGNOFF_STATUS = build/signoff/status
 signoff:
 	$(MAKE) tile-final
@@ -727,24 +735,27 @@ signoff:
 	$(MAKE) engine-physical-eco physical-eco-frozen $(HANDOFF)/pce_engine/pce_engine.lef $(ICG_MODELS) \
 	  release-1-4-sources $(GATE_NETLIST) $(GATE_FINAL)/macro_ends_1_2.tsv; physical_layout=$$?; \
 	rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); \
-	$(MAKE) -j 3 --output-sync=target signoff-releases-1-2-1-4 signoff-release-1-5 signoff-grade-1250; \
-	. $(SIGNOFF_STATUS)/releases.sh; . $(SIGNOFF_STATUS)/release_1_5.sh; . $(SIGNOFF_STATUS)/grade.sh; \
+	$(MAKE) -j 3 --output-sync=target signoff-releases-1-2-1-4 signoff-releases-1-5-1-6 signoff-grade-1250; \
+	. $(SIGNOFF_STATUS)/releases.sh; . $(SIGNOFF_STATUS)/release_1_5.sh; . $(SIGNOFF_STATUS)/release_1_6.sh; \
+	. $(SIGNOFF_STATUS)/grade.sh; \
 	echo "signoff: tile $$tile, engine $$engine, own checks $$own, eco $$eco, own checks of the eco $$own_eco,\
 	  release 1.2 layout $$physical_layout, release 1.2 $$physical, own checks of release 1.2 $$own_physical,\
 	  release 1.4 $$gate, own checks of release 1.4 $$own_gate, release 1.5 $$gate15,\
 	  own checks of release 1.5 $$own_gate15 and $$own_gate15_beside, 1.25 GHz tile $$tile_grade,\
-	  1.25 GHz engine $$engine_grade, own checks of the 1.25 GHz grade $$own_grade (0 is a pass)"; \
+	  1.25 GHz engine $$engine_grade, own checks of the 1.25 GHz grade $$own_grade,\
+	  release 1.6 $$gate16, own checks of release 1.6 $$own_gate16 and $$own_gate16_beside (0 is a pass)"; \
 	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$own_eco -eq 0 -a $$physical_layout -eq 0 \
 	  -a $$physical -eq 0 -a $$own_physical -eq 0 -a $$gate -eq 0 -a $$own_gate -eq 0 \
 	  -a $$gate15 -eq 0 -a $$own_gate15 -eq 0 -a $$own_gate15_beside -eq 0 \
-	  -a $$tile_grade -eq 0 -a $$engine_grade -eq 0 -a $$own_grade -eq 0
+	  -a $$tile_grade -eq 0 -a $$engine_grade -eq 0 -a $$own_grade -eq 0 \
+	  -a $$gate16 -eq 0 -a $$own_gate16 -eq 0 -a $$own_gate16_beside -eq 0
 
-# Once release 1.2 is laid out, releases 1.2 and 1.4, release 1.5 and the
-# 1.25 GHz grade are signed off in three chains side by side, five threads
-# each. Each chain writes its verdicts for the signoff target, and a chain
+# Once release 1.2 is laid out, releases 1.2 and 1.4, releases 1.5 and 1.6,
+# and the 1.25 GHz grade are signed off in three chains side by side, five
+# threads each. Each chain writes its verdicts for the signoff target, and a chain
 # that ends early leaves them unset, which fails.
 SIGNOFF_SIDE_JOBS = 5
-.PHONY: signoff-releases-1-2-1-4 signoff-release-1-5 signoff-grade-1250
+.PHONY: signoff-releases-1-2-1-4 signoff-release-1-5 signoff-releases-1-5-1-6 signoff-release-1-6 signoff-grade-1250
 signoff-releases-1-2-1-4:
 	$(SIGNOFF_EXE) run signoff/pce_engine_1_2.toml -j $(SIGNOFF_SIDE_JOBS); physical=$$?; \
 	$(MAKE) own-checks-1-2; own_physical=$$?; \
@@ -752,8 +763,9 @@ signoff-releases-1-2-1-4:
 	$(MAKE) own-checks-1-4; own_gate=$$?; \
 	for wait in $$(seq 360); do [ -e $(SIGNOFF_STATUS)/release_1_5.sh ] && break; sleep 30; done; \
 	$(MAKE) own-checks-1-5-beside-1-4; own_gate15_beside=$$?; \
+	$(MAKE) own-checks-1-6-beside-1-4; own_gate16_beside=$$?; \
 	echo "physical=$$physical own_physical=$$own_physical gate=$$gate own_gate=$$own_gate" \
-	  "own_gate15_beside=$$own_gate15_beside" > $(SIGNOFF_STATUS)/releases.sh
+	  "own_gate15_beside=$$own_gate15_beside own_gate16_beside=$$own_gate16_beside" > $(SIGNOFF_STATUS)/releases.sh
 
 signoff-release-1-5:
 	$(MAKE) release-1-4-sources engine-gate-eco-1-5 gate-eco-frozen-1-5 && $(SIGNOFF_EXE) run signoff/pce_engine_1_5.toml -j $(SIGNOFF_SIDE_JOBS); gate15=$$?; \
@@ -761,8 +773,26 @@ signoff-release-1-5:
 	echo "gate15=$$gate15 own_gate15=$$own_gate15" > $(SIGNOFF_STATUS)/release_1_5.sh.$$$$; \
 	mv $(SIGNOFF_STATUS)/release_1_5.sh.$$$$ $(SIGNOFF_STATUS)/release_1_5.sh
 
+# Release 1.6 follows release 1.5 in its chain. Its layout waits until the
+# grade's chain has laid out the grade's tile and engine, which it reads, and
+# its own checks until the grade is signed off.
+signoff-releases-1-5-1-6:
+	$(MAKE) signoff-release-1-5; \
+	for wait in $$(seq 360); do [ -e $(SIGNOFF_STATUS)/grade_layout ] && break; sleep 30; done; \
+	$(MAKE) signoff-release-1-6
+
+signoff-release-1-6:
+	$(MAKE) release-1-6-sources engine-1250-1-6-final engine-1250-1-6-sources && \
+	  $(SIGNOFF_EXE) run signoff/pce_engine_1250_1_6.toml -j $(SIGNOFF_SIDE_JOBS); gate16=$$?; \
+	for wait in $$(seq 360); do [ -e $(SIGNOFF_STATUS)/grade.sh ] && break; sleep 30; done; \
+	$(MAKE) own-checks-1-6-alone; own_gate16=$$?; \
+	echo "gate16=$$gate16 own_gate16=$$own_gate16" > $(SIGNOFF_STATUS)/release_1_6.sh.$$$$; \
+	mv $(SIGNOFF_STATUS)/release_1_6.sh.$$$$ $(SIGNOFF_STATUS)/release_1_6.sh
+
 signoff-grade-1250:
 	$(MAKE) tile-1250-final && $(SIGNOFF_EXE) run signoff/pce_tile_1250.toml -j $(SIGNOFF_SIDE_JOBS); tile_grade=$$?; \
-	$(MAKE) engine-1250-final engine-1250-sources && $(SIGNOFF_EXE) run signoff/pce_engine_1250.toml -j $(SIGNOFF_SIDE_JOBS); engine_grade=$$?; \
+	$(MAKE) engine-1250-final engine-1250-sources; touch $(SIGNOFF_STATUS)/grade_layout; \
+	$(SIGNOFF_EXE) run signoff/pce_engine_1250.toml -j $(SIGNOFF_SIDE_JOBS); engine_grade=$$?; \
 	$(MAKE) own-checks-1250; own_grade=$$?; \
-	echo "tile_grade=$$tile_grade engine_grade=$$engine_grade own_grade=$$own_grade" > $(SIGNOFF_STATUS)/grade.sh
+	echo "tile_grade=$$tile_grade engine_grade=$$engine_grade own_grade=$$own_grade" > $(SIGNOFF_STATUS)/grade.sh.$$$$; \
+	mv $(SIGNOFF_STATUS)/grade.sh.$$$$ $(SIGNOFF_STATUS)/grade.sh

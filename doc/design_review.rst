@@ -12,7 +12,8 @@ link, the issue and the drain.  G1 to G5 came from the plan review of the
 P1 to P3 from the plan review of release 1.4, which worked the register
 files' clock gates through release 1.2's routed clock tree, and B1 to B5
 from the plan review of release 1.5, which worked the gates' branches
-through the same tree.
+through the same tree, and E1 to E4 from the plan review of release 1.6,
+which worked release 1.4's gates into the 1.25 GHz grade's tree.
 Each row
 names the fix, or the reason for none, and the run that covers it.  Runs are
 those of the testbench (Bluefin-PCE testbench guide) unless they name a
@@ -423,3 +424,57 @@ layout or sign-off run.
        gate, and the arrival is set by the tap and the leaf.
      - ``make check-macro-clocks-1-5`` (slews at the pins and the gates'
        clock pins at SS, TT and FF, bounded at 60 ps)
+   * - E1
+     - A gate is 10 to 40 ps slower than a leaf, so keeping release 1.3's
+       pin arrival taps the gate's clock 10 to 40 ps higher in the tree, on
+       delay that neither the launching nor the capturing registers share.
+       At 5% OCV that costs the read cone 1 to 4 ps of setup at SS, against
+       the grade's worst class at +9.9 ps, and the write ports as much hold
+       at FF.
+     - high
+     - The tree builder balances each branch through its gate to release
+       1.3's pin latencies (``wclk`` -60 ps, ``rclk`` -25 ps), so each
+       gate's clock pin comes earlier by the gate's delay.  The clock-tree
+       trials are judged on every register file's ends with common-path
+       credit against release 1.3's; a trial with the read pins 10 ps
+       earlier was dropped for its engine hold at FF.
+     - ``make check-macro-ends-1-6`` (floor read on release 1.3's database,
+       seen failing with ``make check-macro-ends-probe-1-6``), the
+       sign-off's ``slack`` of ``pce_engine_1250_1_6``, and the run record
+       Clock-tree trials of release 1.6
+   * - E2
+     - An enable from an earlier pipeline stage is a shift, not a superset:
+       at the last operation of every layer, and at the last compute
+       operation of every pass at G < 16, it closes the gate on a real read
+       or write.
+     - medium
+     - Release 1.4's enables are kept as they are.  The gating checks were
+       met at SS from the first layout, so no copy of an enable register
+       was needed and release 1.6 has no timing patch.
+     - ``make gate-bench-1-6`` (runs ``pass_ends`` and ``layer_ends``),
+       seen failing with ``make gate-bench-probe-1-6`` on a write enable
+       one stage early, and ``make check-macro-ends-1-6`` (gating setup at
+       SS, hold at FF)
+   * - E3
+     - Release 1.3's port skew leaves 0.6 ps under 15 ps at SS; one tap
+       input moves a net's other sinks about 1.8 ps, and gates on
+       port-register branches gave 23.0 ps at SS in release 1.4.
+     - medium
+     - Behind the tree, a gate whose clock net also clocks a register on a
+       port path gets a copy of that net's driver, on the driver's input
+       net, which drives the gate alone.  Port skew is read at SS, TT and
+       FF on every trial.
+     - ``make check-macro-clocks-1-6`` (no gate on a net above a port
+       register, seen failing on release 1.4's database with ``make
+       check-macro-clocks-probe-1-6``), the sign-off's ``clocks`` of
+       ``pce_engine_1250_1_6``
+   * - E4
+     - Release 1.4's read enable (``tag_valid | drain_busy``) covers the
+       drain's reads, and the grade's drain patches change when the drain
+       reads.
+     - not shown, tested
+     - None needed.
+     - ``make gate-bench-1-6`` (runs ``readback_g10`` and ``readback_g64``
+       with ``drn_ready`` held low in mid-layer), seen failing with ``make
+       gate-bench-probe-1-6`` on a read enable without the drain term, and
+       ``make bench-1250-1-6``
