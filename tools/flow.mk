@@ -355,6 +355,7 @@ $(eval $(call layout-picture,TILE,pce_tile_placed,$(TILE_WORK)/placed.def))
 $(eval $(call layout-picture,ENGINE,pce_engine_placed,$(ENGINE_WORK)/placed.def))
 $(eval $(call layout-picture,ENGINE,pce_engine_routed,$(ENGINE_FINAL)/pce_engine.def))
 $(eval $(call layout-picture,ENGINE1250,pce_engine_1250_routed,$(ENGINE1250_FINAL)/pce_engine.def))
+$(eval $(call layout-picture,ENGINE16,pce_engine_1250_1_6_routed,$(ENGINE16_FINAL)/pce_engine.def))
 
 # Picture of release 1.1's engine, with the cells that the ECO added lit
 ECO_PICTURE_DEF = build/pce_engine_eco/final/pce_engine.def
