@@ -19,7 +19,7 @@ include tools/gate_eco_1_5.mk
 include tools/release_1_6.mk
 
 .PHONY: own-checks-1-5 gate-eco-frozen-1-5 gate-eco-readme-picture-1-5 $(OWN_CHECKS_1_5)
-.PHONY: gate-eco-readme-picture release-1-4-sources release-1-6-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
+.PHONY: gate-eco-readme-picture release-1-6-readme-picture release-1-4-sources release-1-6-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
@@ -95,6 +95,16 @@ gate-eco-readme-picture-1-5: build/pictures/pce_engine_1_5.png
 grade-readme-picture: build/pictures/pce_engine_1250_routed.png
 	mkdir -p doc/images
 	convert $< -resize 480x doc/images/pce_engine_1250_routed.png
+
+# Picture of release 1.6, with the register files' gates and their branch
+# buffers in yellow
+release-1-6-readme-picture: build/pictures/pce_engine_1250_1_6_routed.png
+	sed -n -E 's/^ *- (u_accum\.\S*g_macros\.\S*_gate\.u_icg|clkbuf_gate_[0-9]+) .*/added\t\1/p' \
+	  build/pce_engine_1250_1_6/final/pce_engine.def > build/pictures/pce_engine_1250_1_6_gates.tsv
+	python3 scripts/eco_overlay.py --def build/pce_engine_1250_1_6/final/pce_engine.def \
+	  --changes build/pictures/pce_engine_1250_1_6_gates.tsv --picture $< --out build/pictures/pce_engine_1250_1_6_marked.png
+	mkdir -p doc/images
+	convert build/pictures/pce_engine_1250_1_6_marked.png -resize 480x doc/images/pce_engine_1250_1_6_routed.png
 
 # Floorplan and scan targets of the tile after global placement
 check-floorplan: $(CI_DIR)/pce_tile/pce_tile.def

@@ -55,3 +55,7 @@ gate15_trial_3,pce_engine_1_5,signoff,28.4,,8.1,,0,,,read pins first with trades
 gate15_trial_4,pce_engine_1_5,eco,21.1,,6.2,,0,,,taps chosen together; cells pushed aside on acc0's read cone cut its setup to 19.0 ps; 446 repair cells; not taken
 gate15_trial_5,pce_engine_1_5,signoff,28.8,0,8.1,0,0,8835.5,49985,pushing aside only cells with slack; SIGNOFF PASS 30 checks; recorded; port skew 10.94/11.62/11.94 ps; write hold FF +10.3 and read setup SS +38.1 ps; released as 1.5
 gate15_trial_6,pce_engine_1_5,eco,23.1,,6.2,,0,,,trial 5 with the tapped nets' wires kept in the session; the router routed them again with the same segments; not taken
+gate16_trial_1,pce_engine_1250_1_6,signoff,25.0,,8.2,,,,,gates fixed beside their pins; pins at release 1.3's latencies; partial sign-off (clocks slack electrical) PASS; port skew 9.5/8.6/8.8 ps; read cone setup 33.8 ps; six read gates on nets above port registers; not taken
+gate16_trial_2,pce_engine_1250_1_6,layout,31.1,,2.0,,,,,rclk 10 ps earlier; tree 30 ps longer; read cone setup 53.8 ps; flow hold at FF +2.0 ps; three write gates above port registers; not taken
+gate16_trial_3,pce_engine_1250_1_6,signoff,20.9,,7.0,,,,,trial 1 with gates above port registers moved onto a copy of their net's driver; partial sign-off PASS; port skew 13.9/13.2/13.6 ps; read cone setup 56.9 ps; released as 1.6
+gate16_trial_4,pce_engine_1250_1_6,layout,17.3,,8.5,,,,,trial 3 with BUFx4f branch buffers; read cone setup 31.0 ps under release 1.3's 33.5; not taken
