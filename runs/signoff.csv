@@ -43,6 +43,28 @@ pce_engine_1250,setup_slack_ns,0.009919
 pce_engine_1250,synth_cells,29458
 pce_engine_1250,timed_endpoints,62878
 pce_engine_1250,wire_length_um,609283
+pce_engine_1250_1_6,bench_idle_end_ns,1754
+pce_engine_1250_1_6,bench_idle_start_ns,154
+pce_engine_1250_1_6,bench_lanes,4
+pce_engine_1250_1_6,bench_macs_per_cycle,128
+pce_engine_1250_1_6,bench_macs_per_cycle_g64,128
+pce_engine_1250_1_6,bench_macs_per_cycle_unequal,128
+pce_engine_1250_1_6,bench_workload_end_ns,6932.4
+pce_engine_1250_1_6,bench_workload_start_ns,2017.2
+pce_engine_1250_1_6,cell_area_um2,9269.32
+pce_engine_1250_1_6,core_area_um2,21681.9
+pce_engine_1250_1_6,die_area_um2,55809.8
+pce_engine_1250_1_6,excepted_endpoints,194
+pce_engine_1250_1_6,exceptions,10
+pce_engine_1250_1_6,hold_slack_ns,0.007025
+pce_engine_1250_1_6,macs_per_cycle_per_lane,32
+pce_engine_1250_1_6,max_delays_ns,15.8
+pce_engine_1250_1_6,period_ns,0.8
+pce_engine_1250_1_6,power_mw,209.725
+pce_engine_1250_1_6,setup_slack_ns,0.020861
+pce_engine_1250_1_6,synth_cells,29342
+pce_engine_1250_1_6,timed_endpoints,62926
+pce_engine_1250_1_6,wire_length_um,615164
 pce_engine_1_2,bench_idle_end_ns,1932.24
 pce_engine_1_2,bench_idle_start_ns,154.242
 pce_engine_1_2,bench_lanes,4
