@@ -523,7 +523,7 @@ own-checks-1250:
 RELEASE16_FINAL = build/pce_engine_1250_1_6/final
 RELEASE16_SIGNOFF = build/signoff/pce_engine_1250_1_6
 REGFILE_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-GATE_CELL_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+GATE_CELL_LEF = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
 check-slvt-1-6:
 	python3 scripts/check_slvt.py $(GRADE_TILE_FINAL)/pce_tile.v $(RELEASE16_FINAL)/pce_engine.v
 

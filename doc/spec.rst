@@ -734,6 +734,60 @@ buffer macro, 2.78 mW an accumulator macro).  The drop shares, the SLVT
 bound, the idle ratio, the cell ceilings and the throughput goals are the
 1.125 GHz grade's.
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is the grade with release 1.4's register file gates.  Its RTL
+is release 1.1's with the grade's four timing patches and release 1.4's
+patch, applied in that order, and its engine is laid out anew from its own
+synthesis on the grade's settings, with the grade's eight ``pce_tile_1250``
+tiles, which are not rebuilt.  The 24 gates and their enables are those of
+Register file gates, and nothing else changes: the function, pipeline and
+latency, the tiles, the outline, the pins and their layers and rectangles,
+and the M8 and M9 straps are release 1.3's.  The interface does not
+change: no port, timing budget or register of the map is added or removed.
+
+Each gate (``ICGx8DC``) is fixed in the floorplan at the free place in the
+rows nearest its pin, found from the register file's pin before any
+placement, 8.4 to 9.8 um from it, and drives the pin alone with no buffer
+on the gated net.  The clock tree is built with the gates in it.  The tree
+builder balances each branch through its gate to release 1.3's pin
+latencies (``wclk`` 60 ps and ``rclk`` 25 ps ahead of the registers' mean),
+so each gate's clock pin comes earlier by the gate's own delay.  A gate
+whose clock net also clocks a register on a port path is then moved onto a
+buffer of its own, a copy of that net's driver on the driver's input net,
+so that no gate shares a branch with a port register (run record Clock-tree
+trials of release 1.6).
+
+Release 1.6 against release 1.3, with release 1.3's ends read on its final
+database by the same check:
+
+=====================================  ===================  ===================
+figure                                 release 1.3          release 1.6
+=====================================  ===================  ===================
+write port hold at FF                  +8.2 ps              +13.2 ps
+read cone setup at SS                  +33.5 ps             +56.9 ps
+write port setup at SS                 +92.3 ps             +116.5 ps
+gating setup at SS, hold at FF         none                 +100.0, +97.7 ps
+slew at the 24 clock pins              not bounded          38.8 ps at SS
+slew at the gates' clock pins          none                 33.0 ps at SS
+port skew at SS, TT, FF                14.4 ps at SS,       13.9, 13.2,
+                                       13.0 ps at FF        13.6 ps
+engine setup at SS, hold at FF         +9.9, +6.4 ps        +20.9, +7.0 ps
+idle power at TT, cells and memories   92.2 mW (7.45 and    5.92 mW (3.86 and
+                                       84.7)                2.06)
+idle against workload, cells           10.07%               5.14%
+workload power at TT                   213.2 mW             209.7 mW
+=====================================  ===================  ===================
+
+The ends are those of ``make ends-1-3`` and ``make ends-1-6``, the slews
+those of ``make check-macro-clocks-1-6``, and the rest those of each
+release's sign-off and idle check.  Release 1.6's register file ends may be
+no worse than release 1.3's, every gate within 10 um of its pin, each pin's
+and each gate's clock-pin slew within 60 ps at SS, TT and FF, port skew at
+most 15 ps at each corner, the total idle power at most 9 mW, and the
+workload power at most 215 mW.
+
 Reference model
 ---------------
 
