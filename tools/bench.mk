@@ -353,7 +353,7 @@ gate-bench-probe-1-6: build/release_1_6/src/applied
 
 # All of release 1.6's bench checks; every target runs, and any failure fails the whole
 RELEASE_1_6_CHECKS = reset-check-1-6 bench-1250-1-6 regfile-bench-1250-1-6 grade-checks-1-6 gate-bench-1-6 gate-bench-probe-1-6
-bench-1-6:
+bench-1-6: build/release_1_6/src/applied
 	@fail=0; \
 	for target in $(RELEASE_1_6_CHECKS); do start=$$(date +%s); echo "== $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then verdict=pass; else verdict=FAIL; fail=1; fi; \
