@@ -178,13 +178,14 @@ integration-figures:
 	  --engine-signoff $(SIGNOFF_RUNS)/pce_engine_1_5 --tile-signoff $(SIGNOFF_RUNS)/pce_tile \
 	  --engine-limits signoff/pce_engine_1_5.limits.toml --idle-power $(INTEGRATION_IDLE_POWER)
 
-# The same tables of the 1.25 GHz grade, after make handoff-1250 and make idle-power-1250
+# The same tables of the 1.25 GHz grade's product, release 1.6, after make
+# handoff-1250-1-6 and make idle-power-1-6
 integration-figures-1250:
-	PCE_GRADE=1250 python3 scripts/integration_figures.py --engine-final build/pce_engine_1250/final \
+	PCE_GRADE=1250 python3 scripts/integration_figures.py --engine-final build/pce_engine_1250_1_6/final \
 	  --tile-final build/pce_tile_1250/final --tile-views build/pce_tile_1250/views_routed \
-	  --engine-lef $(HANDOFF_1250)/pce_engine/pce_engine.lef --engine-signoff $(SIGNOFF_RUNS)/pce_engine_1250 \
-	  --tile-signoff $(SIGNOFF_RUNS)/pce_tile_1250 --idle-power build/idle_power/1250 \
-	  --engine-limits signoff/pce_engine_1250.limits.toml --make-target integration-figures-1250 \
+	  --engine-lef $(HANDOFF_1_6)/pce_engine/pce_engine.lef --engine-signoff $(SIGNOFF_RUNS)/pce_engine_1250_1_6 \
+	  --tile-signoff $(SIGNOFF_RUNS)/pce_tile_1250 --idle-power build/idle_power/1_6 \
+	  --engine-limits signoff/pce_engine_1250_1_6.limits.toml --make-target integration-figures-1250 \
 	  -o doc/integration_figures_1250.rst
 
 # Flat timing across the hierarchy at SS and FF in both modes

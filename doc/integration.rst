@@ -262,10 +262,15 @@ engine's side takes the whole 89 ps.  Drive ``clk`` at 800
 ps in function and at 10 ns in scan shift.  Everything else in this guide
 holds for the grade.
 
-``make handoff-1250`` collects the grade's views in ``build/handoff_1250/``
-under the same names, and ``make integration-figures-1250`` writes its
-figures into ``doc/integration_figures_1250.rst`` (Measured figures of the
-1.25 GHz grade).
+The grade's product is release 1.6, which gates the register files'
+clocks as release 1.5 does and draws 5.9 mW configured and idle at TT,
+against release 1.3's 92.2 mW.  Its interface is release 1.3's.  ``make
+handoff-1250-1-6`` collects its views in ``build/handoff_1250_1_6/`` under
+the same names (``make handoff-1250`` does so for release 1.3 in
+``build/handoff_1250/``), ``make check-lef-dropin-1-6`` compares its LEF
+and straps with the 1.125 GHz engine's, and ``make integration-figures-1250``
+writes release 1.6's figures into ``doc/integration_figures_1250.rst``
+(Measured figures of the 1.25 GHz grade).
 
 Measured figures
 ----------------

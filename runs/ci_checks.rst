@@ -79,6 +79,21 @@ macro clock branches          release 1.4's database against      ``FAIL``, 21 v
 ``--changed-nets``)           (``-probe-1-5``)                    107.0 ps at SS; exit 1
 register file ends            release 1.2's ends against release  ``FAIL``, write hold and read setup
 (``macro_ends_check.py``)     1.4's, by the target's probe        worse, no gating lines; exit 1
+macro clock branches of a     release 1.4's database against      ``FAIL``, 45 violations: 21 slews
+rebuilt release               release 1.2, by the target's probe  (63.0 ps at a pin, 107.0 ps at a
+(``macro_clocks.py``,         (``-probe-1-6``); a first version   gate), 7 gates or buffers up to 36 um
+``--rebuilt``)                read only the LVT cell LEF          from their pins, 15 gates above port
+                                                                  registers, 2 pins behind a buffer;
+                                                                  exit 1; the first version failed on
+                                                                  an unknown SLVT gate size instead,
+                                                                  and was mended
+release 1.6's branch buffers  the flow's hook, first written      six gates above port registers in
+(``engine_cts_budgets_``      with the database's names, whose    the macro clock check, five in the
+``gates.tcl``)                brackets are escaped                hook; the names are now unescaped
+register file ends of         release 1.3's ends against release  ``FAIL``, write hold and read setup
+release 1.6                   1.6's, by the target's probe        worse, no gating lines; exit 1
+gate bench                    three probes of                     each caught by the wrapper's
+(``pce_gate_tb.sv``)          ``tests/release_1_6/probes``        message in every run named for it
 ============================  ==================================  =====================================
 
 The first placed-tile failure was a fault of the check, not of the layout:
