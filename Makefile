@@ -592,7 +592,7 @@ gate-power-1-6:
 # The probe that reads release 1.4's sign-off run goes after it
 OWN_CHECKS_1_6_ALONE = check-slvt-1-6 check-channels-1-6 check-m1-access-1-6 scan-shift-1-6 idle-power-1-6 \
   flat-timing-1-6 netlist-throughput-1-6 check-lef-dropin-1-6 check-macro-clocks-1-6 check-macro-ends-1-6 \
-  check-macro-ends-probe-1-6 gate-power-1-6 bench-1-6
+  check-macro-ends-probe-1-6 gate-power-1-6 gating-planned-1-6 gating-planned-probe-1-6 bench-1-6
 OWN_CHECKS_1_6_BESIDE_1_4 = check-macro-clocks-probe-1-6
 OWN_CHECKS_1_6 = $(OWN_CHECKS_1_6_ALONE) $(OWN_CHECKS_1_6_BESIDE_1_4)
 .PHONY: own-checks-1-6 own-checks-1-6-alone own-checks-1-6-beside-1-4 $(OWN_CHECKS_1_6)
