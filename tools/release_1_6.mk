@@ -19,7 +19,30 @@ $(RELEASE16_ENDS_1_6): $(call stamp,$(ENGINE16_RESULTS)/6_final.odb flow/scripts
 	  ENDS_ODB=$(ENGINE16_RESULTS)/6_final.odb ENDS_REPORT=$@
 	test -s $@
 
-.PHONY: ends-1-3 ends-1-6
+# The gates' clock-gating checks at the first placement, with the gates'
+# clock pins at their planned latencies
+include flow/pce_engine_1250_1_6/planned_clocks.mk
+RELEASE16_PLANNED = $(ENGINE16_FINAL)/gating_planned.tsv
+$(RELEASE16_PLANNED): $(call stamp,$(ENGINE16_RESULTS)/3_5_place_dp.odb flow/scripts/gate_planned_clocks.tcl \
+  flow/pce_engine_1250_1_6/planned_clocks.mk)
+	mkdir -p $(@D)
+	rm -f $@
+	$(ENGINE16_ORFS) run RUN_SCRIPT=flow/scripts/gate_planned_clocks.tcl RUN_LOG_NAME_STEM=gating_planned \
+	  PLANNED_ODB=$(ENGINE16_RESULTS)/3_5_place_dp.odb PLANNED_REPORT=$@ \
+	  GATE_PLANNED_DELAY_SS=$(GATE_PLANNED_DELAY_SS) GATE_PLANNED_DELAY_FF=$(GATE_PLANNED_DELAY_FF)
+	test -s $@
+
+# The same check seen failing, with each gate's clock planned a whole
+# period earlier at SS
+gating-planned-probe-1-6: $(call stamp,$(ENGINE16_RESULTS)/3_5_place_dp.odb flow/scripts/gate_planned_clocks.tcl)
+	mkdir -p $(ENGINE16_FINAL)
+	! $(ENGINE16_ORFS) run RUN_SCRIPT=flow/scripts/gate_planned_clocks.tcl RUN_LOG_NAME_STEM=gating_planned_probe \
+	  PLANNED_ODB=$(ENGINE16_RESULTS)/3_5_place_dp.odb PLANNED_REPORT=$(ENGINE16_FINAL)/gating_planned_probe.tsv \
+	  GATE_PLANNED_DELAY_SS=800 GATE_PLANNED_DELAY_FF=$(GATE_PLANNED_DELAY_FF)
+
+.PHONY: ends-1-3 ends-1-6 gating-planned-1-6 gating-planned-probe-1-6
+gating-planned-1-6: $(RELEASE16_PLANNED)
+	@cat $<
 ends-1-3: $(RELEASE16_ENDS_1_3)
 	@cat $<
 ends-1-6: $(RELEASE16_ENDS_1_6)
