@@ -448,13 +448,15 @@ layout or sign-off run.
        operation of every pass at G < 16, it closes the gate on a real read
        or write.
      - medium
-     - Release 1.4's enables are kept as they are.  The gating checks were
-       met at SS from the first layout, so no copy of an enable register
-       was needed and release 1.6 has no timing patch.
+     - Release 1.4's enables are kept as they are.  The gating checks,
+       timed at the first placement with the gates' planned clocks, were
+       met at SS and FF (+81.6 and +118.3 ps), so no copy of an enable
+       register was needed and release 1.6 has no timing patch.
      - ``make gate-bench-1-6`` (runs ``pass_ends`` and ``layer_ends``),
        seen failing with ``make gate-bench-probe-1-6`` on a write enable
-       one stage early, and ``make check-macro-ends-1-6`` (gating setup at
-       SS, hold at FF)
+       one stage early, ``make gating-planned-1-6`` (seen failing with
+       ``make gating-planned-probe-1-6``) and ``make check-macro-ends-1-6``
+       (gating setup at SS, hold at FF, routed)
    * - E3
      - Release 1.3's port skew leaves 0.6 ps under 15 ps at SS; one tap
        input moves a net's other sinks about 1.8 ps, and gates on
