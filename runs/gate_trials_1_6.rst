@@ -103,6 +103,35 @@ holding register of the loader behind its own clock gate
 buffers load, so the rise comes from the repair and routing that followed,
 not from a tap.
 
+Each register file in release 1.6 against release 1.3 (``make
+ends-tables-1-6``, slacks and the pins' mean arrivals at SS in ps):
+
+========  =============  =============  ============  ============  ============
+macro     write hold FF  read cone SS   read inputs   ``wclk``      ``rclk``
+                                        setup SS      arrival SS    arrival SS
+========  =============  =============  ============  ============  ============
+acc0      17.1 / 21.1    40.3 / 74.3    206.5 / 239.4 379.0 / 365.9 413.3 / 394.6
+acc1      20.2 / 13.2    43.2 / 83.7    194.4 / 196.0 379.2 / 368.4 404.5 / 393.6
+acc2      15.9 / 18.4    50.0 / 78.5    192.9 / 169.4 380.8 / 367.9 404.8 / 396.0
+acc3      20.6 / 32.7    39.6 / 64.9    206.3 / 241.2 378.7 / 362.6 406.1 / 401.0
+acc4      17.9 / 22.2    46.3 / 86.8    119.5 / 200.9 378.1 / 359.6 407.1 / 391.3
+acc5      25.1 / 24.1    38.9 / 76.4    118.2 / 204.4 380.3 / 359.2 406.6 / 394.6
+acc6      21.3 / 15.4    36.7 / 57.6    159.1 / 149.3 380.1 / 361.5 412.0 / 397.1
+acc7      14.0 / 21.0    50.7 / 72.9    176.2 / 96.3  373.2 / 359.9 414.6 / 393.4
+acc8      18.1 / 19.8    47.8 / 65.4    135.1 / 102.2 372.7 / 360.0 419.3 / 390.1
+acc9      8.2 / 22.5     33.5 / 56.9    104.6 / 44.1  378.1 / 355.5 416.1 / 396.6
+acc10     16.6 / 26.1    38.6 / 92.3    98.3 / 48.1   373.5 / 359.6 403.0 / 389.7
+acc11     15.9 / 24.6    46.9 / 102.4   94.1 / 46.3   374.0 / 360.4 399.8 / 388.2
+========  =============  =============  ============  ============  ============
+
+The pins come 5.1 to 29.2 ps earlier than release 1.3's at SS, against a
+register mean that is about 20 ps earlier too, and the read inputs of the
+last slice's register files pay for the earlier ``rclk`` (44.1 ps at
+``u_acc9``), as E1 expected.  At the first placement, with each gate's
+clock pin planned ahead of its pin by 40 ps at SS and 17 ps at FF, the
+gating checks had +81.6 ps of setup and +118.3 ps of hold (``make
+gating-planned-1-6``), so no enable needed a timing patch.
+
 What was not tried
 ------------------
 
