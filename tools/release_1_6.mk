@@ -40,6 +40,25 @@ gating-planned-probe-1-6: $(call stamp,$(ENGINE16_RESULTS)/3_5_place_dp.odb flow
 	  PLANNED_ODB=$(ENGINE16_RESULTS)/3_5_place_dp.odb PLANNED_REPORT=$(ENGINE16_FINAL)/gating_planned_probe.tsv \
 	  GATE_PLANNED_DELAY_SS=800 GATE_PLANNED_DELAY_FF=$(GATE_PLANNED_DELAY_FF)
 
+# Each register file's ends and clock pins' arrivals, on release 1.3's and
+# release 1.6's final databases
+RELEASE16_ENDS_TABLES = $(ENGINE16_FINAL)/macro_ends_table_1_3.tsv $(ENGINE16_FINAL)/macro_ends_table_1_6.tsv
+$(ENGINE16_FINAL)/macro_ends_table_1_3.tsv: $(call stamp,$(ENGINE1250_RESULTS)/6_final.odb flow/scripts/macro_ends_table.tcl)
+	mkdir -p $(@D)
+	$(ENGINE1250_ORFS) run RUN_SCRIPT=flow/scripts/macro_ends_table.tcl RUN_LOG_NAME_STEM=ends_table_1_3 \
+	  ECO_HOOKS=$(ECO_HOOKS) ENDS_ODB=$(ENGINE1250_RESULTS)/6_final.odb ENDS_REPORT=$@
+	test -s $@
+
+$(ENGINE16_FINAL)/macro_ends_table_1_6.tsv: $(call stamp,$(ENGINE16_RESULTS)/6_final.odb flow/scripts/macro_ends_table.tcl)
+	mkdir -p $(@D)
+	$(ENGINE16_ORFS) run RUN_SCRIPT=flow/scripts/macro_ends_table.tcl RUN_LOG_NAME_STEM=ends_table_1_6 \
+	  ECO_HOOKS=$(ECO_HOOKS) ENDS_ODB=$(ENGINE16_RESULTS)/6_final.odb ENDS_REPORT=$@
+	test -s $@
+
+.PHONY: ends-tables-1-6
+ends-tables-1-6: $(RELEASE16_ENDS_TABLES)
+	@cat $(RELEASE16_ENDS_TABLES)
+
 .PHONY: ends-1-3 ends-1-6 gating-planned-1-6 gating-planned-probe-1-6
 gating-planned-1-6: $(RELEASE16_PLANNED)
 	@cat $<
