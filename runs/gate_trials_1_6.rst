@@ -23,6 +23,10 @@ read cone hold at FF           +151.5 ps
 
 and on the gating checks, port skew at SS, TT and FF, the slews at the pins
 and the gates' clock pins, and the engine's setup at SS and hold at FF.
+The whole flow to GDS takes about three minutes, so every trial was taken
+to its routed database and judged there rather than on the tree alone;
+trials 1, 2 and 4, which were not taken, were routed before their misses
+were known.
 
 Trial 1: release 1.3's pin latencies
 ------------------------------------
