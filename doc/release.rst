@@ -1,6 +1,93 @@
 Bluefin-PCE releases
 ====================
 
+Release 1.6
+-----------
+
+Release 1.6 is the 1.25 GHz product, the grade of release 1.3 with release
+1.4's register file gates, which stop the register files' clocks when they
+are not accessed.  Its RTL is release 1.1's with the grade's four timing
+patches and release 1.4's patch, applied in that order, and it has no
+timing patch of its own.  Its engine is laid out anew from its own
+synthesis on the grade's settings, with the grade's eight ``pce_tile_1250``
+tiles, release 1.2's outline, pins, layers and straps, and the gates fixed
+beside their pins before placement (Bluefin-PCE specification, Release
+1.6; run record Clock-tree trials of release 1.6).  Releases 1.0 to 1.5
+and their scripts do not change.
+
+Verdicts
+~~~~~~~~
+
+``pce_engine_1250_1_6`` gave SIGNOFF PASS with 29 checks in its first
+sign-off, which wrote its record (``--record``), and 30 with ``--release``
+on the same layout, its record compared.  One uninterrupted ``make
+signoff`` of commit ``80b5422`` in a fresh clone with an empty build folder
+rebuilt and signed off all nine levels in 3 h 29 min (run record Sign-off
+of release 1.6 from a clean checkout), with every final DEF byte-equal to
+the working build's.  ``pce_engine_1250_1_6`` gave SIGNOFF PASS with 30
+checks there, and ``pce_tile_1250`` still passes with 28.  Every own check
+of release 1.6 passed; release 1.4's macro clock window stays a listed
+miss, so ``make signoff`` exited 2.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 beside release 1.3.  The figures not of the sign-off come from
+``make ends-1-3`` and ``make ends-1-6`` (the ends), ``make
+check-macro-clocks-1-6``, ``make idle-power-1-6``, ``make flat-timing-1-6``,
+``make check-slvt-1-6`` and ``make netlist-throughput-1-6``.
+
+=======================================  =====================  ===============  ===============
+target                                   required of 1.6        1.6              1.3
+=======================================  =====================  ===============  ===============
+sign-off                                 SIGNOFF PASS           PASS, 29         PASS, 30
+write port hold at FF                    no worse than 1.3's    +13.2 ps         +8.2 ps
+read cone setup at SS                    no worse than 1.3's    +56.9 ps         +33.5 ps
+gates' clock-gating setup / hold         met at SS / FF         +100.0 / +97.7   none
+slew at the 24 register file clock pins  at most 60 ps          38.8 ps at SS    not bounded
+slew at the gates' clock pins            at most 60 ps          33.0 ps at SS    none
+gate distance to its pin                 at most 10 um          9.79 um          none
+setup at SS, engine                      >= 0                   +20.9 ps         +9.9 ps
+hold at FF, engine                       at least +5 ps         +7.0 ps          +6.4 ps
+port skew at SS, TT, FF                  at most 15 ps each     13.9, 13.2,      14.4 at SS,
+                                                                13.6 ps          13.0 at FF
+idle power at TT, cells and memories     at most 9 mW           5.92 mW          92.2 mW
+idle power ratio at TT                   at most 15%            5.14%            10.07%
+power at TT on the workload              at most 215 mW         209.7 mW         213.2 mW
+flat timing, setup at SS / hold at FF    >= 0                   +3.95 / +7.03    +12.14 / +6.50
+SLVT share of the engine's cells         at most 32%            18.5%            16.8%
+static IR drop of the engine             at most 2.4%           2.05%            2.05%
+engine outline and pins                  release 1.2's          as required      as required
+MACs a cycle, G = 16, 64 and 33          128                    128.0            128.0
+latency, index read to acc. write        7 cycles               7                7
+=======================================  =====================  ===============  ===============
+
+The gates draw 0.489 mW on the workload, and the twelve register files
+79.2 mW against release 1.3's 83.3 mW (``make gate-power-1-6``).  The
+pins' edges came 2.7 to 30.3 ps earlier than release 1.3's at every
+corner, as figures.
+
+Open
+~~~~
+
+* Flat timing's setup at SS is +3.95 ps, on ``drn_valid`` from the core
+  reset's synchronizer, against release 1.3's +12.14 ps.  It meets its
+  bound of 0.
+* Port skew at SS is 13.9 ps, 1.1 ps under its bound.
+* The sign-off's draw leaves two mutant survivors (30 and 98, the tile root
+  gate's and the issue gate's reset terms), which the grade's bound checks
+  catch (``make grade-checks-1-6``).
+* Bump pattern and placed cells, as for release 1.1 below.
+
+Deliverables
+~~~~~~~~~~~~
+
+``make handoff-1250-1-6`` (PASS, 15 files of each level), the LEF drop-in
+check against release 1.2 (``make check-lef-dropin-1-6``) and the grade's
+integration tables (Bluefin-PCE integration guide, Measured figures of the
+1.25 GHz grade) are of release 1.6, made in the working build on the
+layout that the clean run rebuilt byte for byte.
+
 Release 1.5
 -----------
 

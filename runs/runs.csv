@@ -59,3 +59,4 @@ gate16_trial_1,pce_engine_1250_1_6,signoff,25.0,,8.2,,,,,gates fixed beside thei
 gate16_trial_2,pce_engine_1250_1_6,layout,31.1,,2.0,,,,,rclk 10 ps earlier; tree 30 ps longer; read cone setup 53.8 ps; flow hold at FF +2.0 ps; three write gates above port registers; not taken
 gate16_trial_3,pce_engine_1250_1_6,signoff,20.9,,7.0,,,,,trial 1 with gates above port registers moved onto a copy of their net's driver; partial sign-off PASS; port skew 13.9/13.2/13.6 ps; read cone setup 56.9 ps; released as 1.6
 gate16_trial_4,pce_engine_1250_1_6,layout,17.3,,8.5,,,,,trial 3 with BUFx4f branch buffers; read cone setup 31.0 ps under release 1.3's 33.5; not taken
+clean_signoff_1_6,pce_engine_1250_1_6,signoff,20.9,0,7.0,0,0,9269.3,52563,clean make signoff of 80b5422: nine levels SIGNOFF PASS in 3 h 29 min; all DEFs byte-equal; exit 2 from release 1.4's listed check
