@@ -115,16 +115,10 @@ layout or sign-off run.
      - The loader writes a released bank only from the edge on which the
        broadcast register captures the last operation of the old segment.
        The macro model writes through, so a write during the hold shows.
-     - Not reachable in the design as built.  The hold is ``release_hold &
-       stall_q``, and ``release_hold`` is set only in the cycle after a
-       hand-over edge, whose ``stall_q`` comes from the hand-over cycle.  In
-       that cycle the issue advances onto operation 0 of a pass.  Both stall
-       causes need the next operation to open a segment or a unit, which
-       only operation 0 of a pass does, and every pass has at least 16
-       operations except the layer's last, after which no operation
-       follows.  A probe in every bench run counted 448 hand-overs and no
-       hold.  The hold would matter only for a stall that the design does
-       not have, such as the planned stall before the FIFO runs empty.
+     - The hold is reached from release 1.1 on, because the drain's stall
+       for read slots (row U8) can fall in the cycle after a hand-over.
+       ``handover_gaps`` holds the drain near the last beat of every unit
+       in layers of up to 64 groups and checks every sum.
    * - S3
      - The requirement of 128 MACs per cycle for every layer with 64 or
        more output channels is missed above 80 output channels, because the

@@ -104,7 +104,11 @@ Clocking
 --------
 
 Drive ``clk`` at 889 ps and ``pclk`` at 5 ns in function, and both at 10 ns
-in scan shift.  The two clocks are asynchronous, and every crossing inside
+in scan shift.  ``clk`` runs at its grade's period (the 1.25 GHz grade also
+at 889 ps) and ``pclk`` at 5 ns.  Other periods are not supported, because
+the crossings count cycles of the other clock.  ``pclk`` may stop between
+APB transfers.  A running layer goes on, and STATUS and ``irq`` follow once
+``pclk`` runs again.  The two clocks are asynchronous, and every crossing inside
 the macro is synchronized.  The macro was signed off with 27 ps of setup
 uncertainty on ``clk``, 150 ps on ``pclk`` and 8 ps of hold uncertainty on
 both, which must cover the jitter of your clocks at the pins.
@@ -232,8 +236,8 @@ Programming
 You run a layer like this:
 
 #. Write ``BLOCKS``, ``IN_GROUPS``, ``OUT_GROUPS`` and ``CHUNK``.  For more
-   than 31 groups, choose ``CHUNK`` so that the chunks are equal and of 16 to
-   31 groups (16 at ``G = 64``).
+   than 31 groups, set ``CHUNK`` to ``ceil(G/K)`` with ``K = ceil(G/31)``
+   (17 at ``G = 33``, 22 at ``G = 64``).
 #. Write ``CTRL`` with START and, if wanted, IRQ_EN.  A START written while
    a layer runs waits until that layer has drained.
 #. Send the load stream on the DMA link in the order of the interface
@@ -243,10 +247,9 @@ You run a layer like this:
 The configuration of a layer may be written while the previous layer runs,
 but not while a START is pending.
 
-The engine issues 128 MACs a cycle on layers whose chunks are equal and of
-16 groups or more, with at least 3 input-channel groups.  Unequal chunks cost cycles: in chunks of 17 and 16
-(``G = 33``) the final netlist gave 124.2 MACs a cycle at ``N = 15``
-(``runs/measured_deliverables.rst``).
+With ``CHUNK`` by this rule, 16 or more groups and at least 3
+input-channel groups, the engine issues 128 MACs a cycle.  Other chunkings
+can lose cycles (Bluefin-PCE specification, Throughput).
 
 The 1.25 GHz grade
 ------------------
@@ -259,7 +262,8 @@ check-lef-dropin-1250`` compares the two LEFs and supply straps.  The links
 keep their budgets (400 ps for the DMA, 440 ps for the drain, 2.0 ns for
 APB), so your side of each link has the same time as at 889 ps, and the
 engine's side takes the whole 89 ps.  Drive ``clk`` at 800
-ps in function and at 10 ns in scan shift.  Everything else in this guide
+ps in function, or at 889 ps in a slot clocked for the 1.125 GHz engine,
+and at 10 ns in scan shift.  Everything else in this guide
 holds for the grade.
 
 The grade's product is release 1.6, which gates the register files'

@@ -194,7 +194,9 @@ BUSY             the core runs an accepted layer (synchronized)
 DONE             the last accepted layer has been drained completely; cleared
                  when the core accepts the next start or is reset
                  (synchronized)
-PENDING          a start request has not yet returned to idle
+PENDING          a start request has not yet returned to idle.  It returns
+                 to 0 within eight ``pclk`` cycles after the core accepts
+                 the start.
 CORE_RESET       the core is in reset (synchronized)
 ===============  ===========================================================
 
@@ -255,7 +257,9 @@ No port accepts a transfer while the logic behind it is in reset: the DMA
 and drain links during the core reset, the APB port during the APB reset.
 Minimum lengths are 64 ``clk`` cycles for ``rst_n`` and 8 ``pclk`` cycles
 for ``presetn``, with both clocks running.  The internal resets end two
-cycles of their own clock after the pins rise.  An APB transfer that starts
+cycles of their own clock after the pins rise.  ``pready`` falls at the
+third ``pclk`` edge after ``presetn`` falls and rises at the fourth edge
+after it rises.  An APB transfer that starts
 in the first cycle after ``presetn`` rises waits on ``pready`` and then
 completes normally.  A START written in the first cycles after ``rst_n``
 rises is refused with ``pslverr`` until CORE_RESET reads 0, two ``clk`` and

@@ -420,6 +420,12 @@ clock      period      mode                    domain
 ``pclk``
 =========  ==========  ======================  ===============================
 
+``clk`` runs at its grade's period (800 ps in the 1.25 GHz grade, which
+also runs at 889 ps) and ``pclk`` at 5 ns.  Other periods are not supported.
+An APB reset clears the start request two ``pclk`` cycles before the
+configuration, which is safe only while the core's synchronizer sees the
+request fall within those 10 ns.
+
 ``clk`` and ``pclk`` are asynchronous.  Configuration lives in the ``pclk``
 domain.  A start request crosses to ``clk`` through a synchronized
 handshake, and the core copies the layer's configuration into its own
