@@ -360,6 +360,63 @@ bench-1-6: build/release_1_6/src/applied
 	  echo "== $$target: $$verdict, $$(( $$(date +%s) - start )) s"; \
 	done; test $$fail -eq 0
 
+# Releases 1.7 and 1.8: the locked bench's twelve runs, release 1.1's nine
+# directed runs and the status hand-over test, each on its product's RTL and
+# period. The probe runs the hand-over test on the RTL before the status
+# change, where it must fail at every seed.
+STATUS_BENCH_RUNS = $(RELEASE_1_4_BENCH_RUNS) status_handover:1 status_handover:2
+STATUS_PROBE_RUNS = status_handover:1 status_handover:2
+RELEASE_1_7_RTL_DIR ?= build/release_1_7/src/rtl
+RELEASE_1_8_RTL_DIR ?= build/release_1_8/src/rtl
+RELEASE_1_7_BENCH = build/release_1_7/src/tb/pce_tb_pkg.sv build/release_1_7/src/tb/pce_engine_tb.sv
+RELEASE_1_8_BENCH = build/release_1_8/src/tb/pce_tb_pkg.sv build/release_1_8/src/tb/pce_engine_tb.sv
+
+# $(1) sources, $(2) folder of the logs, $(3) period, $(4) runs; true only if
+# every run ends in BENCH PASS
+define status-bench-runs
+mkdir -p $(2); fail=0; \
+for run in $(4); do test=$${run%%:*}; seed=$${run#*:}; log=$(2)/$$test.$$seed.log; \
+  poppy sim --timescale 1ns/1ps --threads 1 --cache $(2)/cache --top pce_engine_tb $(1) \
+    +test=$$test +seed=$$seed +period_ns=$(3) > $$log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && tail -1 $$log | grep -qx "BENCH PASS"; then echo "$$test seed $$seed: BENCH PASS"; \
+  else echo "$$test seed $$seed: FAIL, $$(grep -m1 -E "ERROR|Error|FAIL" $$log | cut -c1-160)"; fail=1; fi; \
+done; test $$fail -eq 0
+endef
+
+# $(1) sources, $(2) folder of the logs, $(3) period; true only if every
+# probe run fails on a check of the hand-over test
+define status-probe-runs
+mkdir -p $(2); fail=0; \
+for run in $(STATUS_PROBE_RUNS); do test=$${run%%:*}; seed=$${run#*:}; log=$(2)/$$test.$$seed.log; \
+  poppy sim --timescale 1ns/1ps --threads 1 --cache $(2)/cache --top pce_engine_tb $(1) \
+    +test=$$test +seed=$$seed +period_ns=$(3) > $$log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -qE "ERROR: .*(DONE|irq|BUSY)" $$log && ! tail -1 $$log | grep -qx "BENCH PASS"; then \
+    echo "probe $$test seed $$seed: caught, $$(grep -c -E "ERROR|FAIL" $$log) failed checks, first: $$(grep -m1 -E "ERROR|FAIL" $$log | cut -c1-160)"; \
+  else echo "probe $$test seed $$seed: NOT CAUGHT, exit $$status, $$(tail -1 $$log | cut -c1-80)"; fail=1; fi; \
+done; test $$fail -eq 0
+endef
+
+.PHONY: bench-1-7 bench-1-8 status-probe-1-7 status-probe-1-8
+bench-1-7: build/release_1_7/src/applied
+	@echo "bench of release 1.7 on $(RELEASE_1_7_RTL_DIR)"
+	@$(call status-bench-runs,$(call release_1_4_files,$(RELEASE_1_7_RTL_DIR)) \
+	  $(RELEASE_1_7_BENCH),build/release_1_7/bench,$(RELEASE_1_4_PERIOD),$(STATUS_BENCH_RUNS))
+
+bench-1-8: build/release_1_8/src/applied
+	@echo "bench of release 1.8 on $(RELEASE_1_8_RTL_DIR)"
+	@$(call status-bench-runs,$(call release_1_6_files,$(RELEASE_1_8_RTL_DIR)) $(RELEASE_1_8_BENCH),build/release_1_8/bench,\
+	  $(RELEASE_1_6_PERIOD),$(STATUS_BENCH_RUNS))
+
+status-probe-1-7: build/release_1_7/src/applied build/release_1_4/src/applied
+	@echo "status hand-over test of release 1.7 on release 1.5's RTL"
+	@$(call status-probe-runs,$(call release_1_4_files,build/release_1_4/src/rtl) $(RELEASE_1_7_BENCH),\
+	  build/release_1_7/status_probe,$(RELEASE_1_4_PERIOD))
+
+status-probe-1-8: build/release_1_8/src/applied build/release_1_6/src/applied
+	@echo "status hand-over test of release 1.8 on release 1.6's RTL"
+	@$(call status-probe-runs,$(call release_1_6_files,build/release_1_6/src/rtl) $(RELEASE_1_8_BENCH),\
+	  build/release_1_8/status_probe,$(RELEASE_1_6_PERIOD))
+
 print-four-state-sim:
 	@echo $(FOUR_STATE_SIM)
 

@@ -299,4 +299,33 @@ handoff-1250-1-6:
 handoff-1250-1-6-lef:
 	PCE_GRADE=1250 $(MAKE) --no-print-directory $(HANDOFF_1_6)/pce_engine/pce_engine.lef $(HANDOFF_1_6_ARGS)
 
+# Hand-off of releases 1.7 and 1.8
+# Each status ECO's engine with its start's tile, in a folder of its own
+HANDOFF_1_7 = build/handoff_1_7
+HANDOFF_1_7_ARGS = HANDOFF=$(HANDOFF_1_7) HANDOFF_WORK=build/handoff_work_1_7 \
+  HANDOFF_ENGINE_FINAL=$(STATUS17_FINAL) HANDOFF_ENGINE_RESULTS=$(STATUS17_RESULTS) \
+  HANDOFF_ENGINE_SIGNOFF=$(SIGNOFF_RUNS)/pce_engine_1_7
+
+.PHONY: handoff-1-7 handoff-1-7-lef
+handoff-1-7:
+	$(MAKE) --no-print-directory handoff-tile handoff-engine $(HANDOFF_1_7_ARGS)
+	@echo "handoff: release 1.7's engine and its tile in $(HANDOFF_1_7)"
+
+handoff-1-7-lef:
+	$(MAKE) --no-print-directory $(HANDOFF_1_7)/pce_engine/pce_engine.lef $(HANDOFF_1_7_ARGS)
+
+HANDOFF_1_8 = build/handoff_1250_1_8
+HANDOFF_1_8_ARGS = HANDOFF=$(HANDOFF_1_8) HANDOFF_WORK=build/handoff_work_1250_1_8 \
+  HANDOFF_TILE_FINAL=$(TILE1250_FINAL) HANDOFF_TILE_VIEWS=$(TILE1250_VIEWS_5_route) \
+  HANDOFF_TILE_SIGNOFF=$(SIGNOFF_RUNS)/pce_tile_1250 HANDOFF_ENGINE_FINAL=$(STATUS18_FINAL) \
+  HANDOFF_ENGINE_RESULTS=$(STATUS18_RESULTS) HANDOFF_ENGINE_SIGNOFF=$(SIGNOFF_RUNS)/pce_engine_1250_1_8
+
+.PHONY: handoff-1250-1-8 handoff-1250-1-8-lef
+handoff-1250-1-8:
+	PCE_GRADE=1250 $(MAKE) --no-print-directory handoff-tile handoff-engine $(HANDOFF_1_8_ARGS)
+	@echo "handoff: release 1.8's engine and the grade's tile in $(HANDOFF_1_8)"
+
+handoff-1250-1-8-lef:
+	PCE_GRADE=1250 $(MAKE) --no-print-directory $(HANDOFF_1_8)/pce_engine/pce_engine.lef $(HANDOFF_1_8_ARGS)
+
 .DEFAULT_GOAL := $(HANDOFF_SAVED_GOAL)

@@ -91,6 +91,40 @@ $(RELEASE_1_6_NETLIST): $(call stamp,$(RELEASE_1_6_DESIGN) flow/sdc/pce_engine.s
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep "^synth:" $(@D)/synth.log | tail -3
 
+# Synthesize releases 1.7 and 1.8, release 1.4's and release 1.6's sources
+# with the status change, each on its release's settings. The layout takes
+# the change as an ECO; sign-off reads these netlists.
+RELEASE_1_7_DESIGN = designs/pce_engine_1_7.json
+RELEASE_1_7_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_7_DESIGN)"))["files"]))')
+RELEASE_1_7_NETLIST = $(SYNTH_DIR)/pce_engine_1_7/pce_engine.v
+$(RELEASE_1_7_RTL): build/release_1_7/src/applied
+	@test -f $@
+
+$(RELEASE_1_7_NETLIST): $(call stamp,$(RELEASE_1_7_DESIGN) flow/sdc/pce_engine.sdc tools/synth.tcl $(RELEASE_1_7_RTL) $(ENGINE_TILE_LIB))
+	mkdir -p $(@D)
+	@echo "synth: pce_engine of release 1.7, log in $(@D)/synth.log"
+	TILE_LIB=$(ENGINE_TILE_LIB) $(SYNTH_EXE) tools/synth.tcl pce_engine $(RELEASE_1_7_DESIGN) $(@D) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep "^synth:" $(@D)/synth.log | tail -3
+
+RELEASE_1_8_DESIGN = designs/pce_engine_1250_1_8.json
+RELEASE_1_8_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_8_DESIGN)"))["files"]))')
+RELEASE_1_8_NETLIST = $(SYNTH_DIR)/pce_engine_1250_1_8/pce_engine.v
+$(RELEASE_1_8_RTL): build/release_1_8/src/applied
+	@test -f $@
+
+$(RELEASE_1_8_NETLIST): $(call stamp,$(RELEASE_1_8_DESIGN) flow/sdc/pce_engine.sdc flow/sdc/pce_grade_1250.sdc tools/synth.tcl \
+  $(RELEASE_1_8_RTL) $(GRADE_ENGINE_TILE_LIB))
+	mkdir -p $(@D)
+	@echo "synth: pce_engine of release 1.8, log in $(@D)/synth.log"
+	PCE_GRADE=1250 TILE_LIB=$(GRADE_ENGINE_TILE_LIB) $(SYNTH_EXE) tools/synth.tcl pce_engine $(RELEASE_1_8_DESIGN) $(@D) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep "^synth:" $(@D)/synth.log | tail -3
+
+.PHONY: synth-engine-1-7 synth-engine-1250-1-8
+synth-engine-1-7: $(RELEASE_1_7_NETLIST)
+synth-engine-1250-1-8: $(RELEASE_1_8_NETLIST)
+
 # Prove each module that the grade's patches change equal to release 1.1's
 # The drain's cloned port gates are paired with release 1.1's gate, and its
 # copies of the read-back flag are compared once the registers have settled.
