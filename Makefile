@@ -17,9 +17,10 @@ include tools/physical_eco.mk
 include tools/gate_eco.mk
 include tools/gate_eco_1_5.mk
 include tools/release_1_6.mk
+include tools/status_eco.mk
 
 .PHONY: own-checks-1-5 gate-eco-frozen-1-5 gate-eco-readme-picture-1-5 $(OWN_CHECKS_1_5)
-.PHONY: gate-eco-readme-picture release-1-6-readme-picture release-1-4-sources release-1-6-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
+.PHONY: gate-eco-readme-picture release-1-6-readme-picture release-1-4-sources release-1-6-sources release-1-7-sources release-1-8-sources own-checks-1-4 gate-eco-frozen $(OWN_CHECKS_1_4) grade-sources grade-readme-picture integration-figures-1250 own-checks-1250 netlist-throughput-1250 $(OWN_CHECKS_1250) physical-eco-readme-picture physical-eco-frozen own-checks-1-2 hold-cells netlist-throughput-1-2 $(OWN_CHECKS_1_2)
 .PHONY: eco-readme-picture eco-sources eco-frozen segment-windows netlist-throughput-eco own-checks-eco $(OWN_CHECKS_ECO)
 .PHONY: help model cases check-floorplan ci readme-picture check-slvt check-channels check-m1-access own-checks signoff \
   scan-shift-tile scan-shift-engine idle-power netlist-throughput integration-figures flat-timing
@@ -444,6 +445,89 @@ $(GATE15_FROZEN_TABLE): build/pce_engine_1_5/final/eco_frozen.toml
 
 gate-eco-frozen-1-5: $(GATE15_FROZEN_TABLE)
 
+# Own checks of releases 1.7 and 1.8, on each status ECO's final engine with
+# its start's tile. The ECO changes the APB block's status alone, so the
+# register files' clocks and ends are those of releases 1.5 and 1.6.
+STATUS17_SIGNOFF = build/signoff/pce_engine_1_7
+STATUS18_SIGNOFF = build/signoff/pce_engine_1250_1_8
+
+check-slvt-1-7:
+	python3 scripts/check_slvt.py build/pce_tile/final/pce_tile.v $(STATUS17_FINAL)/pce_engine.v
+
+check-channels-1-7:
+	python3 scripts/check_channels.py --def $(STATUS17_FINAL)/pce_engine.def \
+	  --lef build/pce_tile/views_routed/pce_tile.lef
+
+check-m1-access-1-7:
+	$(PYTHON_EXE) scripts/check_m1_access.py $(STATUS17_FINAL)/pce_engine.gds --layouts pce_engine pce_tile
+
+scan-shift-1-7: $(SCAN_CELL_MODELS) $(ICG_MODELS)
+	python3 scripts/scan_shift.py --level pce_engine --netlist $(STATUS17_FINAL)/pce_engine.v \
+	  --tile-netlist $(TILE_FINAL)/pce_tile.v --work build/scan_sim/pce_engine_1_7
+
+idle-power-1-7: $(IDLE_POWER_CELL_MODELS) $(ICG_MODELS)
+	python3 scripts/idle_power.py --design designs/pce_engine_1_7.json --signoff $(STATUS17_SIGNOFF) \
+	  --work build/idle_power/1_7 --max-total-mw 8
+
+flat-timing-1-7:
+	python3 scripts/flat_timing.py --engine $(STATUS17_SIGNOFF) --out build/flat_timing/1_7 --paths 20
+
+netlist-throughput-1-7: $(NETLIST_THROUGHPUT_CELL_MODELS) $(ICG_MODELS)
+	python3 scripts/netlist_throughput.py --engine-final $(STATUS17_FINAL) --tile-final $(TILE_FINAL) \
+	  --design designs/pce_engine_1_7.json \
+	  --work build/netlist_throughput_1_7 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
+
+check-lef-dropin-1-7:
+	$(MAKE) --no-print-directory $(HANDOFF)/pce_engine/pce_engine.lef
+	$(MAKE) --no-print-directory handoff-1-7-lef
+	python3 scripts/check_lef_dropin.py --reference $(HANDOFF)/pce_engine/pce_engine.lef \
+	  --candidate $(HANDOFF_1_7)/pce_engine/pce_engine.lef \
+	  --reference-def $(PHYSICAL_FINAL_DIR)/pce_engine.def --candidate-def $(STATUS17_FINAL)/pce_engine.def
+
+check-slvt-1-8:
+	python3 scripts/check_slvt.py $(GRADE_TILE_FINAL)/pce_tile.v $(STATUS18_FINAL)/pce_engine.v
+
+check-channels-1-8:
+	python3 scripts/check_channels.py --def $(STATUS18_FINAL)/pce_engine.def \
+	  --lef build/pce_tile_1250/views_routed/pce_tile.lef
+
+check-m1-access-1-8:
+	$(PYTHON_EXE) scripts/check_m1_access.py $(STATUS18_FINAL)/pce_engine.gds --layouts pce_engine pce_tile
+
+scan-shift-1-8: $(SCAN_CELL_MODELS) $(ICG_MODELS)
+	python3 scripts/scan_shift.py --level pce_engine --netlist $(STATUS18_FINAL)/pce_engine.v \
+	  --tile-netlist $(GRADE_TILE_FINAL)/pce_tile.v --work build/scan_sim/pce_engine_1250_1_8
+
+idle-power-1-8: $(IDLE_POWER_CELL_MODELS) $(ICG_MODELS)
+	$(GRADE_ENV) python3 scripts/idle_power.py --design designs/pce_engine_1250_1_8.json --signoff $(STATUS18_SIGNOFF) \
+	  --tile-signoff $(GRADE_TILE_SIGNOFF) --work build/idle_power/1_8 --max-total-mw 9
+
+flat-timing-1-8:
+	$(GRADE_ENV) python3 scripts/flat_timing.py --engine $(STATUS18_SIGNOFF) --tile $(GRADE_TILE_SIGNOFF) \
+	  --out build/flat_timing/1_8 --paths 20
+
+netlist-throughput-1-8: $(NETLIST_THROUGHPUT_CELL_MODELS) $(ICG_MODELS)
+	python3 scripts/netlist_throughput.py --engine-final $(STATUS18_FINAL) --tile-final $(GRADE_TILE_FINAL) \
+	  --design designs/pce_engine_1250_1_8.json \
+	  --work build/netlist_throughput_1_8 $(if $(NETLIST_THROUGHPUT_TESTS),--tests $(NETLIST_THROUGHPUT_TESTS))
+
+check-lef-dropin-1-8:
+	$(MAKE) --no-print-directory $(HANDOFF)/pce_engine/pce_engine.lef
+	$(MAKE) --no-print-directory handoff-1250-1-8-lef
+	python3 scripts/check_lef_dropin.py --reference $(HANDOFF)/pce_engine/pce_engine.lef \
+	  --candidate $(HANDOFF_1_8)/pce_engine/pce_engine.lef \
+	  --reference-def $(PHYSICAL_FINAL_DIR)/pce_engine.def --candidate-def $(STATUS18_FINAL)/pce_engine.def
+
+OWN_CHECKS_1_7 = check-slvt-1-7 check-channels-1-7 check-m1-access-1-7 scan-shift-1-7 idle-power-1-7 \
+  flat-timing-1-7 netlist-throughput-1-7 check-lef-dropin-1-7 bench-1-7 status-probe-1-7
+OWN_CHECKS_1_8 = check-slvt-1-8 check-channels-1-8 check-m1-access-1-8 scan-shift-1-8 idle-power-1-8 \
+  flat-timing-1-8 netlist-throughput-1-8 check-lef-dropin-1-8 bench-1-8 status-probe-1-8
+.PHONY: own-checks-1-7 own-checks-1-8 $(OWN_CHECKS_1_7) $(OWN_CHECKS_1_8)
+own-checks-1-7:
+	$(call run-own-checks,$(OWN_CHECKS_1_7),own checks of release 1.7)
+own-checks-1-8:
+	$(call run-own-checks,$(OWN_CHECKS_1_8),own checks of release 1.8)
+
 OWN_CHECKS_1_2 = reset-check-eco check-slvt-1-2 check-channels-1-2 check-m1-access-1-2 scan-shift-1-2 \
   idle-power-1-2 flat-timing-1-2
 
@@ -717,6 +801,43 @@ $(RELEASE_1_6_SRC)/applied: $(GRADE_SRC)/applied \
 
 release-1-6-sources: $(RELEASE_1_6_SRC)/applied
 
+# Sources of releases 1.7 and 1.8
+# Release 1.7's patches (eco/release_1_7/) are applied in order to a copy of
+# release 1.4's sources for release 1.7, the 1.125 GHz product, and to a copy
+# of release 1.6's for release 1.8, the 1.25 GHz product. The copies that
+# they start from stay as they are.
+RELEASE_1_7_SRC = build/release_1_7/src
+RELEASE_1_8_SRC = build/release_1_8/src
+RELEASE_1_7_PATCHES = $(sort $(wildcard eco/release_1_7/*.patch))
+
+$(RELEASE_1_7_SRC)/applied: $(RELEASE_1_4_SRC)/applied \
+  $(call stamp,$(RELEASE_1_7_PATCHES) $(RELEASE_1_4_PATCHES) $(ECO_PATCHES) $(ECO_BASE)) \
+  $(call value-stamp,RELEASE_1_7_PATCHES) $(call value-stamp,RELEASE_1_4_PATCHES)
+	rm -rf $(RELEASE_1_7_SRC)
+	mkdir -p $(RELEASE_1_7_SRC)
+	cp -r $(RELEASE_1_4_SRC)/rtl $(RELEASE_1_4_SRC)/tb $(RELEASE_1_7_SRC)/
+	for file in $(RELEASE_1_7_PATCHES); do \
+	  echo "release 1.7: applying $$file"; \
+	  patch -d $(RELEASE_1_7_SRC) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	touch $@
+
+$(RELEASE_1_8_SRC)/applied: $(RELEASE_1_6_SRC)/applied \
+  $(call stamp,$(RELEASE_1_7_PATCHES) $(RELEASE_1_6_PATCHES) $(RELEASE_1_4_PATCHES) $(GRADE_PATCHES) $(ECO_PATCHES) $(ECO_BASE)) \
+  $(call value-stamp,RELEASE_1_7_PATCHES) $(call value-stamp,RELEASE_1_6_PATCHES) $(call value-stamp,RELEASE_1_4_PATCHES) \
+  $(call value-stamp,GRADE_PATCHES)
+	rm -rf $(RELEASE_1_8_SRC)
+	mkdir -p $(RELEASE_1_8_SRC)
+	cp -r $(RELEASE_1_6_SRC)/rtl $(RELEASE_1_6_SRC)/tb $(RELEASE_1_8_SRC)/
+	for file in $(RELEASE_1_7_PATCHES); do \
+	  echo "release 1.8: applying $$file"; \
+	  patch -d $(RELEASE_1_8_SRC) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	touch $@
+
+release-1-7-sources: $(RELEASE_1_7_SRC)/applied
+release-1-8-sources: $(RELEASE_1_8_SRC)/applied
+
 # The ECO's [frozen] table, with the cells that it changed, for its sign-off
 ECO_FROZEN_TABLE = signoff/pce_engine_eco.frozen.toml
 $(ECO_FROZEN_TABLE): build/pce_engine_eco/final/eco_frozen.toml
@@ -748,18 +869,21 @@ signoff:
 	rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); \
 	$(MAKE) -j 3 --output-sync=target signoff-releases-1-2-1-4 signoff-releases-1-5-1-6 signoff-grade-1250; \
 	. $(SIGNOFF_STATUS)/releases.sh; . $(SIGNOFF_STATUS)/release_1_5.sh; . $(SIGNOFF_STATUS)/release_1_6.sh; \
-	. $(SIGNOFF_STATUS)/grade.sh; \
+	. $(SIGNOFF_STATUS)/grade.sh; . $(SIGNOFF_STATUS)/release_1_7.sh; . $(SIGNOFF_STATUS)/release_1_8.sh; \
 	echo "signoff: tile $$tile, engine $$engine, own checks $$own, eco $$eco, own checks of the eco $$own_eco,\
 	  release 1.2 layout $$physical_layout, release 1.2 $$physical, own checks of release 1.2 $$own_physical,\
 	  release 1.4 $$gate, own checks of release 1.4 $$own_gate, release 1.5 $$gate15,\
 	  own checks of release 1.5 $$own_gate15 and $$own_gate15_beside, 1.25 GHz tile $$tile_grade,\
 	  1.25 GHz engine $$engine_grade, own checks of the 1.25 GHz grade $$own_grade,\
-	  release 1.6 $$gate16, own checks of release 1.6 $$own_gate16 and $$own_gate16_beside (0 is a pass)"; \
+	  release 1.6 $$gate16, own checks of release 1.6 $$own_gate16 and $$own_gate16_beside,\
+	  release 1.7 $$status17, own checks of release 1.7 $$own_status17,\
+	  release 1.8 $$status18, own checks of release 1.8 $$own_status18 (0 is a pass)"; \
 	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$own_eco -eq 0 -a $$physical_layout -eq 0 \
 	  -a $$physical -eq 0 -a $$own_physical -eq 0 -a $$gate -eq 0 -a $$own_gate -eq 0 \
 	  -a $$gate15 -eq 0 -a $$own_gate15 -eq 0 -a $$own_gate15_beside -eq 0 \
 	  -a $$tile_grade -eq 0 -a $$engine_grade -eq 0 -a $$own_grade -eq 0 \
-	  -a $$gate16 -eq 0 -a $$own_gate16 -eq 0 -a $$own_gate16_beside -eq 0
+	  -a $$gate16 -eq 0 -a $$own_gate16 -eq 0 -a $$own_gate16_beside -eq 0 \
+	  -a $$status17 -eq 0 -a $$own_status17 -eq 0 -a $$status18 -eq 0 -a $$own_status18 -eq 0
 
 # Once release 1.2 is laid out, releases 1.2 and 1.4, releases 1.5 and 1.6,
 # and the 1.25 GHz grade are signed off in three chains side by side, five
@@ -784,13 +908,31 @@ signoff-release-1-5:
 	echo "gate15=$$gate15 own_gate15=$$own_gate15" > $(SIGNOFF_STATUS)/release_1_5.sh.$$$$; \
 	mv $(SIGNOFF_STATUS)/release_1_5.sh.$$$$ $(SIGNOFF_STATUS)/release_1_5.sh
 
-# Release 1.6 follows release 1.5 in its chain. Its layout waits until the
-# grade's chain has laid out the grade's tile and engine, which it reads, and
-# its own checks until the grade is signed off.
+# Releases 1.7, 1.6 and 1.8 follow release 1.5 in its chain, each ECO after
+# its start. Release 1.6's layout waits until the grade's chain has laid out
+# the grade's tile and engine, which it reads, and its own checks until the
+# grade is signed off.
 signoff-releases-1-5-1-6:
 	$(MAKE) signoff-release-1-5; \
+	$(MAKE) signoff-release-1-7; \
 	for wait in $$(seq 360); do [ -e $(SIGNOFF_STATUS)/grade_layout ] && break; sleep 30; done; \
-	$(MAKE) signoff-release-1-6
+	$(MAKE) signoff-release-1-6; \
+	$(MAKE) signoff-release-1-8
+
+.PHONY: signoff-release-1-7 signoff-release-1-8
+signoff-release-1-7:
+	$(MAKE) release-1-7-sources $(RELEASE_1_7_NETLIST) engine-status-eco-1-7 status-eco-frozen-1-7 && \
+	  $(SIGNOFF_EXE) run signoff/pce_engine_1_7.toml -j $(SIGNOFF_SIDE_JOBS); status17=$$?; \
+	$(MAKE) own-checks-1-7; own_status17=$$?; \
+	echo "status17=$$status17 own_status17=$$own_status17" > $(SIGNOFF_STATUS)/release_1_7.sh.$$$$; \
+	mv $(SIGNOFF_STATUS)/release_1_7.sh.$$$$ $(SIGNOFF_STATUS)/release_1_7.sh
+
+signoff-release-1-8:
+	$(MAKE) release-1-8-sources $(RELEASE_1_8_NETLIST) engine-status-eco-1-8 status-eco-frozen-1-8 && \
+	  $(SIGNOFF_EXE) run signoff/pce_engine_1250_1_8.toml -j $(SIGNOFF_SIDE_JOBS); status18=$$?; \
+	$(MAKE) own-checks-1-8; own_status18=$$?; \
+	echo "status18=$$status18 own_status18=$$own_status18" > $(SIGNOFF_STATUS)/release_1_8.sh.$$$$; \
+	mv $(SIGNOFF_STATUS)/release_1_8.sh.$$$$ $(SIGNOFF_STATUS)/release_1_8.sh
 
 signoff-release-1-6:
 	$(MAKE) release-1-6-sources engine-1250-1-6-final engine-1250-1-6-sources && \

@@ -190,10 +190,13 @@ addr    name            access  reset        fields
 ===============  ===========================================================
 status bit       meaning
 ===============  ===========================================================
-BUSY             the core runs an accepted layer (synchronized)
-DONE             the last accepted layer has been drained completely; cleared
-                 when the core accepts the next start or is reset
-                 (synchronized)
+BUSY             the core runs an accepted layer (synchronized).  After a
+                 START taken while BUSY is 1, it stays 1 until PENDING
+                 returns to 0.
+DONE             the last accepted layer has been drained completely
+                 (synchronized).  It is cleared when the core accepts the
+                 next start or is reset, and stays 0 at the end of a layer
+                 behind which an accepted START waits.
 PENDING          a start request has not yet returned to idle.  It returns
                  to 0 within eight ``pclk`` cycles after the core accepts
                  the start.

@@ -431,9 +431,15 @@ domain.  A start request crosses to ``clk`` through a synchronized
 handshake, and the core copies the layer's configuration into its own
 registers when it accepts the start.  An APB reset alone therefore never
 disturbs a running layer.  Busy, done and a core-in-reset level cross back
-through two-flop synchronizers.  The core-in-reset level clears a pending
-request, and the core accepts only a request that rises after its own reset
-has ended, so either reset returns the handshake to idle.
+through two-flop synchronizers.  When a layer ends with a START waiting,
+the core shows busy 0 and done 1 for a single ``clk`` cycle before it
+accepts the waiting request, which a synchronizer passes on or not by the
+phase of ``pclk`` alone.  So from a START taken while STATUS.BUSY is 1 until
+that request has returned to idle, the APB block shows BUSY as 1 and DONE
+and ``irq`` as 0 (register ``queued``, from release 1.7 on).  The
+core-in-reset level clears a pending request, and the core accepts only a
+request that rises after its own reset has ended, so either reset returns
+the handshake to idle.
 
 ASAP7 scan flops have no asynchronous reset, so ``rst_n`` and ``presetn``
 are synchronized by two flops in their own domain and applied synchronously.
