@@ -374,24 +374,26 @@ RELEASE_1_8_BENCH = build/release_1_8/src/tb/pce_tb_pkg.sv build/release_1_8/src
 # $(1) sources, $(2) folder of the logs, $(3) period, $(4) runs; true only if
 # every run ends in BENCH PASS
 define status-bench-runs
-mkdir -p $(2); fail=0; \
-for run in $(4); do test=$${run%%:*}; seed=$${run#*:}; log=$(2)/$$test.$$seed.log; \
-  poppy sim --timescale 1ns/1ps --threads 1 --cache $(2)/cache --top pce_engine_tb $(1) \
-    +test=$$test +seed=$$seed +period_ns=$(3) > $$log 2>&1; status=$$?; \
+mkdir -p $(strip $(2)); fail=0; \
+for run in $(4); do test=$${run%%:*}; seed=$${run#*:}; log=$(strip $(2))/$$test.$$seed.log; \
+  poppy sim --timescale 1ns/1ps --threads 1 --cache $(strip $(2))/cache --top pce_engine_tb $(1) \
+    +test=$$test +seed=$$seed +period_ns=$(strip $(3)) > $$log 2>&1; status=$$?; \
   if [ $$status -eq 0 ] && tail -1 $$log | grep -qx "BENCH PASS"; then echo "$$test seed $$seed: BENCH PASS"; \
   else echo "$$test seed $$seed: FAIL, $$(grep -m1 -E "ERROR|Error|FAIL" $$log | cut -c1-160)"; fail=1; fi; \
 done; test $$fail -eq 0
 endef
 
 # $(1) sources, $(2) folder of the logs, $(3) period; true only if every
-# probe run fails on a check of the hand-over test
+# probe run fails on a check of the hand-over test. The simulator exits 0
+# when the bench reports a failed check, so the log decides.
 define status-probe-runs
-mkdir -p $(2); fail=0; \
-for run in $(STATUS_PROBE_RUNS); do test=$${run%%:*}; seed=$${run#*:}; log=$(2)/$$test.$$seed.log; \
-  poppy sim --timescale 1ns/1ps --threads 1 --cache $(2)/cache --top pce_engine_tb $(1) \
-    +test=$$test +seed=$$seed +period_ns=$(3) > $$log 2>&1; status=$$?; \
-  if [ $$status -ne 0 ] && grep -qE "ERROR: .*(DONE|irq|BUSY)" $$log && ! tail -1 $$log | grep -qx "BENCH PASS"; then \
-    echo "probe $$test seed $$seed: caught, $$(grep -c -E "ERROR|FAIL" $$log) failed checks, first: $$(grep -m1 -E "ERROR|FAIL" $$log | cut -c1-160)"; \
+mkdir -p $(strip $(2)); fail=0; \
+for run in $(STATUS_PROBE_RUNS); do test=$${run%%:*}; seed=$${run#*:}; log=$(strip $(2))/$$test.$$seed.log; \
+  poppy sim --timescale 1ns/1ps --threads 1 --cache $(strip $(2))/cache --top pce_engine_tb $(1) \
+    +test=$$test +seed=$$seed +period_ns=$(strip $(3)) > $$log 2>&1; status=$$?; \
+  if grep -q "^BENCH FAIL" $$log && grep -qE "ERROR: status_handover .*(DONE|irq|BUSY)" $$log \
+    && ! tail -1 $$log | grep -qx "BENCH PASS"; then \
+    echo "probe $$test seed $$seed: caught, $$(grep -c "ERROR: status_handover" $$log) failed checks, first: $$(grep -m1 "ERROR: status_handover" $$log | cut -c1-200)"; \
   else echo "probe $$test seed $$seed: NOT CAUGHT, exit $$status, $$(tail -1 $$log | cut -c1-80)"; fail=1; fi; \
 done; test $$fail -eq 0
 endef

@@ -68,6 +68,15 @@ ci-bench-1-6: build/release_1_6/src/applied
 	$(SIGNOFF_EXE) run signoff/pce_engine_1250_1_6.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_bench_1_6
 
+# Source checks of releases 1.7 and 1.8 on their patched copies
+.PHONY: ci-bench-1-7 ci-bench-1-8
+ci-bench-1-7: build/release_1_7/src/applied
+	$(SIGNOFF_EXE) run signoff/pce_engine_1_7.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_bench_1_7
+ci-bench-1-8: build/release_1_8/src/applied
+	$(SIGNOFF_EXE) run signoff/pce_engine_1250_1_8.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_bench_1_8
+
 # Export the grade's tile after global placement
 $(CI_DIR)/pce_tile_1250/pce_tile.def: $(call stamp,$(TILE1250_RESULTS)/3_3_place_gp.odb flow/scripts/gp_checks.tcl $(TILE_SDC))
 	rm -f $@
@@ -89,6 +98,12 @@ ci-early-1250: $(CI_DIR)/pce_tile_1250/pce_tile.def $(SYNTH_DIR)/pce_engine_1250
 ci-early-1-6: $(RELEASE_1_6_NETLIST)
 	$(SIGNOFF_EXE) run signoff/pce_engine_1250_1_6.toml --early $(RELEASE_1_6_NETLIST) -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_early_pce_engine_1250_1_6
+
+# Early constraint checks of release 1.8 on its synthesized netlist
+.PHONY: ci-early-1-8
+ci-early-1-8: $(RELEASE_1_8_NETLIST)
+	$(SIGNOFF_EXE) run signoff/pce_engine_1250_1_8.toml --early $(RELEASE_1_8_NETLIST) -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_early_pce_engine_1250_1_8
 
 # Early constraint checks: the tile on its placement, the engine on its netlist
 .PHONY: ci-early-tile ci-early-engine
