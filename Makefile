@@ -119,7 +119,8 @@ segment-windows:
 # The source checks of both levels and the tile's flow run side by side.
 ci: model segment-windows
 	$(MAKE) -j 5 --output-sync=target ci-bench-pce_engine ci-bench-pce_tile ci-bench-eco ci-bench-1250 ci-grade-checks \
-	  ci-bench-1-4 ci-bench-1-5 ci-bench-1-6 ci-checks-1-4 bench-1-6 ci-layout
+	  ci-bench-1-4 ci-bench-1-5 ci-bench-1-6 ci-checks-1-4 bench-1-6 ci-bench-1-7 ci-bench-1-8 status-probe-1-7 \
+	  status-probe-1-8 ci-layout
 	@echo "ci: every check passed"
 
 .PHONY: ci-layout
@@ -131,6 +132,7 @@ ci-layout:
 	$(MAKE) ci-early-engine
 	$(MAKE) ci-early-1250
 	$(MAKE) ci-early-1-6
+	$(MAKE) ci-early-1-8
 
 # Own checks of the final layouts
 check-slvt:
