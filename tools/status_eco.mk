@@ -88,6 +88,31 @@ endef
 
 $(foreach level,STATUS17 STATUS18,$(eval $(call status-eco,$(level))))
 
+# Worst paths at the register files' ends on each final database, read as
+# those of its start
+$(STATUS17_FINAL)/macro_ends_1_7.tsv: $(call stamp,$(STATUS17_RESULTS)/6_final.odb flow/scripts/macro_ends.tcl)
+	mkdir -p $(@D)
+	$(STATUS17_ORFS) run RUN_SCRIPT=flow/scripts/macro_ends.tcl RUN_LOG_NAME_STEM=ends_1_7 ECO_HOOKS=$(ECO_HOOKS) \
+	  ENDS_ODB=$(STATUS17_RESULTS)/6_final.odb ENDS_REPORT=$@
+$(STATUS18_FINAL)/macro_ends_1_8.tsv: $(call stamp,$(STATUS18_RESULTS)/6_final.odb flow/scripts/macro_ends.tcl)
+	mkdir -p $(@D)
+	$(STATUS18_ORFS) run RUN_SCRIPT=flow/scripts/macro_ends.tcl RUN_LOG_NAME_STEM=ends_1_8 ECO_HOOKS=$(ECO_HOOKS) \
+	  ENDS_ODB=$(STATUS18_RESULTS)/6_final.odb ENDS_REPORT=$@
+
+# Pictures of each final engine, drawn as its start's are
+$(PICTURES)/pce_engine_1_7.png: $(call stamp,$(STATUS17_FINAL)/pce_engine.def flow/scripts/save_eco_picture.tcl)
+	rm -f $@
+	$(PICTURE_MAKE) $(ENGINE_ARGS) run RUN_SCRIPT=flow/scripts/save_eco_picture.tcl RUN_LOG_NAME_STEM=picture_1_7 \
+	  PICTURE_DEF=$(STATUS17_FINAL)/pce_engine.def PICTURE_CHANGES=$(STATUS17_FINAL)/eco_changes.tsv \
+	  PICTURE_STEM=$(PICTURES)/pce_engine_1_7
+	test -s $@
+$(PICTURES)/pce_engine_1250_1_8.png: $(call stamp,$(STATUS18_FINAL)/pce_engine.def flow/scripts/save_eco_picture.tcl)
+	rm -f $@
+	$(PICTURE_MAKE) $(ENGINE16_ARGS) run RUN_SCRIPT=flow/scripts/save_eco_picture.tcl RUN_LOG_NAME_STEM=picture_1_8 \
+	  PICTURE_DEF=$(STATUS18_FINAL)/pce_engine.def PICTURE_CHANGES=$(STATUS18_FINAL)/eco_changes.tsv \
+	  PICTURE_STEM=$(PICTURES)/pce_engine_1250_1_8
+	test -s $@
+
 # Each level's [frozen] table, for its sign-off
 signoff/pce_engine_1_7.frozen.toml: $(STATUS17_FINAL)/eco_frozen.toml
 	cp $< $@
