@@ -65,6 +65,28 @@ pce_engine_1250_1_6,setup_slack_ns,0.020861
 pce_engine_1250_1_6,synth_cells,29342
 pce_engine_1250_1_6,timed_endpoints,62926
 pce_engine_1250_1_6,wire_length_um,615164
+pce_engine_1250_1_8,bench_idle_end_ns,1754
+pce_engine_1250_1_8,bench_idle_start_ns,154
+pce_engine_1250_1_8,bench_lanes,4
+pce_engine_1250_1_8,bench_macs_per_cycle,128
+pce_engine_1250_1_8,bench_macs_per_cycle_g64,128
+pce_engine_1250_1_8,bench_macs_per_cycle_unequal,128
+pce_engine_1250_1_8,bench_workload_end_ns,6932.4
+pce_engine_1250_1_8,bench_workload_start_ns,2017.2
+pce_engine_1250_1_8,cell_area_um2,9270.43
+pce_engine_1250_1_8,core_area_um2,21681.9
+pce_engine_1250_1_8,die_area_um2,55809.8
+pce_engine_1250_1_8,excepted_endpoints,194
+pce_engine_1250_1_8,exceptions,10
+pce_engine_1250_1_8,hold_slack_ns,0.007025
+pce_engine_1250_1_8,macs_per_cycle_per_lane,32
+pce_engine_1250_1_8,max_delays_ns,15.8
+pce_engine_1250_1_8,period_ns,0.8
+pce_engine_1250_1_8,power_mw,209.725
+pce_engine_1250_1_8,setup_slack_ns,0.020861
+pce_engine_1250_1_8,synth_cells,28543
+pce_engine_1250_1_8,timed_endpoints,62930
+pce_engine_1250_1_8,wire_length_um,615189
 pce_engine_1_2,bench_idle_end_ns,1932.24
 pce_engine_1_2,bench_idle_start_ns,154.242
 pce_engine_1_2,bench_lanes,4
@@ -131,6 +153,28 @@ pce_engine_1_5,setup_slack_ns,0.028821
 pce_engine_1_5,synth_cells,28252
 pce_engine_1_5,timed_endpoints,62708
 pce_engine_1_5,wire_length_um,579867
+pce_engine_1_7,bench_idle_end_ns,1932.24
+pce_engine_1_7,bench_idle_start_ns,154.242
+pce_engine_1_7,bench_lanes,4
+pce_engine_1_7,bench_macs_per_cycle,128
+pce_engine_1_7,bench_macs_per_cycle_g64,128
+pce_engine_1_7,bench_macs_per_cycle_unequal,128
+pce_engine_1_7,bench_workload_end_ns,7684.96
+pce_engine_1_7,bench_workload_start_ns,2222.95
+pce_engine_1_7,cell_area_um2,8836.53
+pce_engine_1_7,core_area_um2,21681.9
+pce_engine_1_7,die_area_um2,55809.8
+pce_engine_1_7,excepted_endpoints,194
+pce_engine_1_7,exceptions,10
+pce_engine_1_7,hold_slack_ns,0.008128
+pce_engine_1_7,macs_per_cycle_per_lane,32
+pce_engine_1_7,max_delays_ns,15.889
+pce_engine_1_7,period_ns,0.889
+pce_engine_1_7,power_mw,186.606
+pce_engine_1_7,setup_slack_ns,0.028821
+pce_engine_1_7,synth_cells,28267
+pce_engine_1_7,timed_endpoints,62712
+pce_engine_1_7,wire_length_um,579918
 pce_engine_eco,bench_idle_end_ns,1932.24
 pce_engine_eco,bench_idle_start_ns,154.242
 pce_engine_eco,bench_lanes,4
