@@ -92,6 +92,19 @@ gate-eco-readme-picture-1-5: build/pictures/pce_engine_1_5.png
 	mkdir -p doc/images
 	convert build/pictures/pce_engine_1_5_marked.png -resize 480x doc/images/pce_engine_1_5_routed.png
 
+# Pictures of releases 1.7 and 1.8, with the status ECO's cells marked
+.PHONY: status-eco-readme-pictures
+status-eco-readme-pictures: build/pictures/pce_engine_1_7.png build/pictures/pce_engine_1250_1_8.png
+	python3 scripts/eco_overlay.py --def build/pce_engine_1_7/final/pce_engine.def \
+	  --changes build/pce_engine_1_7/final/eco_changes.tsv --picture build/pictures/pce_engine_1_7.png \
+	  --ring 40 --out build/pictures/pce_engine_1_7_marked.png
+	python3 scripts/eco_overlay.py --def build/pce_engine_1250_1_8/final/pce_engine.def \
+	  --changes build/pce_engine_1250_1_8/final/eco_changes.tsv --picture build/pictures/pce_engine_1250_1_8.png \
+	  --ring 40 --out build/pictures/pce_engine_1250_1_8_marked.png
+	mkdir -p doc/images
+	convert build/pictures/pce_engine_1_7_marked.png -resize 480x doc/images/pce_engine_1_7_routed.png
+	convert build/pictures/pce_engine_1250_1_8_marked.png -resize 480x doc/images/pce_engine_1250_1_8_routed.png
+
 # Picture of the 1.25 GHz grade's routed engine
 grade-readme-picture: build/pictures/pce_engine_1250_routed.png
 	mkdir -p doc/images
@@ -520,10 +533,30 @@ check-lef-dropin-1-8:
 	  --candidate $(HANDOFF_1_8)/pce_engine/pce_engine.lef \
 	  --reference-def $(PHYSICAL_FINAL_DIR)/pce_engine.def --candidate-def $(STATUS18_FINAL)/pce_engine.def
 
+# The register files' clock pins and gates and their ends, bounded as in
+# releases 1.5 and 1.6, against the same references
+check-macro-clocks-1-7:
+	python3 scripts/macro_clocks.py --before $(PHYSICAL_SIGNOFF) --after $(STATUS17_SIGNOFF) \
+	  --changed-nets $(STATUS17_FINAL)/eco_changes.tsv --out build/macro_clocks/1_7
+
+check-macro-ends-1-7: $(GATE_FINAL)/macro_ends_1_2.tsv $(STATUS17_FINAL)/macro_ends_1_7.tsv
+	python3 scripts/macro_ends_check.py --reference $(GATE_FINAL)/macro_ends_1_2.tsv \
+	  --candidate $(STATUS17_FINAL)/macro_ends_1_7.tsv
+
+check-macro-clocks-1-8:
+	$(GRADE_ENV) python3 scripts/macro_clocks.py --rebuilt --before $(GRADE_ENGINE_SIGNOFF) --after $(STATUS18_SIGNOFF) \
+	  --tile $(GRADE_TILE_SIGNOFF) --def $(STATUS18_FINAL)/pce_engine.def --lef $(REGFILE_LEF) $(GATE_CELL_LEF) \
+	  --out build/macro_clocks/1_8
+
+check-macro-ends-1-8: $(RELEASE16_ENDS_1_3) $(STATUS18_FINAL)/macro_ends_1_8.tsv
+	python3 scripts/macro_ends_check.py --reference $(RELEASE16_ENDS_1_3) --candidate $(STATUS18_FINAL)/macro_ends_1_8.tsv
+
 OWN_CHECKS_1_7 = check-slvt-1-7 check-channels-1-7 check-m1-access-1-7 scan-shift-1-7 idle-power-1-7 \
-  flat-timing-1-7 netlist-throughput-1-7 check-lef-dropin-1-7 bench-1-7 status-probe-1-7
+  flat-timing-1-7 netlist-throughput-1-7 check-lef-dropin-1-7 check-macro-clocks-1-7 check-macro-ends-1-7 \
+  bench-1-7 status-probe-1-7
 OWN_CHECKS_1_8 = check-slvt-1-8 check-channels-1-8 check-m1-access-1-8 scan-shift-1-8 idle-power-1-8 \
-  flat-timing-1-8 netlist-throughput-1-8 check-lef-dropin-1-8 bench-1-8 status-probe-1-8
+  flat-timing-1-8 netlist-throughput-1-8 check-lef-dropin-1-8 check-macro-clocks-1-8 check-macro-ends-1-8 \
+  bench-1-8 status-probe-1-8
 .PHONY: own-checks-1-7 own-checks-1-8 $(OWN_CHECKS_1_7) $(OWN_CHECKS_1_8)
 own-checks-1-7:
 	$(call run-own-checks,$(OWN_CHECKS_1_7),own checks of release 1.7)

@@ -800,6 +800,20 @@ and each gate's clock-pin slew within 60 ps at SS, TT and FF, port skew at
 most 15 ps at each corner, the total idle power at most 9 mW, and the
 workload power at most 215 mW.
 
+Releases 1.7 and 1.8
+--------------------
+
+Releases 1.7 and 1.8 are releases 1.5 and 1.6 with the status hold of
+Clocks, resets and modes (``eco/release_1_7/``), and nothing else changes:
+the function, pipeline and latency, the tiles, the register file gates and
+the clock trees, the outline, the pins and the straps are their
+predecessors'.  Each is an ECO of its predecessor's routed engine.  The
+register ``u_apb.queued``, on a ``pclk`` leaf beside the APB block and on
+scan chain 16, and eight cells are added, and the three functional loads of
+the busy and done synchronizers move onto the shown levels (run record
+Status ECO of releases 1.7 and 1.8).  Release 1.7 holds release 1.5's
+limits and release 1.8 release 1.6's.
+
 Reference model
 ---------------
 

@@ -60,3 +60,5 @@ gate16_trial_2,pce_engine_1250_1_6,layout,31.1,,2.0,,,,,rclk 10 ps earlier; tree
 gate16_trial_3,pce_engine_1250_1_6,signoff,20.9,,7.0,,,,,trial 1 with gates above port registers moved onto a copy of their net's driver; partial sign-off PASS; port skew 13.9/13.2/13.6 ps; read cone setup 56.9 ps; released as 1.6
 gate16_trial_4,pce_engine_1250_1_6,layout,17.3,,8.5,,,,,trial 3 with BUFx4f branch buffers; read cone setup 31.0 ps under release 1.3's 33.5; not taken
 clean_signoff_1_6,pce_engine_1250_1_6,signoff,20.9,0,7.0,0,0,9269.3,52563,clean make signoff of 80b5422: nine levels SIGNOFF PASS in 3 h 29 min; all DEFs byte-equal; exit 2 from release 1.4's listed check
+status_eco_1_7,pce_engine_1_7,signoff,28.8,0,8.1,0,0,8836.5,49993,status hold ECO of release 1.5's final engine; 9 logic cells added and 1 removed; SIGNOFF PASS 30 checks; recorded; released as 1.7
+status_eco_1_8,pce_engine_1250_1_8,signoff,20.9,0,7.0,0,0,9270.4,52572,status hold ECO of release 1.6's final engine; 9 logic cells added; first try stopped on the dont_touch test_mode net; SIGNOFF PASS 30 checks; recorded; released as 1.8

@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--changes", required=True, help="eco_changes.tsv of the ECO")
     parser.add_argument("--picture", required=True, help="picture of the whole die")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--ring", type=float, default=0.0,
+                        help="radius in pixels of a white ring drawn around each added cell as well")
     arguments = parser.parse_args()
 
     # read the added logic cells
@@ -48,8 +50,15 @@ def main():
         px = (x - die[0]) * scale_x
         py = height - (y - die[1]) * scale_y
         draw.append(f"circle {px:.1f},{py:.1f} {px + 1.5:.1f},{py:.1f}")
-    subprocess.run(["convert", arguments.picture, "-fill", "yellow", "-stroke", "none", "-draw", " ".join(draw),
-                    arguments.out], check=True)
+    command = ["convert", arguments.picture, "-fill", "yellow", "-stroke", "none", "-draw", " ".join(draw)]
+
+    # ring a change of a few cells, which the dots alone leave unseen
+    if arguments.ring > 0:
+        rings = [f"circle {(x - die[0]) * scale_x:.1f},{height - (y - die[1]) * scale_y:.1f} "
+                 f"{(x - die[0]) * scale_x + arguments.ring:.1f},{height - (y - die[1]) * scale_y:.1f}"
+                 for x, y in places.values()]
+        command += ["-fill", "none", "-stroke", "white", "-strokewidth", "3", "-draw", " ".join(rings)]
+    subprocess.run(command + [arguments.out], check=True)
     print(f"eco overlay: wrote {arguments.out}")
     return 0
 
