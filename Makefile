@@ -535,9 +535,10 @@ check-lef-dropin-1-8:
 
 # The register files' clock pins and gates and their ends, bounded as in
 # releases 1.5 and 1.6, against the same references
+# Release 1.7 keeps release 1.5's changed clock nets, so release 1.5's table names them
 check-macro-clocks-1-7:
 	python3 scripts/macro_clocks.py --before $(PHYSICAL_SIGNOFF) --after $(STATUS17_SIGNOFF) \
-	  --changed-nets $(STATUS17_FINAL)/eco_changes.tsv --out build/macro_clocks/1_7
+	  --changed-nets $(GATE15_FINAL_DIR)/eco_changes.tsv --out build/macro_clocks/1_7
 
 check-macro-ends-1-7: $(GATE_FINAL)/macro_ends_1_2.tsv $(STATUS17_FINAL)/macro_ends_1_7.tsv
 	python3 scripts/macro_ends_check.py --reference $(GATE_FINAL)/macro_ends_1_2.tsv \

@@ -10,6 +10,15 @@ memories and the top-level logic.  The ports, streams and registers are
 described in the Bluefin-PCE interface document, and the function and the
 timing budgets in the Bluefin-PCE specification.
 
+The current products are release 1.7 at 1.125 GHz and release 1.8 at
+1.25 GHz.  Each is release 1.5 or 1.6 with the status hold of the interface
+document (Registers), made as an ECO that adds one register and eight cells
+beside the APB block, so its outline, pins, straps and timing budgets are
+its predecessor's, and its clock tree too but for one more sink on a
+``pclk`` leaf.  ``make handoff-1-7`` and ``make
+handoff-1250-1-8`` write their views in the same form as those below, into
+``build/handoff_1_7/`` and ``build/handoff_1250_1_8/``.
+
 The layout figures that you need are generated from the final layouts and
 the sign-off runs into ``doc/integration_figures.rst``, which is included at
 the end of this guide (Measured figures), for release 1.5.  Each of its
