@@ -1,6 +1,89 @@
 Bluefin-PCE releases
 ====================
 
+Releases 1.7 and 1.8
+--------------------
+
+Releases 1.7 and 1.8 are releases 1.5 (1.125 GHz) and 1.6 (1.25 GHz) with
+one change to the APB block (``eco/release_1_7/``).  When a layer ended
+with a START waiting, the core showed busy 0 and done 1 for a single
+``clk`` cycle before it accepted the waiting request, and the
+synchronizers into ``pclk`` passed that on or not by the phase of the
+clocks alone: ``irq`` and STATUS.DONE could pulse for one ``pclk`` cycle,
+and BUSY dip, while the waiting layer had only just begun.  A START taken
+while BUSY reads 1 now holds BUSY at 1 and DONE and ``irq`` at 0 until its
+request has returned to idle (Bluefin-PCE specification, Clocks, resets and
+modes; interface document, Registers).  Each release is an ECO of its
+predecessor's routed engine, which adds one register and eight cells
+beside the APB block and moves three loads (run record Status ECO of
+releases 1.7 and 1.8).  Releases 1.0 to 1.6 and their scripts do not
+change.
+
+Verdicts
+~~~~~~~~
+
+``pce_engine_1_7`` and ``pce_engine_1250_1_8`` each gave SIGNOFF PASS with
+30 checks in their first sign-off, which wrote their records
+(``--record``), in a build of commit ``726e530`` in which releases 1.1,
+1.2, 1.5 and 1.6 were rebuilt with final DEFs byte-equal to the clean run
+of ``80b5422``.  ``pce_tile`` (28) and ``pce_tile_1250`` (28) passed again
+in the same build.  Every own check of both releases passed.
+
+Deliverables: ``make handoff-1-7`` and ``make handoff-1250-1-8`` (PASS, 15
+files of each level).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Each release beside its predecessor.  The figures not of the sign-off come
+from ``make bench-1-7``, ``bench-1-8``, ``status-probe-1-7`` and
+``status-probe-1-8`` (the status at a hand-over), ``make
+check-macro-clocks-1-7`` and ``-1-8``, ``make check-macro-ends-1-7`` and
+``-1-8``, ``make idle-power-1-7`` and ``-1-8``,
+``make flat-timing-1-7`` and ``-1-8``, ``make check-slvt-1-7`` and ``-1-8``
+and ``make netlist-throughput-1-7`` and ``-1-8``.
+
+=======================================  ===============  ===============  ===============  ===============
+target                                   1.7              1.5              1.8              1.6
+=======================================  ===============  ===============  ===============  ===============
+sign-off                                 PASS, 30         PASS, 31         PASS, 30         PASS, 30
+DONE, ``irq`` and BUSY behind a START    held, 2 x 128    fail, both       held, 2 x 128    fail, both
+                                         trials           seeds            trials           seeds
+port skew at SS, TT, FF (ps)             10.9, 11.6,      10.9, 11.6,      13.9, 13.2,      13.9, 13.2,
+                                         11.9             11.9             13.6             13.6
+slew at the register file clock pins     35.3 ps          35.3 ps          38.8 ps          38.8 ps
+slew at the gates' clock pins            19.5 ps          19.5 ps          33.0 ps          33.0 ps
+write port hold at FF                    +10.3 ps         +10.3 ps         +13.2 ps         +13.2 ps
+read cone setup at SS                    +38.1 ps         +38.1 ps         +56.9 ps         +56.9 ps
+gates' clock-gating setup / hold         +228.5 / +87.3   +228.5 / +87.3   +100.0 / +97.7   +100.0 / +97.7
+setup at SS, hold at FF, engine          +28.8 / +8.1     +28.8 / +8.1     +20.9 / +7.0     +20.9 / +7.0
+idle power at TT                         5.09 mW          5.09 mW          5.92 mW          5.92 mW
+power at TT on the workload              186.6 mW         186.6 mW         209.7 mW         209.7 mW
+flat timing, setup at SS / hold at FF    +25.9 / +5.86    +24.8 / +6.20    +3.95 / +7.03    +3.95 / +7.03
+SLVT share of the engine's cells         9.8%             9.8%             18.4%            18.5%
+static IR drop of the engine             1.82%            1.82%            2.05%            2.05%
+MACs a cycle, G = 16, 64 and 33          128.0            128.0            128.0            128.0
+latency, index read to acc. write        7                7                7                7
+=======================================  ===============  ===============  ===============  ===============
+
+Every bound is the predecessor's, whose locked limits each release's
+sign-off includes.
+
+Open
+~~~~
+
+* No clean ``make signoff`` of releases 1.7 and 1.8 from a fresh clone, and
+  no ``--release`` run.
+* The integration guide's tables were not made again and stay those of
+  releases 1.5 and 1.6.
+* Flat timing of release 1.7 reads 1 ps more setup and 0.34 ps less hold
+  than release 1.5's clean run, on the drain port's paths, which the ECO
+  does not touch.  Release 1.5 was not timed flat again in this build, so
+  the cause is not known.
+* The sign-off's draws leave the survivors of releases 1.5 and 1.6 (28 and
+  99, and 30 and 98, within the bars).
+* The open items of releases 1.5 and 1.6 below.
+
 Release 1.6
 -----------
 

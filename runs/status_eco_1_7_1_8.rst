@@ -142,5 +142,18 @@ is 100% of lines and branches in release 1.7 and 100% and 99.7% in release
 1.8, as before.  The scan shift check passes on both, with chain 16 now
 holding 91 flops.
 
+Every own check of both releases passes (``make own-checks-1-7``, ``-1-8``,
+run target by target in the same build).  The register file clock check of
+release 1.7 reads release 1.5's table of changed clock nets, since release
+1.7's ECO changes none: 35.3 ps at the pins, 19.5 ps at the gates' clock
+pins and the 505 sinks below those nets within 0.9 ps of release 1.2's, as
+in release 1.5.  Release 1.8's gives 38.8 ps, 33.0 ps and 9.79 um, as
+release 1.6.  Flat timing of release 1.7 reads +25.9 ps of setup at SS and
++5.86 ps of hold at FF, on the drain port's paths, against +24.8 and +6.20
+ps in release 1.5's clean run; release 1.5 was not timed flat again in
+this build, so the cause of the difference is not known.  Release 1.8
+gives +3.95 and +7.03 ps, as release 1.6.  Both hand-offs pass with 15
+files of each level.
+
 Not done: a clean ``make signoff`` of both releases from a fresh clone and
 their ``--release`` runs.
