@@ -13,7 +13,8 @@ P1 to P3 from the plan review of release 1.4, which worked the register
 files' clock gates through release 1.2's routed clock tree, and B1 to B5
 from the plan review of release 1.5, which worked the gates' branches
 through the same tree, and E1 to E4 from the plan review of release 1.6,
-which worked release 1.4's gates into the 1.25 GHz grade's tree.
+which worked release 1.4's gates into the 1.25 GHz grade's tree.  H1 is a
+failing case found on releases 1.5 and 1.6, mended in releases 1.7 and 1.8.
 Each row
 names the fix, or the reason for none, and the run that covers it.  Runs are
 those of the testbench (Bluefin-PCE testbench guide) unless they name a
@@ -474,3 +475,17 @@ layout or sign-off run.
        with ``drn_ready`` held low in mid-layer), seen failing with ``make
        gate-bench-probe-1-6`` on a read enable without the drain term, and
        ``make bench-1250-1-6``
+   * - H1
+     - When a layer ends with a START waiting, the core shows busy 0 and
+       done 1 for a single ``clk`` cycle before it accepts the request.
+       The synchronizers pass that on or not by the phase of ``pclk``, so
+       ``irq`` and DONE pulse for one ``pclk`` cycle, and BUSY dips, while
+       the waiting layer has only just begun.
+     - high
+     - The APB block holds BUSY at 1 and DONE and ``irq`` at 0 from a START
+       taken while BUSY reads 1 until its request has returned to idle
+       (register ``queued``, ``eco/release_1_7/``).
+     - ``status_handover`` (``make bench-1-7``, ``make bench-1-8``), seen
+       failing on releases 1.5 and 1.6 with ``make status-probe-1-7`` and
+       ``make status-probe-1-8``, and the sign-off runs of
+       ``pce_engine_1_7`` and ``pce_engine_1250_1_8``
