@@ -552,15 +552,21 @@ check-macro-clocks-1-8:
 check-macro-ends-1-8: $(RELEASE16_ENDS_1_3) $(STATUS18_FINAL)/macro_ends_1_8.tsv
 	python3 scripts/macro_ends_check.py --reference $(RELEASE16_ENDS_1_3) --candidate $(STATUS18_FINAL)/macro_ends_1_8.tsv
 
-OWN_CHECKS_1_7 = check-slvt-1-7 check-channels-1-7 check-m1-access-1-7 scan-shift-1-7 idle-power-1-7 \
-  flat-timing-1-7 netlist-throughput-1-7 check-lef-dropin-1-7 check-macro-clocks-1-7 check-macro-ends-1-7 \
-  bench-1-7 status-probe-1-7
+# The check that reads release 1.2's sign-off run goes after it
+OWN_CHECKS_1_7_ALONE = check-slvt-1-7 check-channels-1-7 check-m1-access-1-7 scan-shift-1-7 idle-power-1-7 \
+  flat-timing-1-7 netlist-throughput-1-7 check-lef-dropin-1-7 check-macro-ends-1-7 bench-1-7 status-probe-1-7
+OWN_CHECKS_1_7_BESIDE_1_2 = check-macro-clocks-1-7
+OWN_CHECKS_1_7 = $(OWN_CHECKS_1_7_ALONE) $(OWN_CHECKS_1_7_BESIDE_1_2)
 OWN_CHECKS_1_8 = check-slvt-1-8 check-channels-1-8 check-m1-access-1-8 scan-shift-1-8 idle-power-1-8 \
   flat-timing-1-8 netlist-throughput-1-8 check-lef-dropin-1-8 check-macro-clocks-1-8 check-macro-ends-1-8 \
   bench-1-8 status-probe-1-8
-.PHONY: own-checks-1-7 own-checks-1-8 $(OWN_CHECKS_1_7) $(OWN_CHECKS_1_8)
+.PHONY: own-checks-1-7 own-checks-1-7-alone own-checks-1-7-beside-1-2 own-checks-1-8 $(OWN_CHECKS_1_7) $(OWN_CHECKS_1_8)
 own-checks-1-7:
 	$(call run-own-checks,$(OWN_CHECKS_1_7),own checks of release 1.7)
+own-checks-1-7-alone:
+	$(call run-own-checks,$(OWN_CHECKS_1_7_ALONE),own checks of release 1.7 on its own)
+own-checks-1-7-beside-1-2:
+	$(call run-own-checks,$(OWN_CHECKS_1_7_BESIDE_1_2),own checks of release 1.7 beside release 1.2)
 own-checks-1-8:
 	$(call run-own-checks,$(OWN_CHECKS_1_8),own checks of release 1.8)
 
@@ -912,14 +918,15 @@ signoff:
 	  own checks of release 1.5 $$own_gate15 and $$own_gate15_beside, 1.25 GHz tile $$tile_grade,\
 	  1.25 GHz engine $$engine_grade, own checks of the 1.25 GHz grade $$own_grade,\
 	  release 1.6 $$gate16, own checks of release 1.6 $$own_gate16 and $$own_gate16_beside,\
-	  release 1.7 $$status17, own checks of release 1.7 $$own_status17,\
+	  release 1.7 $$status17, own checks of release 1.7 $$own_status17 and $$own_status17_beside,\
 	  release 1.8 $$status18, own checks of release 1.8 $$own_status18 (0 is a pass)"; \
 	test $$tile -eq 0 -a $$engine -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$own_eco -eq 0 -a $$physical_layout -eq 0 \
 	  -a $$physical -eq 0 -a $$own_physical -eq 0 -a $$gate -eq 0 -a $$own_gate -eq 0 \
 	  -a $$gate15 -eq 0 -a $$own_gate15 -eq 0 -a $$own_gate15_beside -eq 0 \
 	  -a $$tile_grade -eq 0 -a $$engine_grade -eq 0 -a $$own_grade -eq 0 \
 	  -a $$gate16 -eq 0 -a $$own_gate16 -eq 0 -a $$own_gate16_beside -eq 0 \
-	  -a $$status17 -eq 0 -a $$own_status17 -eq 0 -a $$status18 -eq 0 -a $$own_status18 -eq 0
+	  -a $$status17 -eq 0 -a $$own_status17 -eq 0 -a $$own_status17_beside -eq 0 \
+	  -a $$status18 -eq 0 -a $$own_status18 -eq 0
 
 # Once release 1.2 is laid out, releases 1.2 and 1.4, releases 1.5 and 1.6,
 # and the 1.25 GHz grade are signed off in three chains side by side, five
@@ -935,8 +942,11 @@ signoff-releases-1-2-1-4:
 	for wait in $$(seq 360); do [ -e $(SIGNOFF_STATUS)/release_1_5.sh ] && break; sleep 30; done; \
 	$(MAKE) own-checks-1-5-beside-1-4; own_gate15_beside=$$?; \
 	$(MAKE) own-checks-1-6-beside-1-4; own_gate16_beside=$$?; \
+	for wait in $$(seq 360); do [ -e $(SIGNOFF_STATUS)/release_1_7.sh ] && break; sleep 30; done; \
+	$(MAKE) own-checks-1-7-beside-1-2; own_status17_beside=$$?; \
 	echo "physical=$$physical own_physical=$$own_physical gate=$$gate own_gate=$$own_gate" \
-	  "own_gate15_beside=$$own_gate15_beside own_gate16_beside=$$own_gate16_beside" > $(SIGNOFF_STATUS)/releases.sh
+	  "own_gate15_beside=$$own_gate15_beside own_gate16_beside=$$own_gate16_beside" \
+	  "own_status17_beside=$$own_status17_beside" > $(SIGNOFF_STATUS)/releases.sh
 
 signoff-release-1-5:
 	$(MAKE) release-1-4-sources engine-gate-eco-1-5 gate-eco-frozen-1-5 && $(SIGNOFF_EXE) run signoff/pce_engine_1_5.toml -j $(SIGNOFF_SIDE_JOBS); gate15=$$?; \
@@ -959,7 +969,7 @@ signoff-releases-1-5-1-6:
 signoff-release-1-7:
 	$(MAKE) release-1-7-sources $(RELEASE_1_7_NETLIST) engine-status-eco-1-7 status-eco-frozen-1-7 && \
 	  $(SIGNOFF_EXE) run signoff/pce_engine_1_7.toml -j $(SIGNOFF_SIDE_JOBS); status17=$$?; \
-	$(MAKE) own-checks-1-7; own_status17=$$?; \
+	$(MAKE) own-checks-1-7-alone; own_status17=$$?; \
 	echo "status17=$$status17 own_status17=$$own_status17" > $(SIGNOFF_STATUS)/release_1_7.sh.$$$$; \
 	mv $(SIGNOFF_STATUS)/release_1_7.sh.$$$$ $(SIGNOFF_STATUS)/release_1_7.sh
 
