@@ -26,7 +26,8 @@ Verdicts
 30 checks in their first sign-off, which wrote their records
 (``--record``), in a build of commit ``726e530`` in which releases 1.1,
 1.2, 1.5 and 1.6 were rebuilt with final DEFs byte-equal to the clean run
-of ``80b5422``.  ``pce_tile`` (28) and ``pce_tile_1250`` (28) passed again
+of ``80b5422``, and 31 each with ``--release`` on the same layouts, their
+records compared.  ``pce_tile`` (28) and ``pce_tile_1250`` (28) passed again
 in the same build.  Every own check of both releases passed.
 
 Deliverables: ``make handoff-1-7`` and ``make handoff-1250-1-8`` (PASS, 15
@@ -72,8 +73,7 @@ sign-off includes.
 Open
 ~~~~
 
-* No clean ``make signoff`` of releases 1.7 and 1.8 from a fresh clone, and
-  no ``--release`` run.
+* No clean ``make signoff`` of releases 1.7 and 1.8 from a fresh clone.
 * The integration guide's tables were not made again and stay those of
   releases 1.5 and 1.6.
 * Flat timing of release 1.7 reads 1 ps more setup and 0.34 ps less hold

@@ -155,5 +155,9 @@ this build, so the cause of the difference is not known.  Release 1.8
 gives +3.95 and +7.03 ps, as release 1.6.  Both hand-offs pass with 15
 files of each level.
 
-Not done: a clean ``make signoff`` of both releases from a fresh clone and
-their ``--release`` runs.
+With ``--release`` on the same layouts, both gave SIGNOFF PASS with 31
+checks, their records compared with the rows that the first runs wrote.
+The CI rehearsal of ``d9fe0d2`` in a fresh clone with an empty HOME passed
+in 1,370 s, with both sign-offs running beside it.
+
+Not done: a clean ``make signoff`` of both releases from a fresh clone.

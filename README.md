@@ -48,7 +48,7 @@ column names the step that gave the figure.
 
 | target | 1.7 requires | 1.7 at 1.125 GHz (1.5) | 1.8 requires | 1.8 at 1.25 GHz (1.6) | run |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 checks (PASS, 31) | SIGNOFF PASS | PASS, 30 checks (PASS, 30) | `signoff run` |
+| sign-off | SIGNOFF PASS | PASS, 30 checks, 31 with `--release` (PASS, 31) | SIGNOFF PASS | PASS, 30 checks, 31 with `--release` (PASS, 30) | `signoff run` |
 | DONE, `irq` and BUSY at the end of a layer behind a waiting START | DONE and `irq` 0, BUSY 1, until that layer drains | held in 2 x 128 trials (fails at both seeds) | the same | held in 2 x 128 trials (fails at both seeds) | `make bench-1-7`, `-1-8`, `status-probe-1-7`, `-1-8` |
 | port skew at the registers, SS, TT, FF | at most 11.9 ps each | 10.9, 11.6, 11.9 ps (the same) | at most 15 ps each | 13.9, 13.2, 13.6 ps (the same) | engine sign-off `clocks` |
 | slew at the register file clock pins and the gates' clock pins | at most 60 ps | 35.3 ps and 19.5 ps (the same) | at most 60 ps, gates within 10 um | 38.8 ps and 33.0 ps, 9.79 um (the same) | `make check-macro-clocks-1-7`, `-1-8` |
@@ -73,7 +73,7 @@ releases 1.0 to 1.6 rebuilt byte for byte in the clean run of `80b5422`.
 
 Closed: releases 1.0 to 1.6, and releases 1.7 and 1.8: the status hold
 and its test, both ECOs, their sign-off runs (SIGNOFF PASS, 30 checks
-each), every own check, the LEF drop-in check against release 1.2 and
+each, and 31 with `--release` on the same layouts), every own check, the LEF drop-in check against release 1.2 and
 their hand-off views (`make handoff-1-7`, `make handoff-1250-1-8`, 15 files
 of each level).
 
@@ -95,8 +95,8 @@ judge:
 
 Not done for releases 1.7 and 1.8: a clean `make signoff` from a fresh
 clone (their starts were rebuilt here byte-equal to the clean run of
-`80b5422`, and each ECO ran once on them), `--release` runs, and the
-integration guide's tables, which stay those of releases 1.5 and 1.6.
+`80b5422`, and each ECO ran once on them), and the integration guide's
+tables, which stay those of releases 1.5 and 1.6.
 
 Releases 1.5 and 1.6 show the status fault that releases 1.7 and 1.8 mend,
 and stay in the tree as the ECOs' starts. Release 1.8 meets each of its
